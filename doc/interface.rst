@@ -1,0 +1,306 @@
+=====================================
+Spodumene-MSP Interface Specification
+=====================================
+
+.. sectnum::
+
+Design
+======
+
+Spodumene-MSP holds the colour samples of one 32x32 tile with 4x MSAA.
+Stamps of 2x4 pixels enter on the west edge at up to one per clock.
+The block keeps one base colour per pixel, splits a pixel into four samples in a shared pool of 256 slots when a stamp covers it partly, and streams the resolved tile out on the east edge.
+This document states what is seen at the ports and registers.
+It is the contract that the testbench and the reference model are written from.
+
+The block has two clocks, ``clk`` (900 MHz) and ``pclk`` (200 MHz), which are asynchronous to each other.
+Every port of the stamp, resolve and tile-scheduler groups is timed to ``clk``, and every APB port to ``pclk``.
+All transfers happen on a rising edge of their clock.
+
+Ports
+=====
+
+The table below lists every port of ``msp_top``.
+
+================  =====  =====  =====  ================================================
+Port              Dir    Width  Clock  Function
+================  =====  =====  =====  ================================================
+``clk``           in     1             main clock
+``rst_n``         in     1             main reset, active low, asynchronous assertion
+``pclk``          in     1             APB clock
+``presetn``       in     1             APB reset, active low, asynchronous assertion
+``st_valid``      in     1      clk    a stamp is offered
+``st_ready``      out    1      clk    the block takes the offered stamp at this edge
+``st_addr``       in     7      clk    stamp address within the tile
+``st_cov``        in     32     clk    coverage, four bits per lane
+``st_color``      in     256    clk    colour, 32 bits per lane
+``st_last``       in     1      clk    last stamp of the tile
+``rs_valid``      out    1      clk    a resolve beat is offered
+``rs_ready``      in     1      clk    the sink takes the offered beat at this edge
+``rs_data``       out    256    clk    eight resolved pixels, 32 bits per lane
+``rs_last``       out    1      clk    beat 127 of a pass
+``rs_early``      out    1      clk    the beat belongs to an early-flush pass
+``ts_flush_req``  out    1      clk    the block asks the tile scheduler for an early flush
+``ts_flush_ack``  in     1      clk    one-cycle acknowledge of the flush request
+``apb_psel``      in     1      pclk   APB select
+``apb_penable``   in     1      pclk   APB enable
+``apb_pwrite``    in     1      pclk   APB write
+``apb_paddr``     in     12     pclk   APB byte address
+``apb_pwdata``    in     32     pclk   APB write data
+``apb_prdata``    out    32     pclk   APB read data
+``apb_pready``    out    1      pclk   APB ready
+``apb_pslverr``   out    1      pclk   APB error
+``scan_en``       in     1      both   scan shift enable, low in functional mode
+``scan_in``       in     9      both   scan chain inputs
+``scan_out``      out    9      both   scan chain outputs, low in functional mode
+================  =====  =====  =====  ================================================
+
+Scan chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
+The scan ports stand in the RTL with ``scan_out`` tied low and are stitched in layout.
+
+Stamps
+======
+
+Stamp format
+------------
+
+A stamp covers a 2x4-pixel area of the tile.
+The tile holds 128 stamp addresses (``st_addr``) of eight pixels each.
+Lane ``i`` (0 to 7) is pixel ``i`` of the stamp in row-major order.
+The table below gives the fields of lane ``i``.
+
+==================================  ============================================================
+Field                               Meaning
+==================================  ============================================================
+``st_cov[4i+3:4i]``                 coverage of samples 3 to 0 of the pixel
+``st_color[32i+31:32i]``            colour, four 8-bit channels, channel ``c`` in bits ``8c+7:8c``
+==================================  ============================================================
+
+Transfer
+--------
+
+A stamp is taken at a rising edge of ``clk`` where ``st_valid`` and ``st_ready`` are both high.
+``st_ready`` comes from a register and does not depend on ``st_valid`` in the same cycle.
+The source must hold a stamp stable while ``st_valid`` is high and ``st_ready`` is low.
+A stamp that has been taken is never dropped, except by a reset of ``clk``.
+
+``st_ready`` is low in the cases below.
+
+- While ``rst_n`` is low, from the moment it falls, and until INIT has ended after ``rst_n`` rises.
+- From the edge after the one that takes a stamp with ``st_last`` until the final pass of that tile has ended.
+  A stamp that is offered in the cycle after ``st_last`` is taken may still be taken at that edge.
+  It belongs to the next tile, waits in the input buffer and enters only after the final pass.
+- While the input buffer is full, which happens when a stamp needs more than one pass, while the pool is exhausted, and during an early flush.
+
+A stamp with ``st_last`` may have no coverage.
+It still ends the tile.
+
+Sample update
+-------------
+
+Stamps take effect in the order in which they are taken, as if each one were applied alone.
+Stamps to the same address may follow each other at any distance, including back to back.
+Each lane is applied to its pixel by the rule below.
+
+=====================  =========================  ===============================================================
+Coverage of the lane   Pixel before               Effect
+=====================  =========================  ===============================================================
+none                   any                        none
+all four samples       unsplit                    the base colour becomes the lane colour
+all four samples       split                      the base colour becomes the lane colour, the pixel is unsplit
+                                                  and its slot is freed
+partial                split                      the covered samples become the lane colour
+partial                unsplit                    the pixel takes a slot and becomes split, the covered samples
+                                                  become the lane colour and the others take the old base colour
+=====================  =========================  ===============================================================
+
+Every pixel starts a tile unsplit, with the clear colour as its base colour (section on registers, ``CLEAR_COLOR``).
+
+Slot allocation and passes
+--------------------------
+
+The pool has four banks of 64 slots.
+A stamp is applied in one or more passes, one pass per clock, and a pass writes at most one slot per bank.
+The order in which slots are taken is observable only through throughput and through the lanes that are applied before an early flush, so it is stated here exactly.
+
+1. The first pass applies every lane with no coverage or full coverage.
+   The slots that full-coverage lanes free can be taken from the next pass on.
+2. In each pass, the lanes that write a slot they already own are taken in lane order, and each takes its bank if no earlier such lane in this pass has taken it.
+3. The lanes that need a new slot are then taken in lane order.
+   Lane ``i`` searches the banks upward from bank ``i mod 4``, wrapping, for the first bank that no lane has taken in this pass and that has a free slot.
+   It takes that bank and its lowest free slot.
+4. A lane that finds no bank waits for the next pass.
+5. When the only lanes left are lanes that need a new slot, and every bank is full, and no slot was freed in this pass, the pool is exhausted.
+   The lanes that were applied stay applied, the block raises ``ts_flush_req`` and the stamp waits for the early flush (section on the flush handshake).
+
+A stamp that needs no more than one slot per bank, counting both new and owned slots, takes one pass.
+The block then takes one stamp per clock without a gap.
+
+Stamps of a tile whose split pixels never exceed 256 never exhaust the pool.
+
+Resolve stream
+==============
+
+Resolve
+-------
+
+A pass of the resolve engine walks the stamp addresses 0 to 127 in turn and sends one beat per address.
+Lane ``i`` of the beat is pixel ``i`` of that address, in ``rs_data[32i+31:32i]``.
+An unsplit pixel sends its base colour.
+A split pixel sends the rounded mean of its four samples, per 8-bit channel, ``(s0 + s1 + s2 + s3 + 2) >> 2``.
+``rs_last`` is high on beat 127 of every pass.
+
+There are two kinds of pass.
+
+- The final pass runs after the stamp with ``st_last`` has been applied.
+  ``rs_early`` is low on its beats.
+  Behind its reads, every pixel is set back to the clear colour and unsplit, and every slot is freed, so that the next tile starts as soon as the pass ends.
+- The early-flush pass runs after ``ts_flush_ack`` (section on the flush handshake).
+  ``rs_early`` is high on every beat.
+  Behind its reads, every pixel takes its resolved colour as its new base colour and becomes unsplit, and every slot is freed.
+  Accumulation then goes on with an empty pool.
+
+Transfer
+--------
+
+A beat is taken at a rising edge of ``clk`` where ``rs_valid`` and ``rs_ready`` are both high.
+Once ``rs_valid`` is high it stays high, with ``rs_data``, ``rs_last`` and ``rs_early`` stable, until the beat is taken.
+``rs_ready`` may fall and rise in any cycle, and no beat is lost or repeated.
+A reset of ``clk`` ends a stream at once: ``rs_valid`` falls as soon as ``rst_n`` falls.
+
+With ``rs_ready`` held high, a pass of an unsplit tile sends its 128 beats in ``1024 / RESOLVE_LANES`` cycles, counted from the edge that takes the first beat to the edge that takes the last one, both included.
+``RESOLVE_LANES`` is 8 in this revision, which gives one beat per clock.
+A split pixel adds cycles where more than one split pixel of an address has its slot in the same bank.
+
+Flush handshake
+===============
+
+``ts_flush_req`` comes from a register.
+It rises when the pool is exhausted (section on slot allocation) and stays high until ``ts_flush_ack`` is sampled high at a rising edge.
+It is low from that edge on.
+The acknowledge is a pulse of one ``clk`` cycle.
+
+Every acknowledged request is served the same way.
+The block finishes the writes of the stamps ahead of the waiting stamp, runs an early-flush pass, and then goes on with the waiting stamp and the stamps behind it.
+The lanes of the waiting stamp that were applied before the flush are not applied again.
+Stamps that were still in the input buffer simply wait.
+
+The table below states the outcome wherever an acknowledge meets another event.
+
+==============================================  ================================================================
+Case                                            Outcome
+==============================================  ================================================================
+Acknowledge with ``ts_flush_req`` low           ignored and counted in ``STRAY_ACK_COUNT``
+Acknowledge in the same cycle as exhaustion     the request has not risen yet, so the acknowledge is stray
+Request high when the stamp with ``st_last``    the acknowledge is awaited, the early-flush pass runs, and the
+has been applied                                final pass follows it
+Acknowledge during a pass                       only possible with the request low, so stray
+==============================================  ================================================================
+
+In this revision the request rises only on exhaustion, and an exhausted stamp cannot complete the tile before its flush.
+The third row is therefore reached only in the revision that adds the early-flush watermark.
+
+Registers
+=========
+
+Register map
+------------
+
+The registers sit in the ``pclk`` domain and are reached over APB (AMBA APB, protocol version 2 with ``pready`` and ``pslverr``).
+Addresses are byte addresses and every register is 32 bits wide.
+The table below gives the map.
+Reserved bits read as zero and ignore writes.
+
+=======  ===================  ======  ============  =====================================================
+Offset   Name                 Access  Reset         Fields
+=======  ===================  ======  ============  =====================================================
+0x000    ``ID``               RO      0x4D535000    block identifier
+0x004    ``CTRL``             RW      0x00000000    [3:0] ``WATERMARK``, reserved in this revision
+0x008    ``CLEAR_COLOR``      RW      0x00000000    [31:0] clear colour of the next tile
+0x00C    ``STATUS``           RO      0x00000000    [2:0] ``STATE``, [4] ``FLUSH_REQ``, [5] ``CFG_LOADED``
+0x010    ``TILE_COUNT``       RO      0x00000000    [15:0] final passes ended since the last ``clk`` reset
+0x014    ``FLUSH_COUNT``      RO      0x00000000    [15:0] early-flush passes ended since the last ``clk`` reset
+0x018    ``STRAY_ACK_COUNT``  RO      0x00000000    [15:0] acknowledges without a request since the last ``clk`` reset
+=======  ===================  ======  ============  =====================================================
+
+``WATERMARK`` reads as zero and ignores writes in this revision.
+The revision with the early-flush watermark makes it writable (16 slots per step).
+
+``STATE`` encodes tile control: 0 INIT, 1 ACCUMULATE, 2 STALL, 3 FLUSH, 4 RESOLVE.
+STALL covers exhaustion and the wait for the acknowledge, FLUSH the drain and the early-flush pass, and RESOLVE the final pass.
+``FLUSH_REQ`` is the value of ``ts_flush_req``.
+``CFG_LOADED`` is high once the ``clk`` domain has taken a configuration since its last reset.
+The counters wrap at 16 bits.
+
+Transfers
+---------
+
+Every transfer takes zero wait states, so ``apb_pready`` is high in the access phase, except during and just after a reset of ``pclk``.
+``apb_pready`` falls as soon as ``presetn`` falls, and rises again within three ``pclk`` edges after ``presetn`` rises.
+An access that starts while ``apb_pready`` is low waits until it is high.
+
+``apb_pslverr`` is high, with ``apb_prdata`` zero, for an offset above 0x018 or one that is not a multiple of four.
+Such a write changes nothing.
+A write to a read-only register is ignored without an error.
+
+Configuration crossing
+----------------------
+
+``CTRL`` and ``CLEAR_COLOR`` are copied into the ``clk`` domain as a whole, never half old.
+A write is taken by the ``clk`` domain within 4 ``pclk`` cycles and 8 ``clk`` cycles after the APB transfer ends, unless a reset of either domain is in progress.
+Writes that follow each other faster are merged, and the last value is always taken.
+
+The clear colour is copied into a working register when INIT starts and when a final pass starts.
+A pass and an INIT write that working value into every pixel, so each tile starts with one clear colour.
+A write to ``CLEAR_COLOR`` therefore applies to the tile that follows the next final pass to start after the write has been taken.
+A write during a tile's final pass applies to the tile after the next one.
+
+Status crossing
+---------------
+
+``STATUS`` and the three counters are snapshots taken in the ``clk`` domain and copied as a whole.
+A read returns a snapshot no older than 8 ``pclk`` cycles, unless the ``clk`` domain is in reset.
+While ``rst_n`` is low the last snapshot is held.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+The synchronizer takes two or three edges, so the handshake outputs (``st_ready``, ``rs_valid``, ``ts_flush_req`` and ``apb_pready``) are also gated directly by their reset pin and fall as soon as it falls.
+
+A reset of ``clk`` alone does the following.
+
+- Stamps in flight are dropped, the tile state is cleared and a resolve stream is cut short.
+- ``ts_flush_req`` falls, and a later acknowledge of that request is counted as stray.
+- The counters of ``STATUS`` restart from zero.
+- The APB registers keep their values.
+  After the reset, the ``clk`` domain asks for a fresh copy of the configuration and waits for it.
+  INIT starts only when that copy has been taken, so a ``CLEAR_COLOR`` write in the first cycle after the reset is taken whole.
+- INIT writes the clear colour into every pixel in 128 cycles, and ``st_ready`` rises after it.
+
+A reset of ``pclk`` alone does the following.
+
+- The registers return to their reset values, and an APB transfer in progress is abandoned.
+- The ``clk`` domain keeps working on its current configuration copy.
+  Once the reset ends, the reset values are sent across and taken like a write.
+- Stamps and the resolve stream go on.
+
+An access in the first cycle after either reset ends is served as soon as the port is ready.
+No port takes a transfer while the logic behind it is in reset.
+
+Timing at the ports
+===================
+
+The table below gives the budgets outside the block that the constraints state.
+
+==============================  ==========  ============================
+Ports                           Clock       External delay, each way
+==============================  ==========  ============================
+``st_*``                        ``clk``     445 ps
+``rs_*``                        ``clk``     500 ps
+``ts_*``                        ``clk``     610 ps
+``apb_*``                       ``pclk``    2.5 ns
+==============================  ==========  ============================
+
+Every input of these groups is registered at the boundary, except ``rs_ready``, which drives the enable of the output register directly.
+Every output comes from a register, gated only by its reset pin where stated above.
