@@ -1,0 +1,29 @@
+// -----------------------------------------------------------------------------
+// msp_sync2.sv  Two-flop synchronizer
+// -----------------------------------------------------------------------------
+
+module msp_sync2 #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] meta_q;
+  logic [WIDTH-1:0] sync_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      meta_q <= '0;
+      sync_q <= '0;
+    end else begin
+      meta_q <= d;
+      sync_q <= meta_q;
+    end
+  end
+
+  assign q = sync_q;
+
+endmodule
