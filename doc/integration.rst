@@ -1,0 +1,191 @@
+=================================
+Spodumene-MSP Integration Notes
+=================================
+
+.. sectnum::
+
+Block
+=====
+
+Spodumene-MSP (``msp_top``) is the multisample tile sample pool of one shader core, and the GPU carries eight instances.
+It is a flat ASAP7 block with 13 ``fakeregfile`` SRAM macros, closed at 900 MHz.
+Its port contract and register map are the *Spodumene-MSP Interface Specification*, and its design, floorplan and budgets are the *Spodumene-MSP Specification*.
+
+Two revisions are delivered, with the same outline, pins and abstract.
+They differ in one register field, as the table below shows.
+
+============  ===========  ===========================================================================
+Revision      Level name   Difference
+============  ===========  ===========================================================================
+Base          ``msp``      asks for an early flush only when the pool is exhausted, and
+                           ``CTRL.WATERMARK`` reads as zero
+ECO           ``msp_eco``  also asks for an early flush when the free slots drop below
+                           16 x ``CTRL.WATERMARK``
+============  ===========  ===========================================================================
+
+The ports and the request and acknowledge protocol are the same in both revisions.
+In the ECO revision the request can also rise before the pool is exhausted, while stamps keep flowing, and the tile scheduler must accept such an early request before the watermark is set.
+With ``WATERMARK`` left at zero, the ECO revision behaves as the base revision.
+
+Ports by edge
+=============
+
+Every port group sits on one edge, as listed below.
+Signal pins are on M4 on the west and east edges and on M5 on the north and south edges, and no signal pin is on M7.
+
+=======  =================  ====================================================================  =====  =====  ========
+Edge     Group              Ports                                                                 Pins   Layer  Clock
+=======  =================  ====================================================================  =====  =====  ========
+West     Stamp input        ``st_valid``, ``st_ready``, ``st_addr[6:0]``, ``st_cov[31:0]``,       298    M4     ``clk``
+                            ``st_color[255:0]``, ``st_last``
+East     Resolve stream     ``rs_valid``, ``rs_ready``, ``rs_data[255:0]``, ``rs_last``,          260    M4     ``clk``
+                            ``rs_early``
+North    Tile scheduler     ``ts_flush_req``, ``ts_flush_ack``                                    2      M5     ``clk``
+North    APB                ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[11:0]``,   81     M5     ``pclk``
+                            ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``, ``apb_pready``,
+                            ``apb_pslverr``
+North    Clocks and resets  ``clk``, ``rst_n``, ``pclk``, ``presetn``                             4      M5
+South    Scan               ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``                      19     M5     both
+=======  =================  ====================================================================  =====  =====  ========
+
+The west pins lie below the north macro row and the east pins above the south macro row, and the north pins lie east of the north macro row.
+The pin order file gives the edge and position of every pin.
+Buses are grouped by lane in lane order, with the coverage and colour bits of a lane together.
+
+Every input of the stamp, resolve and scheduler groups is registered at the boundary, except ``rs_ready``, which drives the enable of the output register.
+Every output of these groups comes from a register.
+The only combinational arcs from an input to an output are those from the reset pins to the handshake outputs (section `Resets`_).
+
+Clocks and resets
+=================
+
+Clocks
+------
+
+The block takes the two clocks below, asynchronous to each other, and drives no clock out.
+
+=========  ===================  ===============  ===========================================
+Clock      Functional           Scan shift       Use
+=========  ===================  ===============  ===========================================
+``clk``    900 MHz, 1.111 ns    100 MHz, 10 ns   stamp, resolve and scheduler ports, core
+``pclk``   200 MHz, 5 ns        100 MHz, 10 ns   APB ports and registers
+=========  ===================  ===============  ===========================================
+
+The clock insertion delay of each clock is given in the Liberty views.
+The figure follows the first clock-tree run and is not known yet.
+
+Resets
+------
+
+``rst_n`` and ``presetn`` are active low, asserted asynchronously and released inside the block through a two-flop synchronizer in their own domain.
+Each must stay low for at least four edges of a running clock of its domain.
+Either can be asserted alone, and the interface specification, section Resets, states what each does.
+
+``st_ready``, ``rs_valid`` and ``ts_flush_req`` are gated by ``rst_n``, and ``apb_pready`` by ``presetn``, so that they fall as soon as the reset pin falls.
+These four arcs are combinational and bounded inside the block by a ``set_max_delay`` of 1.0 ns, and the Liberty views carry them.
+The GPU top must not loop these outputs back into the reset pins.
+
+Scan
+----
+
+``scan_en`` high selects shift mode, in which both clocks run at 100 MHz and every clock gate is open.
+Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
+Each stage of a chain inverts, because the kit's scan flop has only an inverting output, and the pattern generator must allow for it.
+``scan_out`` is low in functional mode.
+The chain lengths follow the first synthesis.
+
+M7 reservation
+==============
+
+The GPU top keeps one third of the M7 tracks for the buses between the cores and L2, which cross the block from north to south.
+M7 is vertical with a pitch of 64 nm, and the block keeps at least a third of its M7 tracks free as full-height bands.
+On the estimated outline of 164.5 um that is about 860 of 2,570 tracks, or 55 um in all.
+
+The abstract follows the table below.
+
+==========  ================================================  ==============================================
+Layer       Block's use                                       LEF obstruction
+==========  ================================================  ==============================================
+M1 to M6    signals, rails and straps over the whole block    the whole block
+M7          signals and supply straps outside the bands       outside the bands only
+M8, M9      none                                              none
+==========  ================================================  ==============================================
+
+The GPU top may route on M7 inside the bands, and on M8 and M9 anywhere over the block.
+Inside the block's own flow the bands are routing blockages, so no block wire enters them.
+The bands' number and positions are fixed with the outline at RTL freeze, and the LEF then states them.
+
+Power
+=====
+
+The block has one supply domain, with ``VDD`` and ``VSS``.
+Its supply pins are the M7 straps inside the block's own two thirds of M7, and the GPU top connects to them from M8.
+No strap lies in a band.
+
+The block's static IR drop is at most 3% per rail, 21 mV at the 0.7 V of the typical corner, measured from these M7 pins.
+The GPU top's own drop down to the pins comes on top of it and belongs to the top's budget.
+For the drop analysis each 128x64 macro counts 1.5 mW and each 64x64 macro 1.0 mW, 15.5 mW for the 13 macros.
+The block's total power follows from its workload on the routed netlist and is not known yet.
+
+Hand-off views
+==============
+
+The views below are delivered for each revision.
+All of them are written from the routed design, and that design does not exist yet, so every view is open.
+
+==============  ============================================================================  ======
+View            Content                                                                       Status
+==============  ============================================================================  ======
+GDS             the routed layout, with the macros as empty cells because the kit's           open
+                ``fakeregfile`` macros have no layout
+Netlist         the final Verilog netlist with scan stitched                                  open
+LEF             outline, pins, M7 supply pins, obstructions as in section `M7 reservation`_   open
+Liberty         timing views at the SS, TT and FF corners, each written in a session of       open
+                its own and without a port driver
+SDC             the block's constraints for the modes func and shift                          open
+SPEF            parasitics of the routed design for each corner                               open
+Pin order       the edge and position of every pin                                            open
+==============  ============================================================================  ======
+
+Every timing view rests on the ``fakeregfile`` models, which are typical only, so their macro arcs carry a 10% derate and are estimates.
+
+Constraints by mode
+===================
+
+The constraints are arranged by clock and interface, in ps and fF, with port delays counted from the mean clock arrival at the registers.
+The table below gives the values of each mode.
+
+=====================================  ==========================  ==========================
+Item                                   func                        shift
+=====================================  ==========================  ==========================
+``scan_en``                            0 by case analysis          1 by case analysis
+``clk`` period                         1111                        10000
+``pclk`` period                        5000                        10000
+Uncertainty, setup and hold            35 and 8                    35 and 8
+``st_*`` delay, in and out             0 to 445                    0 to 4000
+``rs_*`` delay, in and out             0 to 500                    0 to 4000
+``ts_*`` delay, in and out             0 to 610                    0 to 4000
+``apb_*`` delay, in and out            0 to 2500                   0 to 4000
+``scan_*`` delay, in and out           unused                      0 to 4000
+Driver and load at every port          ``BUFx2_ASAP7_75t_L``, 5    ``BUFx2_ASAP7_75t_L``, 5
+Crossings and reset pins               ``set_max_delay`` 1000      ``set_max_delay`` 1000
+Derate                                 5%, 10% on the macros       5%, 10% on the macros
+=====================================  ==========================  ==========================
+
+Each ``set_max_delay`` ignores clock latency and comes with its hold check removed.
+Setup is checked at the SS corner (0.63 V, 100 C) and hold at SS and FF, with 5% OCV on cells and nets.
+The block carries no multicycle path and no false path inside a clock.
+
+Open items
+==========
+
+The items below are not delivered yet.
+
+- Every view of both revisions, because the routed design does not exist yet.
+- The outline.
+  It is estimated at 164.5 x 117.5 um for the core, follows the first synthesis and is fixed at RTL freeze.
+- The positions of the M7 bands, which are fixed with the outline.
+- The clock insertion delay, the port timing in Liberty, the power and the IR drop, which follow the clock-tree, routing and power runs.
+- ``RESOLVE_LANES``, which is 8 by default and may be set between 4 and 8 after the first synthesis, so an unsplit tile resolves in 128 to 256 cycles.
+- The ECO revision, which is made only after netlist freeze.
+- Sign-off of both revisions, for which no run exists yet.
