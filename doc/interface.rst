@@ -9,7 +9,7 @@ Design
 
 Spodumene-MSP holds the colour samples of one 32x32 tile with 4x MSAA.
 Stamps of 2x4 pixels enter on the west edge at up to one per clock.
-The block keeps one base colour per pixel, splits a pixel into four samples in a shared pool of 256 slots when a stamp covers it partly, and streams the resolved tile out on the east edge.
+The block keeps one base colour per pixel, splits a pixel into four samples in a common pool of 256 slots when a stamp covers it partly, and streams the resolved tile out on the east edge.
 This document states what is seen at the ports and registers.
 It is the contract that the testbench and the reference model are written from.
 
@@ -57,6 +57,7 @@ Port              Dir    Width  Clock  Function
 
 Scan chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
 The scan ports stand in the RTL with ``scan_out`` tied low and are stitched in layout.
+After stitching, each ``scan_out`` is the output of the last flop of its chain in both modes, and carries meaning only in shift mode.
 
 Stamps
 ======
@@ -266,6 +267,7 @@ Resets
 ======
 
 Each reset is asserted asynchronously and released through a two-flop synchronizer in its own domain.
+A reset pin must stay low for at least four edges of its running clock.
 The synchronizer takes two or three edges, so the handshake outputs (``st_ready``, ``rs_valid``, ``ts_flush_req`` and ``apb_pready``) are also gated directly by their reset pin and fall as soon as it falls.
 
 A reset of ``clk`` alone does the following.

@@ -447,7 +447,7 @@ Flops are swapped to ``SDFHx1`` cells by a script after the floorplan, because t
 ``SDFHx1`` has only the inverting output QN, so a chain inverts at each stage, and the shift simulation expects a bit to arrive inverted after an odd number of stages.
 
 The scan ports stand in the RTL with ``scan_out`` tied low.
-Stitching drives each ``scan_out`` from the last flop of its chain through an AND gate with ``scan_en``, which keeps it low in functional mode as the interface specification states.
+Stitching drives each ``scan_out`` from the last flop of its chain, in both modes, so it carries meaning only in shift mode.
 
 Floorplan
 =========
