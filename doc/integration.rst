@@ -91,7 +91,7 @@ Scan
 ``scan_en`` high selects shift mode, in which both clocks run at 100 MHz and every clock gate is open.
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
 Each stage of a chain inverts, because the kit's scan flop has only an inverting output, and the pattern generator must allow for it.
-``scan_out`` is low in functional mode.
+Each ``scan_out`` follows the last flop of its chain in both modes and carries meaning only in shift mode.
 The chain lengths follow the first synthesis.
 
 M7 reservation

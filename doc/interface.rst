@@ -52,7 +52,7 @@ Port              Dir    Width  Clock  Function
 ``apb_pslverr``   out    1      pclk   APB error
 ``scan_en``       in     1      both   scan shift enable, low in functional mode
 ``scan_in``       in     9      both   scan chain inputs
-``scan_out``      out    9      both   scan chain outputs, low in functional mode
+``scan_out``      out    9      both   scan chain outputs
 ================  =====  =====  =====  ================================================
 
 Scan chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
