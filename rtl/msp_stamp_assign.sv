@@ -1,0 +1,185 @@
+// ============================================================================
+// msp_stamp_assign.sv    Lane classification and slot passes (S3)
+// ============================================================================
+
+module msp_stamp_assign (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         run,
+  input  logic         issue_en,
+  input  logic         replay,
+
+  // From S2
+  input  logic         s2_valid,
+  input  logic [6:0]   s2_addr,
+  input  logic [31:0]  s2_cov,
+  input  logic [255:0] s2_color,
+  input  logic         s2_last,
+  input  logic [255:0] merged_base,
+  input  logic [7:0]   merged_flag,
+  input  logic [63:0]  merged_ptr,
+
+  // Allocator
+  output logic         alloc_pass_valid,
+  output logic [7:0]   alloc_lane_new,
+  output logic [7:0]   alloc_lane_old,
+  output logic [15:0]  alloc_lane_old_bank,
+  output logic [7:0]   alloc_free_valid,
+  output logic [63:0]  alloc_free_ptr,
+  input  logic [7:0]   alloc_pass_old,
+  input  logic [7:0]   alloc_grant,
+  input  logic [63:0]  alloc_grant_ptr,
+  input  logic         alloc_pool_full,
+
+  // Stage state
+  output logic         s3_valid,
+  output logic [6:0]   s3_addr,
+  output logic         s3_free,
+  output logic         s3_issue,
+  output logic         exhausted,
+
+  // Stamp sent back to S1 by the replay, with its applied lanes masked off
+  output logic [31:0]  s3_replay_cov,
+  output logic         s3_replay_last,
+
+  // Pass of this cycle, to S4 and to the forwarding in S2
+  output logic         pass_last,
+  output logic [7:0]   pass_bw,
+  output logic [7:0]   pass_pool,
+  output logic [7:0]   pass_new,
+  output logic [63:0]  pass_ptr,
+  output logic [255:0] s3_color,
+  output logic [255:0] s3_base,
+  output logic [31:0]  s3_cov
+);
+
+  logic         valid_q;
+  logic [6:0]   addr_q;
+  logic [31:0]  cov_q;
+  logic [255:0] color_q;
+  logic         last_q;
+  logic [255:0] base_q;
+  logic [63:0]  ptr_q;
+
+  // Lanes still to apply
+  logic [7:0]   full_q;
+  logic [7:0]   free_q;
+  logic [7:0]   new_q;
+  logic [7:0]   old_q;
+
+  logic [7:0]   cov_full;
+  logic [7:0]   cov_partial;
+  logic [7:0]   new_left;
+  logic [7:0]   old_left;
+  logic         done;
+  logic         load;
+
+  // ==========================================================================
+  // Classification of the stamp arriving from S2
+  // ==========================================================================
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      cov_full[lane]    = &s2_cov[4*lane +: 4];
+      cov_partial[lane] = |s2_cov[4*lane +: 4] & ~cov_full[lane];
+    end
+  end
+
+  // ==========================================================================
+  // Pass
+  // ==========================================================================
+  assign s3_issue = valid_q & issue_en;
+
+  assign alloc_pass_valid = s3_issue;
+  assign alloc_lane_new   = new_q & {8{s3_issue}};
+  assign alloc_lane_old   = old_q & {8{s3_issue}};
+  assign alloc_free_valid = free_q & {8{s3_issue}};
+  assign alloc_free_ptr   = ptr_q;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      alloc_lane_old_bank[2*lane +: 2] = ptr_q[8*lane+6 +: 2];
+    end
+  end
+
+  assign new_left = new_q & ~alloc_grant;
+  assign old_left = old_q & ~alloc_pass_old;
+  assign done     = s3_issue & ~|(new_left | old_left);
+  assign s3_free  = run & (~valid_q | done);
+  assign load     = s3_free | replay;
+
+  // Only lanes that need a new slot are left for this pass, every bank is
+  // full and the pass frees nothing, so no pass can make progress.
+  assign exhausted = s3_issue
+                   & ~|old_q
+                   & |new_q
+                   & alloc_pool_full
+                   & ~|free_q;
+
+  assign pass_last = last_q & done;
+  assign pass_bw   = full_q & {8{s3_issue}};
+  assign pass_pool = alloc_pass_old | alloc_grant;
+  assign pass_new  = alloc_grant;
+
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      if (alloc_grant[lane]) begin
+        pass_ptr[8*lane +: 8] = alloc_grant_ptr[8*lane +: 8];
+      end else begin
+        pass_ptr[8*lane +: 8] = ptr_q[8*lane +: 8];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage registers
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= 1'b0;
+    end else if (load) begin
+      valid_q <= s2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      addr_q  <= s2_addr;
+      cov_q   <= s2_cov;
+      color_q <= s2_color;
+      last_q  <= s2_last;
+      ptr_q   <= merged_ptr;
+      base_q  <= merged_base;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      full_q <= cov_full;
+      free_q <= cov_full & merged_flag;
+      new_q  <= cov_partial & ~merged_flag;
+      old_q  <= cov_partial & merged_flag;
+    end else if (s3_issue) begin
+      full_q <= '0;
+      free_q <= '0;
+      new_q  <= new_left;
+      old_q  <= old_left;
+    end
+  end
+
+  // Lanes that are applied have left every lane set, so their coverage is
+  // cleared before the stamp replays.
+  always_comb begin
+    for (int lane = 0; lane < 8; lane++) begin
+      s3_replay_cov[4*lane +: 4] = cov_q[4*lane +: 4] & {4{full_q[lane] | new_q[lane] | old_q[lane]}};
+    end
+  end
+
+  assign s3_replay_last = last_q;
+
+  assign s3_valid = valid_q;
+  assign s3_addr  = addr_q;
+  assign s3_color = color_q;
+  assign s3_base  = base_q;
+  assign s3_cov   = cov_q;
+
+endmodule
