@@ -10,14 +10,14 @@ module msp_reset_sync (
 
   // The kit's scan flops have no asynchronous reset, so the chain is a
   // plain double flop of the inverted pin.
-  logic meta_q;
-  logic rst_q;
+  logic stage1_q;
+  logic stage2_q;
 
   always_ff @(posedge clk) begin
-    meta_q <= ~rst_n_raw;
-    rst_q  <= meta_q;
+    stage1_q <= ~rst_n_raw;
+    stage2_q <= stage1_q;
   end
 
-  assign rst = rst_q;
+  assign rst = stage2_q;
 
 endmodule

@@ -11,19 +11,19 @@ module msp_sync2 #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] meta_q;
-  logic [WIDTH-1:0] sync_q;
+  logic [WIDTH-1:0] stage1_q;
+  logic [WIDTH-1:0] stage2_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      meta_q <= '0;
-      sync_q <= '0;
+      stage1_q <= '0;
+      stage2_q <= '0;
     end else begin
-      meta_q <= d;
-      sync_q <= meta_q;
+      stage1_q <= d;
+      stage2_q <= stage1_q;
     end
   end
 
-  assign q = sync_q;
+  assign q = stage2_q;
 
 endmodule
