@@ -248,7 +248,8 @@ Configuration crossing
 ----------------------
 
 ``CTRL`` and ``CLEAR_COLOR`` are copied into the ``clk`` domain as a whole, never half old.
-A write is taken by the ``clk`` domain within 4 ``pclk`` cycles and 8 ``clk`` cycles after the APB transfer ends, unless a reset of either domain is in progress.
+A write is taken by the ``clk`` domain within 4 ``pclk`` cycles and 8 ``clk`` cycles after the APB transfer ends.
+The bound does not hold during a reset of either domain, nor after a reset of ``clk`` until ``CFG_LOADED`` is high.
 Writes that follow each other faster are merged, and the last value is always taken.
 
 The clear colour is copied into a working register when INIT starts and when a final pass starts.
@@ -260,7 +261,7 @@ Status crossing
 ---------------
 
 ``STATUS`` and the three counters are snapshots taken in the ``clk`` domain and copied as a whole.
-A read returns a snapshot no older than 8 ``pclk`` cycles, unless the ``clk`` domain is in reset.
+A read returns a snapshot no older than 9 ``pclk`` cycles at the end of the transfer, unless the ``clk`` domain is in reset.
 While ``rst_n`` is low the last snapshot is held.
 
 Resets
