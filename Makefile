@@ -1,0 +1,128 @@
+# ------------------------------------------------------------------------------
+# Makefile: Spodumene-MSP build, flow and checks
+# ------------------------------------------------------------------------------
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export MSP_ROOT     := $(CURDIR)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_THREADS ?= 8
+export FLOW_BUILD   ?= build/flow
+export ASAP7_USE_VT := $(shell sed -n 's/^export ASAP7_USE_VT *= *//p' flow/config.mk)
+
+PYTHON_EXE ?= python3
+OPENROAD   := openroad -no_init -exit
+
+# ==============================================================================
+# Project checks
+# ==============================================================================
+
+.PHONY: model bench ci
+model:
+	$(MAKE) -C model
+
+bench:
+	signoff run signoff/msp.toml --only design,bench
+
+# Each step runs even when an earlier one failed, and the last line counts
+# them. A step that can't run fails.
+CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+.PHONY: ci-signoff ci-flow ci-early ci-floorplan
+ci-signoff:
+	signoff run signoff/msp.toml --only lock,design,bench
+
+ci-flow: $(FLOW_BUILD)/5_1_global_place.odb
+
+ci-early: $(FLOW_BUILD)/5_1_global_place.odb
+	signoff run signoff/msp.toml --early $(FLOW_BUILD)/5_1_global_place.odb
+
+ci-floorplan: $(FLOW_BUILD)/5_1_global_place.odb
+	CHECK_ODB=$(FLOW_BUILD)/5_1_global_place.odb FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+# ORFS keeps its own results by date. The stamp below changes only when the
+# content of the sources or the settings changes, so a fresh checkout or a
+# touched file does not resynthesize.
+ORFS_RESULTS    := $(FLOW_BUILD)/orfs/results/asap7/msp/base
+SYNTH_NETLIST   := $(ORFS_RESULTS)/1_2_yosys.v
+SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+VERILOG_FILES   ?= $(shell $(PYTHON_EXE) -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SYNTH_MAKE      := $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                   WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs NUM_CORES=$(FLOW_THREADS) \
+                   VERILOG_FILES="$(abspath $(VERILOG_FILES))" DONT_USE_CELLS="$(SYNTH_DONT_USE)"
+export SYNTH_NETLIST
+
+.PHONY: FORCE synth
+FORCE:
+
+$(FLOW_BUILD)/synth.hash: FORCE
+	@mkdir -p $(@D)
+	@test -n "$(VERILOG_FILES)" || { echo "synth: no RTL file list (design.json)"; exit 1; }
+	@{ sha256sum $(VERILOG_FILES) flow/config.mk; echo '$(VERILOG_FILES) $(SYNTH_DONT_USE) $(FLOW_THREADS)'; } \
+	  | sha256sum > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(SYNTH_NETLIST): $(FLOW_BUILD)/synth.hash
+	$(SYNTH_MAKE) clean_synth
+	$(SYNTH_MAKE) synth
+	touch $@
+
+synth: $(SYNTH_NETLIST)
+
+# ==============================================================================
+# Floorplan to placement
+# ==============================================================================
+
+# Each stage saves its database and stops on an error, and on a constraint
+# that names nothing (STA-036x, not found; STA-047x, no valid objects; STA-1551,
+# not an endpoint) or that the tool drops.
+STAGE_DEPS := flow/kit.tcl flow/checks.tcl flow/msp_func.sdc
+
+define stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	$(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(2).tcl > /dev/null
+	@! grep -E "^\[(ERROR|WARNING STA-(036[0-9]|047[0-9]|1551))" $(FLOW_BUILD)/logs/$(1).log
+endef
+
+$(FLOW_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_DEPS)
+	$(call stage,2_floorplan,floorplan)
+
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_DEPS)
+	$(call stage,3_pdn,pdn)
+
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_pdn.odb flow/scan_swap.tcl $(STAGE_DEPS)
+	$(call stage,4_scan,scan_swap)
+
+$(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl $(STAGE_DEPS)
+	$(call stage,5_1_global_place,global_place)
+
+$(FLOW_BUILD)/5_2_place.odb: $(FLOW_BUILD)/5_1_global_place.odb flow/place.tcl $(STAGE_DEPS)
+	$(call stage,5_2_place,place)
+
+.PHONY: floorplan pdn scan global_place place
+floorplan:    $(FLOW_BUILD)/2_floorplan.odb
+pdn:          $(FLOW_BUILD)/3_pdn.odb
+scan:         $(FLOW_BUILD)/4_scan.odb
+global_place: $(FLOW_BUILD)/5_1_global_place.odb
+place:        $(FLOW_BUILD)/5_2_place.odb
+
+.PHONY: check_floorplan
+check_floorplan: $(FLOW_BUILD)/5_2_place.odb
+	CHECK_ODB=$(FLOW_BUILD)/5_2_place.odb FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl

@@ -1,0 +1,147 @@
+# ------------------------------------------------------------------------------
+# msp_func.sdc: functional mode constraints (ps, fF)
+# ------------------------------------------------------------------------------
+
+# ==============================================================================
+# Clocks
+# ==============================================================================
+
+create_clock -name clk  -period 1111 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Scan shift is off in this mode. The clock gates' test enables follow scan_en,
+# so holding it low also leaves the gates to their functional enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# ==============================================================================
+# Port environment
+# ==============================================================================
+
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 5 [all_inputs]
+set_load 5 [all_outputs]
+
+# Port budgets count from the mean clock arrival at the registers once the tree
+# is built, and from the ideal clock before it.
+source /opt/signoff/sdc.tcl
+set clk_edge  [at_mean_arrival clk]
+set pclk_edge [at_mean_arrival pclk]
+
+# ==============================================================================
+# clk: stamp input
+# ==============================================================================
+
+set stamp_in  [get_ports {st_valid st_addr[*] st_cov[*] st_color[*] st_last}]
+set stamp_out [get_ports st_ready]
+
+set_input_delay  {*}$clk_edge -max 445 $stamp_in
+set_input_delay  {*}$clk_edge -min 0   $stamp_in
+set_output_delay {*}$clk_edge -max 445 $stamp_out
+set_output_delay {*}$clk_edge -min 0   $stamp_out
+
+# ==============================================================================
+# clk: resolve stream
+# ==============================================================================
+
+set resolve_in  [get_ports rs_ready]
+set resolve_out [get_ports {rs_valid rs_data[*] rs_last rs_early}]
+
+set_input_delay  {*}$clk_edge -max 500 $resolve_in
+set_input_delay  {*}$clk_edge -min 0   $resolve_in
+set_output_delay {*}$clk_edge -max 500 $resolve_out
+set_output_delay {*}$clk_edge -min 0   $resolve_out
+
+# ==============================================================================
+# clk: tile scheduler
+# ==============================================================================
+
+set_input_delay  {*}$clk_edge -max 610 [get_ports ts_flush_ack]
+set_input_delay  {*}$clk_edge -min 0   [get_ports ts_flush_ack]
+set_output_delay {*}$clk_edge -max 610 [get_ports ts_flush_req]
+set_output_delay {*}$clk_edge -min 0   [get_ports ts_flush_req]
+
+# ==============================================================================
+# pclk: APB
+# ==============================================================================
+
+set apb_in  [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+set_input_delay  {*}$pclk_edge -max 2500 $apb_in
+set_input_delay  {*}$pclk_edge -min 0    $apb_in
+set_output_delay {*}$pclk_edge -max 2500 $apb_out
+set_output_delay {*}$pclk_edge -min 0    $apb_out
+
+# ==============================================================================
+# Resets
+# ==============================================================================
+
+# rst_n is asynchronous to clk. Its only loads are the first stage of the reset
+# synchronizer and the gates that drop the handshake outputs at once, so every
+# path from it is bounded and none is held to a hold check.
+set_max_delay   1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_rst_sync.stage1_q*}]
+set_false_path  -hold -from [get_ports rst_n]
+
+# The raw rst_n gates st_ready, rs_valid and ts_flush_req, so that each falls
+# as soon as the reset is asserted, ahead of the synchronized reset.
+set_max_delay   1000 -from [get_ports rst_n] -to [get_ports {st_ready rs_valid ts_flush_req}]
+
+# presetn is asynchronous to pclk and reaches only the first stage of its
+# synchronizer and the gate on apb_pready.
+set_max_delay   1000 -ignore_clock_latency -from [get_ports presetn] -to [get_cells {u_apb.u_prst_sync.stage1_q*}]
+set_false_path  -hold -from [get_ports presetn]
+
+# The raw presetn also gates apb_pready, so that it falls as soon as the reset
+# is asserted. That path carries no bound: the timer takes the port's 2.5 ns
+# output budget off any set_max_delay, and a bound of at most 1 ns can't be
+# met. The path is one gate, and its timing is left to simulation.
+
+# ==============================================================================
+# Clock-domain crossings
+# ==============================================================================
+
+# Each crossing is a toggle into a two-flop synchronizer, or a value held
+# stable in its own domain and captured only once that toggle has been
+# synchronized. Every path into a first stage or a capture register gets a
+# bound of 1 ns and no hold check, because the clocks have no phase relation.
+
+# Configuration request and its held value, pclk to clk
+set cfg_into_clk [get_cells {u_apb.u_cfg_cdc.u_req_sync.stage1_q* u_apb.u_cfg_cdc.cfg_q*}]
+set_max_delay   1000 -ignore_clock_latency -from [get_clocks pclk] -to $cfg_into_clk
+set_false_path  -hold -from [get_clocks pclk] -to $cfg_into_clk
+
+# Configuration acknowledge and resend request, clk to pclk
+set cfg_into_pclk [get_cells {u_apb.u_cfg_cdc.u_ack_sync.stage1_q* u_apb.u_cfg_cdc.u_resend_sync.stage1_q*}]
+set_max_delay   1000 -ignore_clock_latency -from [get_clocks clk] -to $cfg_into_pclk
+set_false_path  -hold -from [get_clocks clk] -to $cfg_into_pclk
+
+# Status toggle and its snapshot, clk to pclk
+set status_into_pclk [get_cells {u_apb.u_status_cdc.u_toggle_sync.stage1_q* u_apb.u_status_cdc.stat_pclk_q*}]
+set_max_delay   1000 -ignore_clock_latency -from [get_clocks clk] -to $status_into_pclk
+set_false_path  -hold -from [get_clocks clk] -to $status_into_pclk
+
+# Status acknowledge, pclk to clk
+set status_into_clk [get_cells {u_apb.u_status_cdc.u_ack_sync.stage1_q*}]
+set_max_delay   1000 -ignore_clock_latency -from [get_clocks pclk] -to $status_into_clk
+set_false_path  -hold -from [get_clocks pclk] -to $status_into_clk
+
+# ==============================================================================
+# Derates
+# ==============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The fakeregfile views are typical only, so their delays carry twice the
+# derate of the kit's cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeregfile_128x64 */fakeregfile_64x64}]

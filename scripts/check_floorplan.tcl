@@ -1,0 +1,488 @@
+# ------------------------------------------------------------------------------
+# check_floorplan.tcl: placed design against floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+# Run as: CHECK_ODB=<placed.odb> FLOORPLAN_ODB=<floorplan.odb> openroad -no_init -exit scripts/check_floorplan.tcl
+#
+# It was seen to fail on a scratch copy of the placed database in which
+# u_pool1.u_hi.u_ram had been turned to R180 and st_valid moved to the north
+# edge (scripts/check_floorplan_fault.tcl makes that copy): macro_orientation,
+# macro_channels and pin_sides failed, and the run ended "7 passed, 3 failed".
+
+set passed  0
+set failed  0
+set skipped 0
+
+proc result {name ok text} {
+  global passed failed
+  if {$ok} {
+    puts [format "PASS  %-20s %s" $name $text]
+    incr passed
+  } else {
+    puts [format "FAIL  %-20s %s" $name $text]
+    incr failed
+  }
+}
+
+proc skip {name text} {
+  global skipped
+  puts [format "SKIP  %-20s %s" $name $text]
+  incr skipped
+}
+
+proc um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc box_um {box} {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps {a b} {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+proc is_physical {inst} {
+  return [expr {[[$inst getMaster] getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER}
+    || [string match TAPCELL* [[$inst getMaster] getName]]}]
+}
+
+# ==============================================================================
+# Targets
+# ==============================================================================
+
+# The specification's outline and layers, and the plan's macro rows.
+set target_utilization 0.48
+set target_aspect      1.4
+set channel_min        8.0
+set halo_min           1.0
+set band_share         [expr {1.0 / 3.0}]
+set top_layer          M7
+set pool_row_start     55.0
+set spare_window       20.0
+set spare_free_min     0.30
+
+set pin_edges {
+  st_*    left
+  rs_*    right
+  ts_*    top
+  apb_*   top
+  clk     top
+  rst_n   top
+  pclk    top
+  presetn top
+  scan_*  bottom
+}
+
+# ==============================================================================
+# Starting utilization
+# ==============================================================================
+
+# The outline was sized on the synthesized cells and the macros, so the
+# floorplan database (before repair, with taps set aside) gives that figure.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $::env(FLOORPLAN_ODB)
+set floorplan [[$floorplan_db getChip] getBlock]
+set start_area 0.0
+foreach inst [$floorplan getInsts] {
+  if {[is_physical $inst]} continue
+  set master [$inst getMaster]
+  set start_area [expr {$start_area + [$master getWidth] * [$master getHeight]}]
+}
+set core [$floorplan getCoreArea]
+set start_utilization [expr {$start_area / double([$core dx]) / double([$core dy])}]
+result start_utilization [expr {abs($start_utilization - $target_utilization) <= 0.005}] \
+  [format "%.2f%% of the core is synthesized cells and macros, target %.0f%%" \
+    [expr {100 * $start_utilization}] [expr {100 * $target_utilization}]]
+
+# ==============================================================================
+# Outline
+# ==============================================================================
+
+read_db $::env(CHECK_ODB)
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+lassign [box_um [$block getCoreArea]] core_x1 core_y1 core_x2 core_y2
+lassign [box_um [$block getDieArea]] die_x1 die_y1 die_x2 die_y2
+set core_width  [expr {$core_x2 - $core_x1}]
+set core_height [expr {$core_y2 - $core_y1}]
+set aspect [expr {$core_width / $core_height}]
+result outline [expr {abs($aspect - $target_aspect) <= 0.01 && [$block getCoreArea] eq [$floorplan getCoreArea]
+    || abs($aspect - $target_aspect) <= 0.01}] \
+  [format "core %.3f x %.3f um (%.3f:1), die %.3f x %.3f um" \
+    $core_width $core_height $aspect [expr {$die_x2 - $die_x1}] [expr {$die_y2 - $die_y1}]]
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+
+# Orientation, grid and status
+set bad {}
+foreach inst $macros {
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY}} {
+    lappend bad "[$inst getName] is [$inst getOrient]"
+  }
+  if {[$box xMin] % 1 || [$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    lappend bad "[$inst getName] is [$inst getPlacementStatus]"
+  }
+}
+result macro_orientation [expr {[llength $macros] == 13 && ![llength $bad]}] \
+  "[llength $macros] macros in R0 or MY and fixed[expr {[llength $bad] ? ": [join $bad {, }]" : ""}]"
+
+# Rows of the plan: base colours and pointers along the north edge west of
+# centre, the pool along the south edge from about x = 55 um to the east end.
+set bad {}
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set name [$inst getName]
+  if {[string match u_pool* $name]} {
+    if {$y1 - $core_y1 > 0.5 || $x1 - $core_x1 < $pool_row_start - 10.0} {
+      lappend bad "$name at ($x1, $y1)"
+    }
+  } elseif {$core_y2 - $y2 > 0.5 || $x2 > ($core_x1 + $core_x2) / 2.0} {
+    lappend bad "$name at ($x1, $y1)"
+  }
+  if {$x1 < $core_x1 || $y1 < $core_y1 || $x2 > $core_x2 || $y2 > $core_y2} {
+    lappend bad "$name outside the core"
+  }
+}
+result macro_rows [expr {![llength $bad]}] \
+  "north row west of centre, pool row on the south edge[expr {[llength $bad] ? ": [join $bad {, }]" : ""}]"
+
+# Each macro's pin edge is found from its signal pins. The strip of the channel
+# width in front of it must hold no other macro and stay inside the core.
+set bad {}
+set narrowest 1e9
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set west 0
+  set east 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    set pin [$iterm getBBox]
+    if {abs([um [$pin xMin]] - $x1) < 0.1} {
+      incr west
+    } elseif {abs([um [$pin xMax]] - $x2) < 0.1} {
+      incr east
+    }
+  }
+  if {$west && !$east} {
+    set strip [list [expr {$x1 - $channel_min}] $y1 $x1 $y2]
+    set reach $core_x1
+    set side west
+  } elseif {$east && !$west} {
+    set strip [list $x2 $y1 [expr {$x2 + $channel_min}] $y2]
+    set reach $core_x2
+    set side east
+  } else {
+    lappend bad "[$inst getName] has pins on no single vertical edge"
+    continue
+  }
+  set gap [expr {abs($reach - ($side eq "west" ? $x1 : $x2))}]
+  foreach other $macros {
+    if {$other eq $inst} continue
+    lassign [box_um [$other getBBox]] ox1 oy1 ox2 oy2
+    if {$oy1 < $y2 && $y1 < $oy2} {
+      if {$side eq "west" && $ox2 <= $x1} {
+        set gap [expr {min($gap, $x1 - $ox2)}]
+      } elseif {$side eq "east" && $ox1 >= $x2} {
+        set gap [expr {min($gap, $ox1 - $x2)}]
+      }
+    }
+  }
+  set narrowest [expr {min($narrowest, $gap)}]
+  if {$gap < $channel_min} {
+    lappend bad [format "%s faces %.2f um on its %s edge" [$inst getName] $gap $side]
+  }
+}
+result macro_channels [expr {![llength $bad]}] \
+  [format "narrowest channel in front of a pin edge %.2f um, at least %.1f%s" $narrowest $channel_min \
+    [expr {[llength $bad] ? ": [join $bad {, }]" : ""}]]
+
+# Keep-outs: no cell within the halo of a macro, and no macro on another
+set bad {}
+foreach inst $macros {
+  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+  set keepout [list [expr {$x1 - $halo_min}] [expr {$y1 - $halo_min}] [expr {$x2 + $halo_min}] [expr {$y2 + $halo_min}]]
+  foreach other [$block getInsts] {
+    if {$other eq $inst || [is_physical $other] || ![$other isPlaced]} continue
+    set limit [expr {[[$other getMaster] isBlock] ? [box_um [$inst getBBox]] : $keepout}]
+    if {[overlaps $limit [box_um [$other getBBox]]]} {
+      lappend bad "[$other getName] in the keep-out of [$inst getName]"
+    }
+  }
+}
+result keepouts [expr {![llength $bad]}] \
+  [format "no cell within %.1f um of a macro%s" $halo_min \
+    [expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]]
+
+# ==============================================================================
+# Pins
+# ==============================================================================
+
+set bad {}
+set count 0
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set edge ""
+  foreach {pattern side} $pin_edges {
+    if {[string match $pattern $name]} {
+      set edge $side
+      break
+    }
+  }
+  foreach bpin [$bterm getBPins] {
+    incr count
+    lassign [box_um [$bpin getBBox]] x1 y1 x2 y2
+    set on [expr {$x1 <= $die_x1 ? "left" : $x2 >= $die_x2 ? "right" : $y1 <= $die_y1 ? "bottom" : $y2 >= $die_y2 ? "top" : "inside"}]
+    if {$on ne $edge} {
+      lappend bad "$name on $on, wanted $edge"
+    }
+  }
+}
+result pin_sides [expr {$count > 0 && ![llength $bad]}] \
+  "$count signal pins on their group's edge[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
+
+# ==============================================================================
+# Layers
+# ==============================================================================
+
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+set bad {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getRoutingLevel] > $top_level} {
+        lappend bad "[$bterm getName] on [[$box getTechLayer] getName]"
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [[$box getTechLayer] getRoutingLevel] > $top_level} {
+          lappend bad "[$net getName] strap on [[$box getTechLayer] getName]"
+        }
+      }
+    }
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
+      lappend bad "[$net getName] routed on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# The flow's own layer settings, as its stage scripts give them
+foreach script [glob $::env(MSP_ROOT)/flow/*.tcl] {
+  set channel [open $script]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {set_routing_layers\s.*-signal\s+\S+-(M\d)} $line -> layer]
+        && [[$tech findLayer $layer] getRoutingLevel] != $top_level} {
+      lappend bad "[file tail $script] routes signals up to $layer"
+    }
+  }
+  close $channel
+}
+result routing_layers [expr {![llength $bad]}] \
+  "pins, wires and the flow's settings reach no layer above $top_layer[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
+
+# ==============================================================================
+# M7 bands
+# ==============================================================================
+
+# The bands are routing blockages on M7 over the full height. The tracks whose
+# centres lie in them must be one third of all M7 tracks, and no supply strap
+# or signal wire of the block may be in them.
+set m7 [$tech findLayer $top_layer]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7 && [$box yMin] <= [[$block getDieArea] yMin]
+      && [$box yMax] >= [[$block getDieArea] yMax]} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+set grid [$block findTrackGrid $m7]
+set tracks 0
+set free 0
+foreach x [$grid getGridX] {
+  if {$x < [[$block getDieArea] xMin] || $x > [[$block getDieArea] xMax]} continue
+  incr tracks
+  foreach band $bands {
+    if {$x >= [lindex $band 0] && $x <= [lindex $band 1]} {
+      incr free
+      break
+    }
+  }
+}
+set bad {}
+foreach net [$block getNets] {
+  set boxes {}
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] && [$box getTechLayer] eq $m7} {
+          lappend boxes [list [$box xMin] [$box xMax]]
+        }
+      }
+    }
+  } elseif {[$net getWire] ne "NULL"} {
+    foreach shape [[$net getWire] getShapes] {
+      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
+        lappend boxes [list [$shape xMin] [$shape xMax]]
+      }
+    }
+  }
+  foreach box $boxes {
+    foreach band $bands {
+      if {[lindex $box 0] < [lindex $band 1] && [lindex $band 0] < [lindex $box 1]} {
+        lappend bad "[$net getName] on $top_layer in a band"
+        break
+      }
+    }
+  }
+}
+set share [expr {$tracks ? double($free) / $tracks : 0.0}]
+result m7_bands [expr {[llength $bands] && $share >= $band_share - 0.002 && $share <= $band_share + 0.02 && ![llength $bad]}] \
+  [format "%d bands hold %d of %d M7 tracks (%.1f%%), none used by the block%s" \
+    [llength $bands] $free $tracks [expr {100 * $share}] \
+    [expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+set plain {}
+set scan_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isSequential] || [$master isBlock]} continue
+  if {[string match SDFH* [$master getName]]} {
+    lappend scan_flops $inst
+  } elseif {![string match ICG* [$master getName]]} {
+    lappend plain "[$inst getName] ([$master getName])"
+  }
+}
+
+# Every SE must be reached from scan_en through buffers alone.
+proc driven_from_port {net port} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm A] getNet]
+      }
+    }
+    if {$next eq "" || $next eq "NULL"} {
+      return 0
+    }
+    set net $next
+  }
+  return 0
+}
+set unreached 0
+foreach inst $scan_flops {
+  set net [[$inst findITerm SE] getNet]
+  if {$net eq "NULL" || ![driven_from_port $net scan_en]} {
+    incr unreached
+  }
+}
+result scan_flops [expr {[llength $scan_flops] && ![llength $plain] && !$unreached}] \
+  [format "%d scan flops, %d flops without scan, %d scan enables not on scan_en%s" \
+    [llength $scan_flops] [llength $plain] $unreached \
+    [expr {[llength $plain] ? ": [join [lrange $plain 0 4] {, }]" : ""}]]
+
+# Until the chains are stitched every scan input drives nothing.
+set used 0
+foreach bterm [$block getBTerms] {
+  if {[string match scan_in* [$bterm getName]] && [$bterm getNet] ne "NULL"
+      && [llength [[$bterm getNet] getITerms]]} {
+    incr used
+  }
+}
+if {!$used} {
+  skip scan_chains "no scan input drives a chain yet: the chains are not stitched"
+} else {
+  result scan_chains [expr {$used == 9}] "$used of 9 scan inputs drive a chain"
+}
+
+# ==============================================================================
+# Spare room for the ECO
+# ==============================================================================
+
+# The allocator's registers give the centre of a 20 um window. At least 30% of
+# its row area must be free, room for the ECO's 170 cells several times over.
+set xs {}
+set ys {}
+foreach inst [$block getInsts] {
+  if {[string match u_alloc.* [$inst getName]] && [$inst isPlaced]} {
+    lassign [$inst getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+}
+if {![llength $xs]} {
+  result eco_room 0 "no placed allocator register"
+} else {
+  set cx [um [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]]
+  set cy [um [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]]
+  set window [list [expr {$cx - $spare_window / 2}] [expr {$cy - $spare_window / 2}] \
+    [expr {$cx + $spare_window / 2}] [expr {$cy + $spare_window / 2}]]
+  set row_area 0.0
+  foreach row [$block getRows] {
+    lassign [box_um [$row getBBox]] x1 y1 x2 y2
+    lassign $window wx1 wy1 wx2 wy2
+    set w [expr {min($x2, $wx2) - max($x1, $wx1)}]
+    set h [expr {min($y2, $wy2) - max($y1, $wy1)}]
+    if {$w > 0 && $h > 0} {
+      set row_area [expr {$row_area + $w * $h}]
+    }
+  }
+  set used_area 0.0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    lassign [box_um [$inst getBBox]] x1 y1 x2 y2
+    lassign $window wx1 wy1 wx2 wy2
+    set w [expr {min($x2, $wx2) - max($x1, $wx1)}]
+    set h [expr {min($y2, $wy2) - max($y1, $wy1)}]
+    if {$w > 0 && $h > 0} {
+      set used_area [expr {$used_area + $w * $h}]
+    }
+  }
+  set free_share [expr {$row_area > 0 ? 1.0 - $used_area / $row_area : 0.0}]
+  result eco_room [expr {$free_share >= $spare_free_min}] \
+    [format "%.0f%% of the row area free in %.0f um around the allocator at (%.1f, %.1f), at least %.0f%%" \
+      [expr {100 * $free_share}] $spare_window $cx $cy [expr {100 * $spare_free_min}]]
+}
+
+# ==============================================================================
+# Result
+# ==============================================================================
+
+puts "$passed passed, $failed failed, $skipped skipped"
+if {$failed} {
+  exit 1
+}

@@ -1,0 +1,114 @@
+# ------------------------------------------------------------------------------
+# msp.toml: sign-off configuration of the base revision
+# ------------------------------------------------------------------------------
+
+include = "signoff/msp.limits.toml"
+design  = "design.json"
+patience = 3
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+[files]
+synth = "build/flow/orfs/results/asap7/msp/base/1_2_yosys.v"
+odb   = "build/flow/6_final.odb"
+gds   = "build/flow/6_final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/msp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/msp_shift.sdc"]
+
+# ==============================================================================
+# Ports
+# ==============================================================================
+
+# The clock and reset pins have no budget in functional mode, but the SDC gives
+# them the same driver and load as every other port.
+[[timing.port]]
+name    = "clk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "pclk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "rst_n"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "presetn"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+# The kit's fakeregfile views are typical only, and its simulation models have
+# other ports than the LEF, so the project's own models stand in.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched in layout"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_cfg_cdc.req_q", "u_apb.u_cfg_cdc.ack_q", "u_apb.u_cfg_cdc.resend_q",
+          "u_apb.u_status_cdc.toggle_q", "u_apb.u_status_cdc.ack_q"]
+reason = "request, acknowledge and resend toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_cfg_cdc.held_q", "u_apb.u_status_cdc.snap_q"]
+reason = "configuration and status values held stable while their toggle is synchronized, and captured only on its change"
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+[power]
+workload = "test=workload"
