@@ -7,7 +7,6 @@ module msp_stamp_forward (
   input  logic         rst,
   input  logic         run,
   input  logic         replay,
-  input  logic         replay_park,
 
   // From S1
   input  logic         s1_valid,
@@ -25,7 +24,6 @@ module msp_stamp_forward (
 
   // S3 pass of this cycle
   input  logic         s3_free,
-  input  logic         s3_issue,
   input  logic [7:0]   s3_bw,
   input  logic [255:0] s3_color,
   input  logic [7:0]   s3_grant,
@@ -97,7 +95,8 @@ module msp_stamp_forward (
   end
 
   // First cycle after the read, and matches against the stages ahead. While
-  // the stamp waits here the matches move down with the stamps ahead.
+  // the stamp waits here the matches move down with the stamps ahead. A
+  // stage that holds no pass has no lanes set, so a match on it is idle.
   always_ff @(posedge clk) begin
     if (rst) begin
       first_q <= '0;
@@ -106,21 +105,16 @@ module msp_stamp_forward (
     end
   end
 
-  // On the first two replay edges the stamp ahead in the ring is a parked
-  // one that has not replayed yet, so nothing is forwarded from it.
+  // A replayed stamp may match a parked one ahead of it in the ring, which
+  // is harmless because S3 makes no pass until the replay has ended.
   always_ff @(posedge clk) begin
-    if (replay_park) begin
-      match3_q <= '0;
-      match4_q <= '0;
-      match5_q <= '0;
-      matchc_q <= '0;
-    end else if (s2_accept) begin
+    if (s2_accept) begin
       match3_q <= {8{s1_match[0]}};
       match4_q <= {8{s1_match[1]}};
       match5_q <= {8{s1_match[2]}};
       matchc_q <= {8{s1_match[3]}};
     end else begin
-      match4_q <= match3_q & {8{s3_issue}};
+      match4_q <= match3_q;
       match5_q <= match4_q;
       matchc_q <= match5_q;
     end

@@ -29,7 +29,6 @@ module msp_stamp_read (
   input  logic         s3_valid,
   input  logic [6:0]   s3_addr,
   input  logic         s3_free,
-  input  logic         s3_issue,
   input  logic         s4_valid,
   input  logic [6:0]   s4_addr,
   input  logic         s5_valid,
@@ -107,7 +106,7 @@ module msp_stamp_read (
   assign same_s5 = s5_valid & (addr_q == s5_addr);
 
   assign s1_match[0] = (s3_free | replay) ? same_s2 : same_s3;
-  assign s1_match[1] = same_s3 & s3_issue;
+  assign s1_match[1] = same_s3;
   assign s1_match[2] = same_s4;
   assign s1_match[3] = same_s5;
 

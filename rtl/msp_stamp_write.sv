@@ -57,6 +57,8 @@ module msp_stamp_write (
   logic         last_q;
   logic [7:0]   bw_q;
   logic [7:0]   new_q;
+  logic [7:0]   mask_q;
+  logic [7:0]   mask_next;
   logic [255:0] color_q;
   logic [63:0]  ptr_q;
 
@@ -84,6 +86,26 @@ module msp_stamp_write (
       last_q  <= s4_last & s4_valid;
       bw_q    <= s4_bw;
       new_q   <= s4_new;
+    end
+  end
+
+  // A bank that S5 does not write keeps its mask all ones, so the
+  // write-back of a resolve pass needs no mux on the mask pins.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (init_we || ~|s4_bw[2*bank +: 2]) begin
+        mask_next[2*bank +: 2] = 2'b11;
+      end else begin
+        mask_next[2*bank +: 2] = s4_bw[2*bank +: 2];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mask_q <= '1;
+    end else begin
+      mask_q <= mask_next;
     end
   end
 
@@ -126,7 +148,7 @@ module msp_stamp_write (
       base_wr_en[bank] = bw_q[2*bank] | bw_q[2*bank+1];
     end
     for (int lane = 0; lane < 8; lane++) begin
-      base_wr_mask[32*lane +: 32] = {32{bw_q[lane]}};
+      base_wr_mask[32*lane +: 32] = {32{mask_q[lane]}};
       ptr_wr_mask[8*lane +: 8]    = {8{new_q[lane]}};
     end
   end

@@ -26,7 +26,6 @@ module msp_tile_ctrl (
   output logic        issue_en,
   output logic        tile_open,
   output logic        replay,
-  output logic        replay_park,
   output logic        init_we,
   output logic [6:0]  init_addr,
   output logic        pool_clear,
@@ -82,6 +81,8 @@ module msp_tile_ctrl (
   logic        acked;
   logic        request_set;
   logic        pass_end;
+  logic        to_resolve;
+  logic        to_flush;
 
   // ==========================================================================
   // Flush request
@@ -109,6 +110,12 @@ module msp_tile_ctrl (
   // ==========================================================================
   // Phase
   // ==========================================================================
+  // Starts of a pass, kept free of the acknowledge port so that its late
+  // arrival reaches only the phase and request flops.
+  assign to_resolve = ((phase_q == ACCUMULATE) && last_commit && !flush_req_q)
+                   || ((phase_q == FLUSH_PASS) && resolve_done && final_pending_q);
+  assign to_flush   = (phase_q == FLUSH_DRAIN) && drained;
+
   always_comb begin
     phase_next = phase_q;
     case (phase_q)
@@ -127,12 +134,10 @@ module msp_tile_ctrl (
           phase_next = FLUSH_DRAIN;
         end else if (exhausted) begin
           phase_next = STALL;
+        end else if (to_resolve) begin
+          phase_next = RESOLVE_START;
         end else if (last_commit) begin
-          if (flush_req_q) begin
-            phase_next = STALL;
-          end else begin
-            phase_next = RESOLVE_START;
-          end
+          phase_next = STALL;
         end
       end
       STALL: begin
@@ -141,7 +146,7 @@ module msp_tile_ctrl (
         end
       end
       FLUSH_DRAIN: begin
-        if (drained) begin
+        if (to_flush) begin
           phase_next = FLUSH_START;
         end
       end
@@ -149,7 +154,7 @@ module msp_tile_ctrl (
         phase_next = FLUSH_PASS;
       end
       FLUSH_PASS: begin
-        if (resolve_done && final_pending_q) begin
+        if (to_resolve) begin
           phase_next = RESOLVE_START;
         end else if (resolve_done) begin
           phase_next = FLUSH_REPLAY_1;
@@ -194,8 +199,7 @@ module msp_tile_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       clear_colour_q <= '0;
-    end else if ((phase_q == INIT_WAIT && cfg_loaded) ||
-                 (phase_q != RESOLVE_START && phase_next == RESOLVE_START)) begin
+    end else if ((phase_q == INIT_WAIT && cfg_loaded) || to_resolve) begin
       clear_colour_q <= cfg_clear_colour;
     end
   end
@@ -224,7 +228,7 @@ module msp_tile_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_active_q <= 1'b0;
-    end else if (phase_next == FLUSH_START || phase_next == RESOLVE_START) begin
+    end else if (to_flush || to_resolve) begin
       pass_active_q <= 1'b1;
     end else if (resolve_done) begin
       pass_active_q <= 1'b0;
@@ -268,11 +272,9 @@ module msp_tile_ctrl (
             && (phase_q != FLUSH_REPLAY_3);
 
   // S1 to S3 turn as a ring at the end of each replay cycle
-  assign replay      = (phase_q == FLUSH_REPLAY_1)
-                    || (phase_q == FLUSH_REPLAY_2)
-                    || (phase_q == FLUSH_REPLAY_3);
-  assign replay_park = (phase_q == FLUSH_REPLAY_1)
-                    || (phase_q == FLUSH_REPLAY_2);
+  assign replay = (phase_q == FLUSH_REPLAY_1)
+               || (phase_q == FLUSH_REPLAY_2)
+               || (phase_q == FLUSH_REPLAY_3);
 
   assign init_we   = (phase_q == INIT_SWEEP);
   assign init_addr = sweep_addr_q;

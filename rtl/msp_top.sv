@@ -68,7 +68,6 @@ module msp_top #(
   logic        issue_en;
   logic        tile_open;
   logic        replay;
-  logic        replay_park;
   logic        init_we;
   logic [6:0]  init_addr;
   logic        pool_clear;
@@ -245,7 +244,6 @@ module msp_top #(
     .issue_en         (issue_en),
     .tile_open        (tile_open),
     .replay           (replay),
-    .replay_park      (replay_park),
     .init_we          (init_we),
     .init_addr        (init_addr),
     .pool_clear       (pool_clear),
@@ -308,7 +306,6 @@ module msp_top #(
     .s3_valid        (s3_valid),
     .s3_addr         (s3_addr),
     .s3_free         (s3_free),
-    .s3_issue        (s3_issue),
     .s4_valid        (s4_valid),
     .s4_addr         (s4_addr),
     .s5_valid        (s5_valid),
@@ -331,7 +328,6 @@ module msp_top #(
     .rst          (rst),
     .run          (run),
     .replay       (replay),
-    .replay_park  (replay_park),
     .s1_valid     (s1_valid),
     .s1_addr      (s1_addr),
     .s1_cov       (s1_cov),
@@ -343,7 +339,6 @@ module msp_top #(
     .ptr_rdata    (ptr_rdata),
     .flag_row     (flag_row),
     .s3_free      (s3_free),
-    .s3_issue     (s3_issue),
     .s3_bw        (pass_bw),
     .s3_color     (s3_color),
     .s3_grant     (alloc_grant),
@@ -509,8 +504,9 @@ module msp_top #(
   assign state_rd_addr = pass_active ? resolve_rd_addr   : stamp_rd_addr;
   assign flag_rd_addr  = pass_active ? resolve_flag_addr : stamp_rd_addr;
 
-  // The write-back of a pass and the S5 writes never meet: the pipeline is
-  // drained before a pass starts.
+  // The write-back of a pass and the S5 writes never meet, because the
+  // pipeline is drained before a pass starts. S5 holds every mask bit high
+  // while it does not write, which serves the write-back's full words.
   msp_rf128x64 u_base0 (
     .clk     (clk),
     .rd_en   (state_rd_en),
@@ -519,7 +515,7 @@ module msp_top #(
     .wr_en   (resolve_wb_en[0] | stamp_base_wr_en[0]),
     .wr_addr (resolve_wb_en[0] ? resolve_wb_addr        : stamp_base_wr_addr),
     .wr_data (resolve_wb_en[0] ? resolve_wb_data[63:0]  : stamp_base_wr_data[63:0]),
-    .wr_mask (resolve_wb_en[0] ? 64'hFFFF_FFFF_FFFF_FFFF : stamp_base_wr_mask[63:0])
+    .wr_mask (stamp_base_wr_mask[63:0])
   );
 
   msp_rf128x64 u_base1 (
@@ -530,7 +526,7 @@ module msp_top #(
     .wr_en   (resolve_wb_en[1] | stamp_base_wr_en[1]),
     .wr_addr (resolve_wb_en[1] ? resolve_wb_addr          : stamp_base_wr_addr),
     .wr_data (resolve_wb_en[1] ? resolve_wb_data[127:64]  : stamp_base_wr_data[127:64]),
-    .wr_mask (resolve_wb_en[1] ? 64'hFFFF_FFFF_FFFF_FFFF   : stamp_base_wr_mask[127:64])
+    .wr_mask (stamp_base_wr_mask[127:64])
   );
 
   msp_rf128x64 u_base2 (
@@ -541,7 +537,7 @@ module msp_top #(
     .wr_en   (resolve_wb_en[2] | stamp_base_wr_en[2]),
     .wr_addr (resolve_wb_en[2] ? resolve_wb_addr          : stamp_base_wr_addr),
     .wr_data (resolve_wb_en[2] ? resolve_wb_data[191:128] : stamp_base_wr_data[191:128]),
-    .wr_mask (resolve_wb_en[2] ? 64'hFFFF_FFFF_FFFF_FFFF   : stamp_base_wr_mask[191:128])
+    .wr_mask (stamp_base_wr_mask[191:128])
   );
 
   msp_rf128x64 u_base3 (
@@ -552,7 +548,7 @@ module msp_top #(
     .wr_en   (resolve_wb_en[3] | stamp_base_wr_en[3]),
     .wr_addr (resolve_wb_en[3] ? resolve_wb_addr          : stamp_base_wr_addr),
     .wr_data (resolve_wb_en[3] ? resolve_wb_data[255:192] : stamp_base_wr_data[255:192]),
-    .wr_mask (resolve_wb_en[3] ? 64'hFFFF_FFFF_FFFF_FFFF   : stamp_base_wr_mask[255:192])
+    .wr_mask (stamp_base_wr_mask[255:192])
   );
 
   msp_rf128x64 u_ptr (
