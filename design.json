@@ -11,6 +11,7 @@
     "rtl/msp_apb.sv",
     "rtl/msp_alloc.sv",
     "rtl/msp_resolve_sched.sv",
+    "rtl/msp_resolve_filter.sv",
     "rtl/msp_resolve_lane.sv",
     "rtl/msp_resolve_gearbox.sv",
     "rtl/msp_resolve_skid.sv",
