@@ -68,8 +68,8 @@ module msp_resolve_sched #(
   always_comb begin
     for (int i = 0; i < 16; i++) begin
       clash[i] = 1'b0;
-      for (int j = 0; j < i; j++) begin
-        if (i - j < LANES) begin
+      for (int j = 0; j < 16; j++) begin
+        if (j < i && i - j < LANES) begin
           clash[i] = clash[i] | (pool_read[j] & |(bank_hot[i] & bank_hot[j]));
         end
       end
@@ -82,8 +82,8 @@ module msp_resolve_sched #(
     for (int i = 0; i < 16; i++) begin
       logic blocked;
       blocked = 1'b0;
-      for (int j = 0; j <= i; j++) begin
-        if (i - j < LANES) begin
+      for (int j = 0; j < 16; j++) begin
+        if (j <= i && i - j < LANES) begin
           blocked = blocked | clash[j];
         end
       end
