@@ -27,8 +27,9 @@ module msp_resolve_sched #(
   localparam int LANES = RESOLVE_LANES;
 
   // Window
-  // Pending pixels form a run that ends at index 7, so index i lies within
-  // LANES of the first pending one exactly when index i - LANES is not pending.
+  // Pending pixels form a run that ends at index 7, and the first pending
+  // pixel is index 8 when none is left. Index i therefore lies within LANES of
+  // the first pending pixel exactly when index i - LANES is not pending.
   logic [15:0] in_window;
 
   always_comb begin
