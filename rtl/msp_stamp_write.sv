@@ -33,8 +33,8 @@ module msp_stamp_write (
   output logic [63:0]  ptr_wr_mask,
 
   // Split flags
-  output logic         flag_wr_en,
-  output logic [6:0]   flag_wr_addr,
+  output logic [7:0]   flag_wr_row_low,
+  output logic [15:0]  flag_wr_row_high,
   output logic [7:0]   flag_wr_set,
   output logic [7:0]   flag_wr_clr,
 
@@ -61,6 +61,8 @@ module msp_stamp_write (
   logic [7:0]   mask_next;
   logic [255:0] color_q;
   logic [63:0]  ptr_q;
+  logic [7:0]   row_low_q;
+  logic [15:0]  row_high_q;
 
   logic [7:0]   c_bw_q;
   logic [7:0]   c_new_q;
@@ -120,6 +122,17 @@ module msp_stamp_write (
     ptr_q <= s4_ptr;
   end
 
+  // Split-flag row, decoded here in two one-hot groups because the address
+  // would otherwise fan out to the write enables of all 1,024 flags.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_low_q <= '0;
+    end else begin
+      row_low_q <= (8'd1 << s4_addr[2:0]) & {8{s4_valid & ~init_we}};
+    end
+    row_high_q <= 16'd1 << s4_addr[6:3];
+  end
+
   // ==========================================================================
   // Last commit, a forwarding source for one more cycle
   // ==========================================================================
@@ -160,10 +173,10 @@ module msp_stamp_write (
   assign ptr_wr_addr = addr_q;
   assign ptr_wr_data = ptr_q;
 
-  assign flag_wr_en   = valid_q;
-  assign flag_wr_addr = addr_q;
-  assign flag_wr_set  = new_q;
-  assign flag_wr_clr  = bw_q;
+  assign flag_wr_row_low  = row_low_q;
+  assign flag_wr_row_high = row_high_q;
+  assign flag_wr_set      = new_q;
+  assign flag_wr_clr      = bw_q;
 
   assign s5_valid    = valid_q;
   assign s5_addr     = addr_q;

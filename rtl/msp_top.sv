@@ -189,8 +189,8 @@ module msp_top #(
   logic [6:0]   ptr_wr_addr;
   logic [63:0]  ptr_wr_data;
   logic [63:0]  ptr_wr_mask;
-  logic         flag_wr_en;
-  logic [6:0]   flag_wr_addr;
+  logic [7:0]   flag_wr_row_low;
+  logic [15:0]  flag_wr_row_high;
   logic [7:0]   flag_wr_set;
   logic [7:0]   flag_wr_clr;
   logic         s5_valid;
@@ -458,41 +458,41 @@ module msp_top #(
   // S5 write registers
   // ==========================================================================
   msp_stamp_write u_stamp_write (
-    .clk          (clk),
-    .rst          (rst),
-    .s4_valid     (s4_valid),
-    .s4_addr      (s4_addr),
-    .s4_last      (s4_last),
-    .s4_bw        (s4_bw),
-    .s4_new       (s4_new),
-    .s4_color     (s4_color),
-    .s4_ptr       (s4_ptr),
-    .init_we      (init_we),
-    .init_addr    (init_addr),
-    .clear_colour (clear_colour),
-    .base_wr_en   (stamp_base_wr_en),
-    .base_wr_addr (stamp_base_wr_addr),
-    .base_wr_data (stamp_base_wr_data),
-    .base_wr_mask (stamp_base_wr_mask),
-    .ptr_wr_en    (ptr_wr_en),
-    .ptr_wr_addr  (ptr_wr_addr),
-    .ptr_wr_data  (ptr_wr_data),
-    .ptr_wr_mask  (ptr_wr_mask),
-    .flag_wr_en   (flag_wr_en),
-    .flag_wr_addr (flag_wr_addr),
-    .flag_wr_set  (flag_wr_set),
-    .flag_wr_clr  (flag_wr_clr),
-    .s5_valid     (s5_valid),
-    .s5_addr      (s5_addr),
-    .s5_bw        (s5_bw),
-    .s5_new       (s5_new),
-    .s5_color     (s5_color),
-    .s5_ptr       (s5_ptr),
-    .last_commit  (last_commit),
-    .c_bw         (c_bw),
-    .c_new        (c_new),
-    .c_color      (c_color),
-    .c_ptr        (c_ptr)
+    .clk              (clk),
+    .rst              (rst),
+    .s4_valid         (s4_valid),
+    .s4_addr          (s4_addr),
+    .s4_last          (s4_last),
+    .s4_bw            (s4_bw),
+    .s4_new           (s4_new),
+    .s4_color         (s4_color),
+    .s4_ptr           (s4_ptr),
+    .init_we          (init_we),
+    .init_addr        (init_addr),
+    .clear_colour     (clear_colour),
+    .base_wr_en       (stamp_base_wr_en),
+    .base_wr_addr     (stamp_base_wr_addr),
+    .base_wr_data     (stamp_base_wr_data),
+    .base_wr_mask     (stamp_base_wr_mask),
+    .ptr_wr_en        (ptr_wr_en),
+    .ptr_wr_addr      (ptr_wr_addr),
+    .ptr_wr_data      (ptr_wr_data),
+    .ptr_wr_mask      (ptr_wr_mask),
+    .flag_wr_row_low  (flag_wr_row_low),
+    .flag_wr_row_high (flag_wr_row_high),
+    .flag_wr_set      (flag_wr_set),
+    .flag_wr_clr      (flag_wr_clr),
+    .s5_valid         (s5_valid),
+    .s5_addr          (s5_addr),
+    .s5_bw            (s5_bw),
+    .s5_new           (s5_new),
+    .s5_color         (s5_color),
+    .s5_ptr           (s5_ptr),
+    .last_commit      (last_commit),
+    .c_bw             (c_bw),
+    .c_new            (c_new),
+    .c_color          (c_color),
+    .c_ptr            (c_ptr)
   );
 
   // ==========================================================================
@@ -563,15 +563,15 @@ module msp_top #(
   );
 
   msp_split_flags u_flags (
-    .clk     (clk),
-    .rst     (rst),
-    .clear   (flag_clear),
-    .wr_en   (flag_wr_en),
-    .wr_addr (flag_wr_addr),
-    .wr_set  (flag_wr_set),
-    .wr_clr  (flag_wr_clr),
-    .rd_addr (flag_rd_addr),
-    .rd_row  (flag_row)
+    .clk         (clk),
+    .rst         (rst),
+    .clear       (flag_clear),
+    .wr_row_low  (flag_wr_row_low),
+    .wr_row_high (flag_wr_row_high),
+    .wr_set      (flag_wr_set),
+    .wr_clr      (flag_wr_clr),
+    .rd_addr     (flag_rd_addr),
+    .rd_row      (flag_row)
   );
 
   // ==========================================================================
