@@ -9,7 +9,7 @@ CFLAGS  := -O2 -mcx16 -pthread
 THREADS ?= 4
 LIMIT   ?= 300
 
-MODELS := flush_handshake
+MODELS := flush_handshake stamp_pipeline
 
 # Plan variants: model, constant set true, message the checker must report
 VARIANTS := \
@@ -17,7 +17,9 @@ VARIANTS := \
   flush_handshake:EXHAUST_LEVEL:request_low_during_a_resolve_pass \
   flush_handshake:ECO_UNMASKED:request_low_during_a_resolve_pass \
   flush_handshake:FINAL_ON_LAST:request_low_during_a_resolve_pass \
-  flush_handshake:NO_TILE_CLOSE:stamp_of_the_next_tile_left_the_input_buffer
+  flush_handshake:NO_TILE_CLOSE:stamp_of_the_next_tile_left_the_input_buffer \
+  stamp_pipeline:READ_FROM_S0:free_of_a_slot_that_is_already_free \
+  stamp_pipeline:NO_HELD_MERGE:slot_leaked_or_free_while_owned
 
 RUMUR_FLAGS := --deadlock-detection off --colour off
 
