@@ -38,10 +38,14 @@
   ],
   "bench": {
     "top": "msp_tb",
-    "files": ["tb/msp_tb.sv"],
+    "files": ["tb/msp_ref_model.sv", "tb/msp_tb_source.sv", "tb/msp_tb.sv"],
     "inc": [],
     "data": [],
-    "plusargs": ["+test=smoke"]
+    "timescale": "1ns/1ps",
+    "seconds": 10,
+    "plusargs": ["+test=workload", "+test=unsplit", "+test=splits", "+test=exhaust", "+test=same_addr",
+                 "+test=next_tile", "+test=backpressure", "+test=clk_reset", "+test=pclk_reset", "+test=apb",
+                 "+test=random +seed=1", "+test=random +seed=2"]
   },
   "spec": "doc/spec.rst",
   "model": "tb/msp_ref_model.sv",
