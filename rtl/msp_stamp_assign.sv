@@ -8,6 +8,7 @@ module msp_stamp_assign (
   input  logic         run,
   input  logic         issue_en,
   input  logic         replay,
+  input  logic         pool_clear,
 
   // From S2
   input  logic         s2_valid,
@@ -74,6 +75,17 @@ module msp_stamp_assign (
   logic         done;
   logic         load;
 
+  // Occupancy of each pool bank, mirrored from the allocator's boundary
+  logic [3:0][6:0] free_count_q;
+  logic [3:0]      bank_ready_q;
+  logic [3:0][6:0] free_count_next;
+  logic [3:0]      bank_ready_next;
+  logic [3:0]      old_banks;
+  logic            old_clash;
+  logic [3:0]      open_banks;
+  logic [3:0]      new_count;
+  logic [2:0]      open_count;
+
   // ==========================================================================
   // Classification of the stamp arriving from S2
   // ==========================================================================
@@ -103,9 +115,82 @@ module msp_stamp_assign (
 
   assign new_left = new_q & ~alloc_grant;
   assign old_left = old_q & ~alloc_pass_old;
-  assign done     = s3_issue & ~|(new_left | old_left);
-  assign s3_free  = run & (~valid_q | done);
-  assign load     = s3_free | replay;
+
+  // ==========================================================================
+  // Last pass of the stamp, from registered state only
+  // ==========================================================================
+  // Every payload register of S0 to S3 is enabled by this decision, so it is
+  // made without the allocator's grants. Each owned lane takes its bank when
+  // no other owned lane shares it, and each new lane finds a bank when there
+  // are at least as many banks left open as new lanes, because a lane's
+  // search wraps over all four banks.
+  always_comb begin
+    old_banks = '0;
+    old_clash = 1'b0;
+    new_count = '0;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (old_q[lane]) begin
+        old_clash = old_clash | old_banks[ptr_q[8*lane+6 +: 2]];
+        old_banks[ptr_q[8*lane+6 +: 2]] = 1'b1;
+      end
+      new_count = new_count + 4'(new_q[lane]);
+    end
+    open_banks = bank_ready_q & ~old_banks;
+    open_count = 3'(open_banks[0]) + 3'(open_banks[1]) + 3'(open_banks[2]) + 3'(open_banks[3]);
+  end
+
+  assign done    = s3_issue & ~old_clash & (new_count <= 4'(open_count));
+  assign s3_free = run & (~valid_q | done);
+  assign load    = s3_free | replay;
+
+  // Free slots per bank, counted like the allocator's maps: a grant takes
+  // one, a free returns one from the next cycle on, the pool-clear refills.
+  // A bank takes at most one grant per pass, and the grant arrives late, so
+  // both outcomes are prepared and the grant selects one.
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      logic [3:0] freed;
+      logic       granted;
+      logic [6:0] kept;
+      logic [6:0] taken;
+
+      freed   = '0;
+      granted = 1'b0;
+      for (int lane = 0; lane < 8; lane++) begin
+        freed   = freed + 4'(alloc_free_valid[lane] && ptr_q[8*lane+6 +: 2] == 2'(bank));
+        granted = granted | (alloc_grant[lane] && alloc_grant_ptr[8*lane+6 +: 2] == 2'(bank));
+      end
+      kept  = free_count_q[bank] + 7'(freed);
+      taken = kept - 7'd1;
+
+      if (granted) begin
+        free_count_next[bank] = taken;
+        bank_ready_next[bank] = |taken;
+      end else begin
+        free_count_next[bank] = kept;
+        bank_ready_next[bank] = |kept;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int bank = 0; bank < 4; bank++) begin
+      if (rst || pool_clear) begin
+        free_count_q[bank] <= 7'd64;
+        bank_ready_q[bank] <= 1'b1;
+      end else begin
+        free_count_q[bank] <= free_count_next[bank];
+        bank_ready_q[bank] <= bank_ready_next[bank];
+      end
+    end
+  end
+
+  // The mirrored decision must agree with the allocator's outcome
+  always_ff @(posedge clk) begin
+    if (!rst && s3_issue) begin
+      last_pass_matches: assert (done == ~|(new_left | old_left));
+    end
+  end
 
   // Only lanes that need a new slot are left for this pass, every bank is
   // full and the pass frees nothing, so no pass can make progress.

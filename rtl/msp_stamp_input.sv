@@ -94,6 +94,8 @@ module msp_stamp_input (
   // ==========================================================================
   // Payload
   // ==========================================================================
+  // An empty skid entry copies the port every cycle, because ready is low
+  // whenever the entry holds a stamp.
   always_ff @(posedge clk) begin
     if (main_free) begin
       if (skid_valid_q) begin
@@ -108,7 +110,7 @@ module msp_stamp_input (
         main_last_q  <= st_last;
       end
     end
-    if (take && to_skid) begin
+    if (!skid_valid_q) begin
       skid_addr_q  <= st_addr;
       skid_cov_q   <= st_cov;
       skid_color_q <= st_color;

@@ -72,6 +72,8 @@ module msp_tile_ctrl (
   logic [31:0] clear_colour_q;
   logic        final_pending_q;
   logic        pass_active_q;
+  logic        issue_en_q;
+  logic        run_q;
   logic        stray_q;
   logic [15:0] tile_count_q;
   logic [15:0] flush_count_q;
@@ -191,6 +193,23 @@ module msp_tile_ctrl (
     end
   end
 
+  // Decodes of the next phase that start the allocator loop and the stage
+  // enables, registered to keep them off those paths.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issue_en_q <= 1'b0;
+      run_q      <= 1'b1;
+    end else begin
+      issue_en_q <= (phase_next == ACCUMULATE);
+      run_q      <= (phase_next != FLUSH_DRAIN)
+                 && (phase_next != FLUSH_START)
+                 && (phase_next != FLUSH_PASS)
+                 && (phase_next != FLUSH_REPLAY_1)
+                 && (phase_next != FLUSH_REPLAY_2)
+                 && (phase_next != FLUSH_REPLAY_3);
+    end
+  end
+
   // ==========================================================================
   // Working clear colour and INIT sweep
   // ==========================================================================
@@ -261,15 +280,10 @@ module msp_tile_ctrl (
   // ==========================================================================
   assign accept_en = (phase_q != INIT_WAIT) && (phase_q != INIT_SWEEP);
   assign pop_en    = (phase_q == ACCUMULATE) || (phase_q == STALL);
-  assign issue_en  = (phase_q == ACCUMULATE);
+  assign issue_en  = issue_en_q;
   assign tile_open = (phase_q == RESOLVE_PASS) && resolve_done;
 
-  assign run = (phase_q != FLUSH_DRAIN)
-            && (phase_q != FLUSH_START)
-            && (phase_q != FLUSH_PASS)
-            && (phase_q != FLUSH_REPLAY_1)
-            && (phase_q != FLUSH_REPLAY_2)
-            && (phase_q != FLUSH_REPLAY_3);
+  assign run = run_q;
 
   // S1 to S3 turn as a ring at the end of each replay cycle
   assign replay = (phase_q == FLUSH_REPLAY_1)

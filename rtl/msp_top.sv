@@ -374,6 +374,7 @@ module msp_top #(
     .run                 (run),
     .issue_en            (issue_en),
     .replay              (replay),
+    .pool_clear          (pool_clear),
     .s2_valid            (s2_valid),
     .s2_addr             (s2_addr),
     .s2_cov              (s2_cov),
