@@ -90,14 +90,14 @@ synth: $(SYNTH_NETLIST)
 # ==============================================================================
 
 # Each stage saves its database and stops on an error, and on a constraint
-# that names nothing (STA-036x, not found; STA-047x, no valid objects; STA-1551,
-# not an endpoint) or that the tool drops.
+# that names nothing or that the timer drops.
 STAGE_DEPS := flow/kit.tcl flow/checks.tcl flow/msp_func.sdc
 
 define stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	$(OPENROAD) -log $(FLOW_BUILD)/logs/$(1).log flow/$(2).tcl > /dev/null
-	@! grep -E "^\[(ERROR|WARNING STA-(036[0-9]|047[0-9]|1551))" $(FLOW_BUILD)/logs/$(1).log
+	@! grep -E "^\[ERROR|^\[WARNING STA-[0-9]+\] .*(not found|no valid objects|not a valid endpoint)" \
+	  $(FLOW_BUILD)/logs/$(1).log
 endef
 
 $(FLOW_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_DEPS)

@@ -179,10 +179,13 @@ place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 # One third of the M7 tracks cross the block for the GPU's own buses. The bands
 # are routing blockages over the full height, placed where the block's own M7
-# demand is lowest. Each band is a start and a width as fractions of the die
-# width.
+# demand is lowest. A global route of the placed design with the bands left
+# out put the block's M7 wires over the base-colour row and its channels
+# (x = 4 to 68 um) and near x = 80 um, and almost none east of that, so the
+# bands take the two emptiest stretches, about x = 84 to 122 um and 143 to
+# 160 um. Each band is a start and a width as fractions of the die width.
 set m7 [[ord::get_db_tech] findLayer M7]
-set bands {{0.10 0.1667} {0.55 0.1667}}
+set bands {{0.510 0.230} {0.870 0.1034}}
 foreach band $bands {
   lassign $band start width
   set x1 [expr {round($start * $die_width * $dbu)}]

@@ -72,12 +72,17 @@ set density 0.60
 # placed again against the pins. Timing-driven placement weights the nets of
 # the worst paths, such as the allocator loop, and routability-driven placement
 # spreads the cells of congested bins, such as the crossbar's fan-out to the
-# pool.
+# pool. The placer's own congestion estimate reads about 1.14 on this design
+# where the global router finds no overflow (M2, the fullest layer, at 44%),
+# so its target is set just above that figure. With the stock target of 1.01
+# the placer spent three quarters of its 14 minutes inflating cells for no
+# gain in routed congestion.
 global_placement -skip_io -density $density
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
-global_placement -density $density -timing_driven -routability_driven
+global_placement -density $density -timing_driven -routability_driven \
+  -routability_target_rc_metric 1.15
 
 # Timing-driven placement keeps the buffers that its repair inserts.
 global_connect

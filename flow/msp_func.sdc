@@ -123,7 +123,7 @@ set_max_delay   1000 -ignore_clock_latency -from [get_clocks clk] -to $cfg_into_
 set_false_path  -hold -from [get_clocks clk] -to $cfg_into_pclk
 
 # Status toggle and its snapshot, clk to pclk
-set status_into_pclk [get_cells {u_apb.u_status_cdc.u_toggle_sync.stage1_q* u_apb.u_status_cdc.stat_pclk_q*}]
+set status_into_pclk [get_cells {u_apb.u_status_cdc.u_toggle_sync.stage1_q* u_apb.u_status_cdc.snapshot*}]
 set_max_delay   1000 -ignore_clock_latency -from [get_clocks clk] -to $status_into_pclk
 set_false_path  -hold -from [get_clocks clk] -to $status_into_pclk
 

@@ -4,10 +4,11 @@
 
 # Run as: CHECK_ODB=<placed.odb> FLOORPLAN_ODB=<floorplan.odb> openroad -no_init -exit scripts/check_floorplan.tcl
 #
-# It was seen to fail on a scratch copy of the placed database in which
-# u_pool1.u_hi.u_ram had been turned to R180 and st_valid moved to the north
-# edge (scripts/check_floorplan_fault.tcl makes that copy): macro_orientation,
-# macro_channels and pin_sides failed, and the run ended "7 passed, 3 failed".
+# It was seen to fail on a scratch copy of a placed database, written by a
+# throwaway openroad session that set u_pool1.u_hi.u_ram to R180 (setOrient)
+# and moved the box of st_valid's pin to the north edge (dbBox_destroy and
+# dbBox_create): macro_orientation, macro_rows and pin_sides failed, the run
+# ended "8 passed, 3 failed, 1 skipped" and exited with 1.
 
 set passed  0
 set failed  0
@@ -382,9 +383,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Every SE must be reached from scan_en through buffers alone.
+# Every SE must be reached from scan_en through buffers alone. The repair's
+# slew buffering strings long chains, so the walk has no practical depth limit.
 proc driven_from_port {net port} {
-  for {set depth 0} {$depth < 32} {incr depth} {
+  for {set depth 0} {$depth < 10000} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getName] eq $port} {
         return 1
