@@ -18,6 +18,7 @@ VARIANTS := \
   flush_handshake:ECO_UNMASKED:request_low_during_a_resolve_pass \
   flush_handshake:FINAL_ON_LAST:request_low_during_a_resolve_pass \
   flush_handshake:NO_TILE_CLOSE:stamp_of_the_next_tile_left_the_input_buffer \
+  flush_handshake:STALE_COUNT:watermark_request_with_the_pool_above_the_watermark \
   stamp_pipeline:READ_FROM_S0:free_of_a_slot_that_is_already_free \
   stamp_pipeline:NO_HELD_MERGE:slot_leaked_or_free_while_owned
 
@@ -62,8 +63,8 @@ variants: | tool
 	  grep -q "^  $$name *: true;" $$base.m || { echo "FAIL $$model $$name: constant not found"; fail=1; continue; }; \
 	  $(RUMUR) $(RUMUR_FLAGS) --threads 1 --output $$base.c $$base.m >/dev/null && $(CC) $(CFLAGS) -o $$base $$base.c || { echo "FAIL $$model $$name: build"; fail=1; continue; }; \
 	  timeout $(LIMIT) $$base > $$base.log 2>&1; \
-	  if grep -q "failed.*$$message" $$base.log; then \
-	    echo "PASS $$model $$name caught: $$message ($$(grep -c ' fired.$$' $$base.log) steps)"; \
+	  if grep "failed" $$base.log | grep -q "$$message"; then \
+	    echo "PASS $$model $$name caught: $$message ($$(grep -c '^Rule' $$base.log) edges)"; \
 	  else \
 	    echo "FAIL $$model $$name not caught"; fail=1; \
 	  fi; \

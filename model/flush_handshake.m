@@ -14,6 +14,7 @@ const
   ECO_UNMASKED   : false;
   FINAL_ON_LAST  : false;
   NO_TILE_CLOSE  : false;
+  STALE_COUNT    : false;
 
 type
   tile_t  : 0..1;
@@ -70,6 +71,7 @@ var
   flush_req   : boolean;
   ack_seen    : boolean;
   free_slots  : free_t;
+  free_count  : free_t;
   watermark   : free_t;
 
   -- resolve engine and output register
@@ -249,13 +251,16 @@ begin
   s1_loads := !hold & (!s1.valid | s1_moves) & (replay[0].valid | from_skid);
   pop := s1_loads & from_skid;
 
-  -- request flop
+  -- request flop, with the running count of the watermark revision
   raise := exhausted;
-  if watermark > 0 & free_slots < watermark then
+  if watermark > 0 & free_count < watermark then
     if ECO_UNMASKED then
       raise := true;
     elsif phase = ACCUMULATE & !ack_seen then
       raise := true;
+    end;
+    if raise & !exhausted then
+      assert free_slots < watermark "watermark request with the pool above the watermark";
     end;
   end;
   ready_next := count + (st_ready ? 1 : 0) - (pop ? 1 : 0) <= 1;
@@ -268,6 +273,7 @@ begin
   s4 := pass;
   if grant then
     free_slots := free_slots - 1;
+    free_count := free_count - 1;
     s3.stamp.need := s3.stamp.need - 1;
   end;
   if final then
@@ -373,12 +379,16 @@ begin
       clear_entry(s2);
       clear_entry(s3);
       free_slots := POOL_SLOTS;
+      if !STALE_COUNT then
+        free_count := POOL_SLOTS;
+      end;
       phase := ACCUMULATE;
     end;
   case RESOLVE:
     if pass_done then
       assert !s1.valid & !s2.valid & !s3.valid & !s4.valid & !s5.valid "stamps in flight at the tile end";
       free_slots   := POOL_SLOTS;
+      free_count   := POOL_SLOTS;
       tile         := 1 - tile;
       commit_index := 0;
       tile_closed  := false;
@@ -447,6 +457,7 @@ ruleset mark: free_t do
     flush_req   := false;
     ack_seen    := false;
     free_slots  := POOL_SLOTS;
+    free_count  := POOL_SLOTS;
     watermark   := mark;
     engine_busy := false;
     undefine engine_early;

@@ -81,7 +81,6 @@ var
   s3          : entry_t;
   s4          : pass_t;
   s5          : pass_t;
-  committed   : pass_t;
   replay      : array [0..2] of entry_t;
 
   -- tables
@@ -536,10 +535,11 @@ var
   drained    : boolean;
   ready_next : boolean;
   progress   : boolean;
+  committing : pass_t;
   incoming   : entry_t;
   stamp      : stamp_t;
-  queue      : array [0..5] of entry_t;
-  n          : 0..6;
+  queue      : array [0..2] of entry_t;
+  n          : 0..3;
   free_count : 0..SLOTS;
   free_before: free_map_t;
 begin
@@ -548,6 +548,7 @@ begin
   free_before := free;
   count      := (skid[0].valid ? 1 : 0) + (skid[1].valid ? 1 : 0);
   drained    := !s4.valid & !s5.valid;
+  committing := s5;
   tile_ended := false;
   progress   := take | s5.valid;
 
@@ -576,14 +577,12 @@ begin
       "grant of a slot whose free has not committed";
   end;
 
-  -- S2 view: read data, the commit at the last edge, S5, S4, then S3
+  -- S2 view: held register, then S5, S4 and S3, youngest last
   if s2.valid then
-    cover touches(s2.stamp.addr, committed) "forward from the commit at the last edge";
     cover touches(s2.stamp.addr, s5) "forward from S5";
     cover touches(s2.stamp.addr, s4) "forward from S4";
     cover touches(s2.stamp.addr, pass) "forward from S3";
     view := s2.view;
-    overlay(view, s2.stamp.addr, committed);
     overlay(view, s2.stamp.addr, s5);
     overlay(view, s2.stamp.addr, s4);
     overlay(view, s2.stamp.addr, pass);
@@ -640,11 +639,11 @@ begin
   end;
 
   -- pipeline registers, downstream first
-  cover s2.valid & !s2_moves & !hold & touches(s2.stamp.addr, committed) "held stamp merges a commit";
+  -- The S2 register takes the commit of every edge at which it holds
+  cover s2.valid & !s2_moves & !hold & touches(s2.stamp.addr, committing) "held stamp merges a commit";
   if s2.valid & !s2_moves & !NO_HELD_MERGE then
-    overlay(s2.view, s2.stamp.addr, committed);
+    overlay(s2.view, s2.stamp.addr, committing);
   end;
-  committed := s5;
   s5 := s4;
   s4 := pass;
   if issue then
@@ -658,9 +657,12 @@ begin
     s3.view := view;
     clear_entry(s2);
   end;
+  -- and the read data with the commit of the read edge when it loads
   if s1_moves then
+    cover touches(s1.stamp.addr, committing) "commit at the read edge";
     s2      := s1;
     s2.view := read_s2;
+    overlay(s2.view, s1.stamp.addr, committing);
     clear_entry(s1);
   end;
   if s1_loads then
@@ -727,18 +729,17 @@ begin
       cover s3.valid & ref_started "early flush of a partly applied stamp";
       early_flush();
       progress := true;
-      -- S3, S2 and S1 replay ahead of stamps not yet replayed
+      -- S3, S2 and S1 replay oldest first.  The replayed stamps are back in
+      -- S1 to S3 before any of them can make a pass, so no replay is left over.
+      for i: 0..2 do
+        assert !replay[i].valid "early flush while a replay is under way";
+      end;
       queue[0] := s3;
       queue[1] := s2;
       queue[2] := s1;
-      for i: 0..2 do
-        queue[i + 3] := replay[i];
-        clear_entry(replay[i]);
-      end;
       n := 0;
-      for i: 0..5 do
+      for i: 0..2 do
         if queue[i].valid then
-          assert n < 3 "more than three stamps to replay";
           replay[n] := queue[i];
           undefine replay[n].view;
           n := n + 1;
@@ -786,7 +787,6 @@ begin
   clear_entry(s3);
   clear_pass(s4);
   clear_pass(s5);
-  clear_pass(committed);
   for i: 0..2 do
     clear_entry(replay[i]);
   end;
