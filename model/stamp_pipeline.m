@@ -119,6 +119,7 @@ begin
   return s.index + 1;
 end;
 
+-- Bank 0 holds slots 0 and 1, bank 1 holds slot 2
 function bank_of(s: slot_t): bank_t;
 begin
   return (s < 2) ? 0 : 1;
@@ -543,10 +544,10 @@ var
   free_count : 0..SLOTS;
   free_before: free_map_t;
 begin
-  take       := offer & st_ready;
-  accepted   := ts_flush_ack & flush_req;
+  take        := offer & st_ready;
+  accepted    := ts_flush_ack & flush_req;
   free_before := free;
-  count      := (skid[0].valid ? 1 : 0) + (skid[1].valid ? 1 : 0);
+  count       := (skid[0].valid ? 1 : 0) + (skid[1].valid ? 1 : 0);
   drained    := !s4.valid & !s5.valid;
   committing := s5;
   tile_ended := false;
