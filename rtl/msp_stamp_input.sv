@@ -28,62 +28,57 @@ module msp_stamp_input (
   output logic         head_last
 );
 
-  // Head entry
-  logic         main_valid_q;
-  logic [6:0]   main_addr_q;
-  logic [31:0]  main_cov_q;
-  logic [255:0] main_color_q;
-  logic         main_last_q;
+  // Two entries, written and read in turn
+  logic [1:0]         valid_q;
+  logic [1:0][6:0]    addr_q;
+  logic [1:0][31:0]   cov_q;
+  logic [1:0][255:0]  color_q;
+  logic [1:0]         last_q;
+  logic               write_ptr_q;
+  logic               read_ptr_q;
+  logic               tile_closing_q;
 
-  // Skid entry
-  logic         skid_valid_q;
-  logic [6:0]   skid_addr_q;
-  logic [31:0]  skid_cov_q;
-  logic [255:0] skid_color_q;
-  logic         skid_last_q;
-
-  logic         tile_closing_q;
-
-  logic         take;
-  logic         pop;
-  logic         main_free;
-  logic         to_skid;
-  logic         skid_valid_next;
-  logic         closing;
+  logic               take;
+  logic               pop;
+  logic [1:0]         valid_next;
+  logic               closing;
 
   // ==========================================================================
   // Transfers
   // ==========================================================================
   assign take       = st_valid & st_ready_q;
-  assign head_valid = main_valid_q & pop_en & ~tile_closing_q;
+  assign head_valid = valid_q[read_ptr_q] & pop_en & ~tile_closing_q;
   assign pop        = head_valid & s1_accept;
-  assign main_free  = ~main_valid_q | pop;
-  assign to_skid    = skid_valid_q | ~main_free;
 
-  assign skid_valid_next = take ? to_skid : (skid_valid_q & ~main_free);
+  always_comb begin
+    for (int entry = 0; entry < 2; entry++) begin
+      valid_next[entry] = (valid_q[entry] & ~(pop && read_ptr_q == 1'(entry)))
+                        | (take && write_ptr_q == 1'(entry));
+    end
+  end
 
   // The stamp with st_last closes the tile as it leaves for S1, so that a
   // stamp of the next tile stays here until the final pass has ended.
-  assign closing = tile_closing_q
-                 | (main_valid_q & main_last_q)
-                 | (skid_valid_q & skid_last_q);
+  assign closing = tile_closing_q | |(valid_q & last_q);
 
   // ==========================================================================
   // Control registers
   // ==========================================================================
+  // Ready stays high while an entry will be free after this edge, so the
+  // second entry takes the stamp offered in the cycle in which ready falls.
   always_ff @(posedge clk) begin
     if (rst) begin
-      main_valid_q   <= 1'b0;
-      skid_valid_q   <= 1'b0;
+      valid_q        <= '0;
+      write_ptr_q    <= 1'b0;
+      read_ptr_q     <= 1'b0;
       st_ready_q     <= 1'b0;
       tile_closing_q <= 1'b0;
     end else begin
-      if (main_free) begin
-        main_valid_q <= skid_valid_q | take;
-      end
-      skid_valid_q <= skid_valid_next;
-      st_ready_q   <= accept_en & ~skid_valid_next & ~closing;
-      if (pop && main_last_q) begin
+      valid_q     <= valid_next;
+      write_ptr_q <= write_ptr_q ^ take;
+      read_ptr_q  <= read_ptr_q ^ pop;
+      st_ready_q  <= accept_en & ~&valid_next & ~closing;
+      if (pop && last_q[read_ptr_q]) begin
         tile_closing_q <= 1'b1;
       end else if (tile_open) begin
         tile_closing_q <= 1'b0;
@@ -94,33 +89,22 @@ module msp_stamp_input (
   // ==========================================================================
   // Payload
   // ==========================================================================
-  // An empty skid entry copies the port every cycle, because ready is low
-  // whenever the entry holds a stamp.
+  // An empty entry copies the port every cycle, so neither the port's
+  // arrival nor the late pipeline advance reaches its enable.
   always_ff @(posedge clk) begin
-    if (main_free) begin
-      if (skid_valid_q) begin
-        main_addr_q  <= skid_addr_q;
-        main_cov_q   <= skid_cov_q;
-        main_color_q <= skid_color_q;
-        main_last_q  <= skid_last_q;
-      end else begin
-        main_addr_q  <= st_addr;
-        main_cov_q   <= st_cov;
-        main_color_q <= st_color;
-        main_last_q  <= st_last;
+    for (int entry = 0; entry < 2; entry++) begin
+      if (!valid_q[entry]) begin
+        addr_q[entry]  <= st_addr;
+        cov_q[entry]   <= st_cov;
+        color_q[entry] <= st_color;
+        last_q[entry]  <= st_last;
       end
-    end
-    if (!skid_valid_q) begin
-      skid_addr_q  <= st_addr;
-      skid_cov_q   <= st_cov;
-      skid_color_q <= st_color;
-      skid_last_q  <= st_last;
     end
   end
 
-  assign head_addr  = main_addr_q;
-  assign head_cov   = main_cov_q;
-  assign head_color = main_color_q;
-  assign head_last  = main_last_q;
+  assign head_addr  = addr_q[read_ptr_q];
+  assign head_cov   = cov_q[read_ptr_q];
+  assign head_color = color_q[read_ptr_q];
+  assign head_last  = last_q[read_ptr_q];
 
 endmodule

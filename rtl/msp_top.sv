@@ -41,7 +41,9 @@ module msp_top #(
 
   // Scan, stitched in layout
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [8:0]   scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [8:0]   scan_out
 );
 
@@ -50,9 +52,16 @@ module msp_top #(
   // ==========================================================================
   logic        rst;
   logic [31:0] cfg_clear_colour;
-  logic [3:0]  cfg_watermark;
   logic        cfg_loaded;
+
+  // The watermark is reserved in this revision, INIT waits on the level of
+  // cfg_loaded rather than the load pulse, and tile control follows the
+  // engine's done pulse rather than its busy level.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [3:0]  cfg_watermark;
   logic        cfg_load;
+  logic        resolve_busy;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   msp_reset_sync u_rst_sync (
     .clk       (clk),
@@ -77,7 +86,6 @@ module msp_top #(
   logic [31:0] clear_colour;
   logic        pass_active;
   logic        resolve_done;
-  logic        resolve_busy;
   logic [2:0]  stat_state;
   logic [15:0] tile_count;
   logic [15:0] flush_count;
