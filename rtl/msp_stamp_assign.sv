@@ -251,7 +251,7 @@ module msp_stamp_assign (
     end
   end
 
-  // Lanes that are applied have left every lane set, so their coverage is
+  // An applied lane has left full_q, new_q and old_q, so its coverage is
   // cleared before the stamp replays.
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin

@@ -120,8 +120,9 @@ module msp_stamp_forward (
     end
   end
 
-  // Flag row and held state; both load every cycle and are used by the
-  // first cycle and by the later cycles of a waiting stamp respectively.
+  // The flag row and the held state load every cycle. The first cycle of a
+  // stamp uses the flag row, and the later cycles of a waiting stamp use
+  // the held state.
   always_ff @(posedge clk) begin
     flag_row_q  <= flag_row;
     held_base_q <= merged_base;

@@ -76,8 +76,8 @@ module msp_stamp_read (
     end
   end
 
-  // The read address register is a copy of the stage address, kept apart
-  // for its load on the macro and flag read ports.
+  // A copy of the stage address drives the macro and flag read ports, apart
+  // from the address compares of the matches.
   always_ff @(posedge clk) begin
     if (replay) begin
       addr_q    <= s3_addr;
