@@ -43,14 +43,14 @@ ci:
 ci-signoff:
 	signoff run signoff/msp.toml --only lock,design,bench
 
-ci-flow: $(FLOW_BUILD)/5_1_global_place.odb
+# The flow runs on through legalization, a minute past global placement, so
+# that the checks see a legal placement.
+ci-flow: $(FLOW_BUILD)/5_2_place.odb
 
-ci-early: $(FLOW_BUILD)/5_1_global_place.odb
-	signoff run signoff/msp.toml --early $(FLOW_BUILD)/5_1_global_place.odb
+ci-early: $(FLOW_BUILD)/5_2_place.odb
+	signoff run signoff/msp.toml --early $(FLOW_BUILD)/5_2_place.odb
 
-ci-floorplan: $(FLOW_BUILD)/5_1_global_place.odb
-	CHECK_ODB=$(FLOW_BUILD)/5_1_global_place.odb FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorplan.odb \
-	  $(OPENROAD) scripts/check_floorplan.tcl
+ci-floorplan: check_floorplan
 
 # ==============================================================================
 # Synthesis
