@@ -21,105 +21,108 @@ Severity is high where normal operation loses or corrupts data or the block cann
 Findings
 ========
 
-The table below gives each finding with its failing case, its severity, the fix that the specification now holds, and the test or run that covers it.
-The run names are those of the testbench.
+The table below gives each finding with its failing case, its severity, the fix that the specification now holds, and what covers it.
+A cover is a run of the testbench, a protocol model with the plan variant that it catches and the length of the shortest trace, a check of the allocators, or a record of the flow.
+The *Spodumene-MSP Specification*, section Verification, describes each of them.
+Covers that do not exist yet are marked as still to come.
 
-====  ==========================================================  ========  ==============================================  ==================================
+====  ==========================================================  ========  ==============================================  ==============================================
 ID    Failing case                                                Severity  Fix                                             Cover
-====  ==========================================================  ========  ==============================================  ==================================
-R1    Stamp A (address 9, lane 3 partial on an unsplit pixel) is  high      The read address comes from S1, so the state    ``same_addr`` run at distances 1
-      taken at edge 0 and commits at edge 6. Stamp X (address 9,            is sampled at edge 2 and the commits at edges   to 6, with and without a hold,
-      lane 3 partial) is taken at edge 5 and, with the read                 2 to 5 are exactly the four forwarding          Murphi stamp-pipeline model
+====  ==========================================================  ========  ==============================================  ==============================================
+R1    Stamp A (address 9, lane 3 partial on an unsplit pixel) is  high      The read address comes from S1, so the state    ``same_addr`` and ``splits`` runs, stamp
+      taken at edge 0 and commits at edge 6. Stamp X (address 9,            is sampled at edge 2 and the commits at edges   pipeline model with variants ``READ_FROM_S0``
+      lane 3 partial) is taken at edge 5 and, with the read                 2 to 5 are exactly the four forwarding          and ``NO_HELD_MERGE`` (11 edges each)
       address driven from S0, reads the old word at edge 6 with             sources. A held stamp keeps its data in a
       no source holding A. X takes a second slot, seeds it                  register and merges every commit.
       without A's samples and leaks A's slot. A stamp held in S1
       during a stall also loses its read data to a re-read.
 
-R2    Tile T's last stamp (address 20, lane 0 partial) is taken   high      ``st_ready`` falls at the edge after a stamp    ``next_tile`` run, also with
-      at edge 0. With a registered ``st_ready``, tile T+1's                 with ``st_last`` is taken. A stamp taken on     ``st_last`` behind a hold
+R2    Tile T's last stamp (address 20, lane 0 partial) is taken   high      ``st_ready`` falls at the edge after a stamp    ``next_tile`` run, flush handshake model with
+      at edge 0. With a registered ``st_ready``, tile T+1's                 with ``st_last`` is taken. A stamp taken on     variant ``NO_TILE_CLOSE`` (4 edges)
       first stamp (address 20, lane 0 full, green) is taken at              that edge waits in the skid buffer until the
       edge 1, frees the slot and writes green before the resolve            final pass ends and is never replayed.
       reaches address 20. Tile T shows green and tile T+1 loses
       the stamp.
 
-R3    With the watermark at 4 (64 slots), a grant takes the       high      Every acknowledged request, whatever raised     Murphi flush-handshake model,
-      count to 63 while stamps flow. The acknowledge starts a               it, stops S3, drains S4 and S5, runs the pass   ``exhaust`` run with stamps in
-      flush pass while stamps in S1 to S5 hold state read before            and replays S1 to S3. The allocator gives a     every stage, ``watermark`` run of
-      it and S5 competes for the base-colour write ports. After             pool-clear that reloads the count to 256.       the ECO revision
-      the pass the count still reads 63 with the pool empty.
+R3    With the watermark at 4 (64 slots), a grant takes the       high      Every acknowledged request, whatever raised     ``exhaust`` run, flush handshake model with
+      count to 63 while stamps flow. The acknowledge starts a               it, stops S3, drains S4 and S5, runs the pass   variants ``RAISE_OVER_ACK`` (9 edges),
+      flush pass while stamps in S1 to S5 hold state read before            and replays S1 to S3. The allocator gives a     ``EXHAUST_LEVEL`` (10) and ``STALE_COUNT``
+      it and S5 competes for the base-colour write ports. After             pool-clear that reloads the count to 256.       (14). Still to come: ``watermark`` run of the
+      the pass the count still reads 63 with the pool empty.                                                                ECO revision
 
-R4    The M7 bands are written into the LEF as obstructions. The  high      The bands are routing blockages in the flow.    floorplan check on the routed
-      GPU top then finds the reserved third blocked and the rest            The LEF obstructs M7 only outside them,         design (no block wire in a band, a
-      used by the block, so no bus can cross, and supply pins on            written by script, and M7 straps in the         third of the tracks free) and on
-      M6 cannot be reached through M7.                                      block's own two thirds are the supply pins.     the LEF (bands open)
+R4    The M7 bands are written into the LEF as obstructions. The  high      The bands are routing blockages in the flow.    Still to come: floorplan check on the routed
+      GPU top then finds the reserved third blocked and the rest            The LEF obstructs M7 only outside them,         database (no block wire in a band, a third of
+      used by the block, so no bus can cross, and supply pins on            written by script, and M7 straps in the         the tracks free) and on the written LEF (bands
+      M6 cannot be reached through M7.                                      block's own two thirds are the supply pins.     open)
 
-R5    When ``rst_n`` falls, the synchronizer and a synchronous    medium    The handshake outputs are gated by the raw      ``clk_reset`` and ``pclk_reset``
-      clear leave ``st_ready`` high for up to three edges, so up            reset pins, with ``set_max_delay`` on those     runs, four-state simulation of the
-      to three stamps are taken and dropped. ``presetn`` does               paths, and clock-gate enables are forced on     control outputs after reset
+R5    When ``rst_n`` falls, the synchronizer and a synchronous    medium    The handshake outputs are gated by the raw      ``clk_reset`` and ``pclk_reset`` runs. Still
+      clear leave ``st_ready`` high for up to three edges, so up            reset pins, with ``set_max_delay`` on those     to come: four-state simulation of the control
+      to three stamps are taken and dropped. ``presetn`` does               paths, and clock-gate enables are forced on     outputs after reset
       the same to ``apb_pready``. With the resolve clock gate               during reset.
       closed during reset, the register of ``rs_valid`` sees no
       edge and stays unknown.
 
-R6    After a ``clk``-only reset the configuration copy is        medium    The ``clk`` side asks for a resend over the     ``clk_reset`` run with a
-      reloaded without a toggle. A ``CLEAR_COLOR`` write from               crossing, and INIT waits for the first          ``CLEAR_COLOR`` write in the first
-      0x00000000 to 0xFFFFFFFF in the first cycle after the                 qualified load.                                 cycle after the reset
+R6    After a ``clk``-only reset the configuration copy is        medium    The ``clk`` side asks for a resend over the     ``clk_reset`` run, with ``CLEAR_COLOR``
+      reloaded without a toggle. A ``CLEAR_COLOR`` write from               crossing, and INIT waits for the first          written in the first ``pclk`` cycle after the
+      0x00000000 to 0xFFFFFFFF in the first cycle after the                 qualified load.                                 reset
       reset can leave 0x0000FFFF in the copy, which INIT writes
       into the base colours.
 
-R7    At address 20, lanes 4 and 5 own slots in banks 0 and 1. A  medium    Banks of owned lanes are marked first, and new  ``splits`` run, which must take
-      stamp with lane 2 partial on an unsplit pixel and lane 4              lanes search from bank lane mod 4. The policy   this stamp in one pass, allocator
-      partial on its split pixel gives lane 2 bank 0 under                  is fixed before the original allocator is       comparator in every run
+R7    At address 20, lanes 4 and 5 own slots in banks 0 and 1. A  medium    Banks of owned lanes are marked first, and new  ``splits`` run, in which this stamp must take
+      stamp with lane 2 partial on an unsplit pixel and lane 4              lanes search from bank lane mod 4. The policy   one pass, allocator pair testbench, comparator
+      partial on its split pixel gives lane 2 bank 0 under                  is fixed before the original allocator is       and proof
       lowest-bank-first, so lane 4 waits a pass where one pass              written, since that allocator is never
       was possible. New slots also crowd into bank 0.                       changed.
 
-R8    With ``rs_ready`` registered at the boundary, the sink      medium    ``rs_ready`` drives the output register's       ``backpressure`` run, with ready
-      drops ready while beat 5 is on the port. The flop still               enable directly, with 576 ps inside the block.  dropped for single cycles and long
-      shows high, the block moves to beat 6 and beat 5 is lost.                                                             stretches
+R8    With ``rs_ready`` registered at the boundary, the sink      medium    ``rs_ready`` drives the output register's       ``backpressure`` run, with ready dropped for
+      drops ready while beat 5 is on the port. The flop still               enable directly, and reaches its data flops     single cycles, held low for 300 and 97 cycles
+      shows high, the block moves to beat 6 and beat 5 is lost.             through the enable of their clock gate.         and toggled
 
-R9    The macros are clocked late. Each macro input needs 50 ps   medium    Macro clock pins arrive at the register tree's  first clock-tree run, still to
-      of hold, and every picosecond of lateness adds to the hold            latency or up to 30 ps before it. One hold      come, recording the hold-buffer
-      fix, about 5,600 cells at 50 ps late, in the congested                buffer per macro input, 1,856 cells, is         count and the macro clock arrivals
+R9    The macros are clocked late. Each macro input needs 50 ps   medium    Macro clock pins arrive at the register tree's  Still to come: first clock-tree run, recording
+      of hold, and every picosecond of lateness adds to the hold            latency or up to 30 ps before it. One hold      the hold-buffer count and the macro clock
+      fix, about 5,600 cells at 50 ps late, in the congested                buffer per macro input, 1,856 cells, is         arrivals
       channels and for no gain in setup.                                    counted in the estimate and the channels.
 
-R10   The allocator loop budget of 950 ps leaves out the 5%       medium    The budget is about 880 ps, and the             placed-timing record of the
-      derate and the loaded clock-to-QN of an SDFH flop, about              high-fanout flag and need registers are         allocator loop at the slow corner
-      120 ps at the slow corner before the derate.                          duplicated.                                     with scan flops
+R10   The allocator loop budget of 950 ps leaves out the 5%       medium    The budget is about 880 ps, and the             Still to come: placed-timing record of the
+      derate and the loaded clock-to-QN of an SDFH flop, about              high-fanout flag and need registers are         allocator loop at the slow corner with scan
+      120 ps at the slow corner before the derate.                          duplicated.                                     flops
 
-R11   The core is about 165 um wide. The eight pool macros are    medium    The pool row runs from about x = 55 um to the   floorplan script and floorplan
-      66.9 um wide and need about 100 um with their channels, so            east edge.                                      check
+R11   The core is about 165 um wide. The eight pool macros are    medium    The pool row runs from about x = 55 um to the   floorplan script, floorplan check on the
+      66.9 um wide and need about 100 um with their channels, so            east edge.                                      placed design in CI
       they do not fit east of the centre.
 
-C1    An open watermark request meets the tile end. With the      medium    The acknowledge and the early-flush pass come   Murphi flush-handshake model,
-      watermark at 4, the last stamp's pass takes the count to              first, then the final pass. The case is         ``watermark`` run of the ECO
-      63, and the request is open when the ``st_last`` stamp is             reached only in the ECO revision.               revision
+C1    An open watermark request meets the tile end. With the      medium    The acknowledge and the early-flush pass come   flush handshake model with variant
+      watermark at 4, the last stamp's pass takes the count to              first, then the final pass. The case is         ``FINAL_ON_LAST`` (8 edges). Still to come:
+      63, and the request is open when the ``st_last`` stamp is             reached only in the ECO revision.               ``watermark`` run of the ECO revision
       applied. If the final pass ran first, the acknowledge
       would arrive for a tile already streamed out and start an
       early flush of the next one.
 
-C2    Lanes that own a slot commit before or after the flush.     medium    Passes continue until only lanes that need a    ``exhaust`` run, Murphi
-      The pool is full, and a stamp at address 20 has lane 1                new slot remain, and only then does the block   stamp-pipeline model
-      partial on its split pixel in bank 2 and lane 3 needing a             enter STALL and raise the request.
-      new slot. Whether lane 1 is written before the early flush
+C2    Lanes that own a slot commit before or after the flush.     medium    Passes continue until only lanes that need a    ``exhaust`` run, in which lanes 0 and 1 of
+      The pool is full, and a stamp at address 20 has lane 1                new slot remain, and only then does the block   address 100 commit before the flush and lane 2
+      partial on its split pixel in bank 2 and lane 3 needing a             enter STALL and raise the request.              after it, stamp pipeline model's flush-point
+      new slot. Whether lane 1 is written before the early flush                                                            check
       decides what the early-flush beat of address 20 shows for
       pixel 1.
 
-C3    A clear-colour change during the final pass.                medium    The clear colour is copied into the working     ``apb`` run, with ``CLEAR_COLOR``
-      ``CLEAR_COLOR`` changes from red to blue while the final              register only when INIT or a final pass         written during a final pass
-      pass writes back address 64, so addresses 0 to 63 of the              starts. A later write applies from the
+C3    A clear-colour change during the final pass.                medium    The clear colour is copied into the working     ``apb`` run, with ``CLEAR_COLOR`` written
+      ``CLEAR_COLOR`` changes from red to blue while the final              register only when INIT or a final pass         during a final pass and each tile's clear
+      pass writes back address 64, so addresses 0 to 63 of the              starts. A later write applies from the          colour checked
       next tile would start red and 64 to 127 blue.                         following clear.
 
-C4    The watermark request rises again after its acknowledge.    medium    The watermark sets the request only in          Murphi flush-handshake model,
-      With the watermark at 4 the count drops to 63 and the                 ACCUMULATE, and the count reloads to 256 on     ``watermark`` run of the ECO
-      request is acknowledged. The count reads 63 until the                 the pool-clear at the end of the flush pass.    revision
-      flush pass ends, so the request rises again in FLUSH and a
+C4    The watermark request rises again after its acknowledge.    medium    The watermark sets the request only in          flush handshake model with variants
+      With the watermark at 4 the count drops to 63 and the                 ACCUMULATE, and the count reloads to 256 on     ``ECO_UNMASKED`` (10 edges) and
+      request is acknowledged. The count reads 63 until the                 the pool-clear at the end of the flush pass.    ``STALE_COUNT`` (14). Still to come:
+      flush pass ends, so the request rises again in FLUSH and a                                                            ``watermark`` run of the ECO revision
       second early flush follows one crossing.
 
-C5    A false load after a ``clk``-only reset. The ``clk``        medium    The previous-value and acknowledge registers    ``clk_reset`` run with a
-      side's previous-toggle register clears to 0 while the                 follow the synchronized toggle during reset,    ``CLEAR_COLOR`` write in the first
-      ``pclk`` side's toggle stands at 1, so the ``clk`` side               and INIT accepts its first load only after      cycle after the reset
+C5    A false load after a ``clk``-only reset. The ``clk``        medium    The previous-value and acknowledge registers    ``clk_reset`` run, with ``CLEAR_COLOR``
+      side's previous-toggle register clears to 0 while the                 follow the synchronized toggle during reset,    written in the first ``pclk`` cycle after the
+      ``pclk`` side's toggle stands at 1, so the ``clk`` side               and INIT accepts its first load only after      reset
       sees a load edge and captures ``CLEAR_COLOR`` while a                 ``pclk`` has answered the resend request.
       write is changing it.
-====  ==========================================================  ========  ==============================================  ==================================
+====  ==========================================================  ========  ==============================================  ==============================================
 
-The table names the covering test or run, not its result.
-Results stand in the run records and in the testbench's output, and the first clock-tree run, which covers R9, is still to come.
+The table names the cover, not its result.
+The results of the protocol models and of the allocator checks stand in the specification, and those of the testbench in its output.
+Five covers are still to come: the ECO revision's ``watermark`` run, the four-state simulation, the first clock-tree run, the placed-timing record of the allocator loop, and the floorplan check on the routed database and on the LEF.

@@ -27,6 +27,8 @@ The ports and the request and acknowledge protocol are the same in both revision
 In the ECO revision the request can also rise before the pool is exhausted, while stamps keep flowing, and the tile scheduler must accept such an early request before the watermark is set.
 With ``WATERMARK`` left at zero, the ECO revision behaves as the base revision.
 
+Both revisions are built with ``RESOLVE_LANES`` at 8, so the resolve stream sends a tile in 128 cycles, one beat per clock, while ``rs_ready`` is high and no two split pixels of one address share a pool bank.
+
 Ports by edge
 =============
 
@@ -186,6 +188,5 @@ The items below are not delivered yet.
   It is estimated at 164.5 x 117.5 um for the core, follows the first synthesis and is fixed at RTL freeze.
 - The positions of the M7 bands, which are fixed with the outline.
 - The clock insertion delay, the port timing in Liberty, the power and the IR drop, which follow the clock-tree, routing and power runs.
-- ``RESOLVE_LANES``, which is 8 by default and may be set between 4 and 8 after the first synthesis, so an unsplit tile resolves in 128 to 256 cycles.
 - The ECO revision, which is made only after netlist freeze.
 - Sign-off of both revisions, for which no run exists yet.

@@ -169,9 +169,11 @@ Once ``rs_valid`` is high it stays high, with ``rs_data``, ``rs_last`` and ``rs_
 ``rs_ready`` may fall and rise in any cycle, and no beat is lost or repeated.
 A reset of ``clk`` ends a stream at once: ``rs_valid`` falls as soon as ``rst_n`` falls.
 
-With ``rs_ready`` held high, a pass of an unsplit tile sends its 128 beats in ``1024 / RESOLVE_LANES`` cycles, counted from the edge that takes the first beat to the edge that takes the last one, both included.
-``RESOLVE_LANES`` is 8 in this revision, which gives one beat per clock.
-A split pixel adds cycles where more than one split pixel of an address has its slot in the same bank.
+With ``rs_ready`` held high, a pass in which no two split pixels of one address have their slots in the same bank sends its 128 beats in exactly 128 cycles, one beat per clock.
+The cycles are counted from the edge that takes the first beat to the edge that takes the last one, both included.
+An unsplit tile always meets the condition.
+Where two split pixels of one address share a bank, the pass takes longer, by an amount that this contract leaves open.
+``RESOLVE_LANES`` is 8 in this revision, and these figures hold for that value.
 
 Flush handshake
 ===============

@@ -29,8 +29,8 @@ Stamp pipeline      input skid buffer, state read, forwarding, passes, commit   
 Split flags         1,024 flags in 128 rows of eight, row read, one-cycle clear       4,100
 Slot allocator      four 64-slot free maps, lane-order grants, frees                  3,200
 Sample crossbar     lane-to-bank routing, seeding, write masks, bank staging          6,400
-Resolve engine      ``RESOLVE_LANES`` filter lanes, pool reads, write-back,          10,000
-                    output skid buffer
+Resolve engine      pool reads, four box filters shared by ``RESOLVE_LANES``         10,000
+                    lanes, write-back, output skid buffer
 Tile control        INIT sweep, accumulation, stall, flush, resolve                     800
 APB register block  registers, configuration and status crossings                     1,200
 Total                                                                                34,700
@@ -51,7 +51,8 @@ The stages are listed below.
 =====  ====  ===============================================================================
 Stage  Name  Work
 =====  ====  ===============================================================================
-S0     IN    two-entry skid buffer, address decode
+S0     IN    input buffer of two entries, written and read in turn by a write and a read
+             pointer
 S1     RA    registered address on the read ports of the five 128x64 macros, split-flag
              row select, address matches against S2 to S5, macros and flag row sampled
              at the edge that ends S1
@@ -61,8 +62,17 @@ S4     XB    crossbar, seeding of uncovered samples with the old base colour, wr
 S5     WR    write registers drive the macro write ports and the split flags
 =====  ====  ===============================================================================
 
-``st_ready`` comes from a flop.
-The second entry of the skid buffer takes the stamp that is offered in the cycle in which ready falls, so the registered ready loses no stamp.
+``st_ready`` comes from a flop whose input uses registered state and ``st_valid`` only, never the allocator's grants.
+It is high after an edge when all of the conditions below hold at that edge.
+
+- INIT has ended.
+- At most one entry will be held after the edge, counting the stamp taken at it and the stamp leaving for S1.
+- No entry holds a stamp with ``st_last``.
+- The tile is not closed.
+
+The tile closes when the ``st_last`` stamp moves from S0 to S1, and opens again when the final pass ends.
+One stamp of the next tile can therefore be taken on the edge after ``st_last``, and it waits in the buffer.
+Because ready is high only while an entry will be free, the second entry takes the stamp offered in the cycle in which ready falls, and the buffer never overruns.
 
 Lane classification
 -------------------
@@ -90,6 +100,13 @@ The first pass applies the idle, full and full-free lanes, together with the own
 Each further pass takes lanes that are left over, and S0 to S2 hold meanwhile.
 Every pass continues through S4 and S5 on its own, so a stamp with three passes commits at three successive edges.
 A stamp that needs at most one slot per bank, owned or new, takes one pass, and the pipeline then takes one stamp per clock.
+A stamp without coverage still makes one pass, so a ``st_last`` stamp without coverage ends the tile when that pass commits.
+
+Whether a pass is the stamp's last enables every payload register of S0 to S3, so S3 decides it from registered state and not from the allocator's late grants.
+S3 keeps its own count of free slots for each bank, built from the grant and free events at the allocator's ports in the same way as the maps: a grant takes one slot, a free returns one from the next cycle on, and the pool-clear refills the bank.
+A pass is the last when no two of the stamp's owned lanes share a bank, and its new lanes are no more than the banks that have a free slot and that no owned lane takes.
+The second condition is exact because a new lane's search wraps over all four banks.
+The assertion ``last_pass_matches`` in ``msp_stamp_assign`` checks the decision against the allocator's grants in every pass of every testbench run.
 
 Forwarding
 ----------
@@ -119,10 +136,17 @@ Drain and replay
 ----------------
 
 An acknowledged flush request stops S3 from making further passes.
-The passes already in S4 and S5 commit, the early-flush pass runs, and the stamps held in S1 to S3 then replay from S1 in their original order, because the pass has changed base colours, flags and pointers.
-Lanes of the stamp in S3 that committed before the flush are masked off in the replay.
-Stamps in the skid buffer wait and are not replayed.
-Section `Tile control`_ gives the sequence.
+The passes already in S4 and S5 commit and the early-flush pass runs.
+The stamps held in S1 to S3 must then read their state again, because the pass has changed base colours, flags and pointers.
+For this S1 to S3 turn as a ring on three edges, S3 to S1, S1 to S2 and S2 to S3, so that each held stamp passes through S1 once, oldest first, and reads its state at the edge that moves it on to S2.
+After the third edge every stamp is back in its own stage.
+The stamp from S3 carries its coverage with the lanes that it applied before the flush masked off, so no lane is applied twice.
+A stamp may match a stamp parked ahead of it in the ring, which is harmless because S3 makes no pass until the ring has ended.
+Stamps in the input buffer wait and are not replayed.
+
+No early flush can arrive during a replay.
+The request is set only in ACCUMULATE, and S3 makes no pass, and so cannot exhaust the pool, before the replay has ended.
+Section `Tile control`_ gives the sequence edge by edge.
 
 Memories
 ========
@@ -148,8 +172,7 @@ A pointer is ``{bank[1:0], slot[5:0]}`` and is meaningful only while the pixel's
 A pool bank's 128-bit vector is ``{hi, lo}``, that is samples 3, 2, 1 and 0 from the top, and coverage bit *k* of a lane selects sample *k*.
 A stamp touches one word of each base-colour bank and of the pointer macro, so all five 128x64 macros are read and written at the stamp's address.
 
-The wrappers ``msp_rf128x64`` and ``msp_rf64x64`` keep their read data while the read enable is low.
-The kit's simulation models of these macros have other ports than the macros, so the project keeps its own models with the macros' pins.
+The kit's simulation models of these macros have other pins than the macros, so the project keeps its own models with the macros' pins.
 
 Read during write
 -----------------
@@ -157,6 +180,13 @@ Read during write
 A read and a write of the same word at the same edge return the old word.
 The stamp pipeline covers this case by forwarding the commit of the last edge.
 The resolve engine writes a base-colour word only after it has read it, and never in the same cycle.
+
+Read data hold
+--------------
+
+The wrappers ``msp_rf128x64`` and ``msp_rf64x64`` keep their read data at every edge at which ``ren_in`` is low, until the next read.
+The resolve engine relies on this to hold its reads in flight while it stalls on ``rs_ready`` (section `Resolve engine`_).
+It is an assumption on the macros, listed with the others in section `Assumptions`_.
 
 Port use
 --------
@@ -178,6 +208,8 @@ Split flags         read in S1, written from S5     cleared          read by the
 
 The split flags are flops with a synchronous clear.
 They are cleared by ``rst`` and in the cycle in which a pass ends.
+S5 holds the row to write as two registered one-hot selects, eight from address bits 2:0 and sixteen from bits 6:3, decoded as the pass enters S5, so the address does not fan out to the enables of all 1,024 flags.
+While S5 writes nothing, it holds every base-colour mask bit high, so the resolve engine's full-word write-back needs no multiplexer on the mask pins.
 
 Slot allocator
 ==============
@@ -195,6 +227,7 @@ In every pass the allocator takes the lanes by the rules below, which the interf
 4. A lane that gets no bank waits for the next pass.
 5. A slot freed in a cycle can be granted from the next cycle on.
    Frees come only from full-free lanes, in a stamp's first pass.
+   The freeing pass may then still be in S4 or S5 when the slot is granted again, which is safe because passes commit in order, so the macros never show two owners of one slot.
 6. Grants happen only in a pass.
 
 Marking the owned banks first lets an owned lane and a new lane of one stamp share a pass wherever the banks allow it.
@@ -207,10 +240,14 @@ Tile control gives the pool-clear in the cycle in which a final or an early-flus
 Exhaustion
 ----------
 
-The pool is exhausted in a pass in which the only lanes left are new lanes, every bank is full and no slot is freed.
-The allocator reports ``pool_full`` from its registered state, and the control of S3 makes the decision.
+Exhaustion is decided from registered state as a pass starts.
+The pool is exhausted when the pass has new lanes but no owned lane left, frees no slot, and finds the allocator's registered ``pool_full`` set, so every bank is full.
+That pass grants nothing, and it applies only the stamp's full-coverage lanes where it is the stamp's first pass.
+Tile control then enters STALL and raises the flush request, and S3 makes no further pass until the flush.
+Frees come only from full-free lanes in a stamp's first pass, so a later pass always frees nothing.
+
 An owned lane never waits on a full pool, because its slot is already its own.
-Passes therefore go on until only new lanes remain, and only then does tile control enter STALL and raise the flush request.
+Passes therefore go on until only new lanes remain, and only then is the pool exhausted.
 Every owned lane of the waiting stamp has then committed before the early flush, so the early-flush beats show those samples.
 
 Original and restructured allocator
@@ -221,41 +258,103 @@ It was written first, is never changed, and stays in the repository as the refer
 It takes part in simulation and in the proof, and not in the layout.
 
 The restructured allocator, ``msp_alloc``, has the same ports and gives the same outputs on every cycle.
-It keeps, for each bank, a registered first-free index and a registered non-empty flag.
-Bank assignment then depends only on the four flags, the banks of the owned lanes and the lane needs, and a grant pointer is the bank and its registered index.
-The next index and flag of each bank are computed in parallel from the map and the cycle's frees as two candidates, one for a cycle in which the bank is granted and one in which it is not.
-The bank's grant selects between them at the end of the cycle.
+It is built as listed below, so that the grants never pass through a 64-bit search in the cycle that uses them.
+
+- Each bank keeps a registered first-free index and a registered non-empty flag beside its map.
+- For each bank, the next map, index and flag are computed twice in parallel from the registered state and the cycle's frees, once without a grant and once with a grant of the first free slot.
+  The late grant of the bank only selects between the two.
+- A bank is open when its flag is set and no owned lane of the pass takes it.
+  A new lane is granted when fewer new lanes come before it than there are open banks, so the grants depend only on counts.
+- The set of banks that the new lanes take does not depend on the lane order, so it is computed in parallel from the counts.
+  An open bank is taken when some run of banks ending at it holds the start banks of at least as many new lanes as it has open banks.
+  Only this set feeds the next state.
+- The serial search from bank *i* mod 4 gives only the grant pointers, each the bank and its registered index, and never reaches the next state.
+
 The restructuring adds no pipeline stage and carries no multicycle path.
 
-Both allocators see the same inputs in every testbench run.
-A comparator bound to the allocator checks ``pass_old``, ``grant``, ``grant_ptr`` and ``pool_full`` of both on every cycle after reset and fails the run at the first difference.
-A formal proof shows that the outputs are equal for every input sequence from reset.
-Its invariant is that each bank's registered index is the lowest set bit of its map and its flag the OR of the map.
+The checks below hold the two allocators together.
+Each was seen to fail on a copy of ``msp_alloc`` that searches from bank 0 for every lane.
+
+=================  ==============================================================  ==================================
+Check              Content                                                         Result
+=================  ==============================================================  ==================================
+Pair testbench     both allocators on the same random legal inputs, every output   BENCH PASS for each seed
+                   bit on every cycle, after directed cases, seeds 1 to 5 at
+                   200,000 cycles each
+Bound comparator   ``pass_old``, ``grant``, ``grant_ptr`` of granted lanes and     no result of the full run list
+                   ``pool_full`` of ``msp_alloc`` against an original allocator    recorded yet
+                   on the same inputs, on every cycle after the first reset,
+                   in every run of the block's testbench, built and run by
+                   ``tests/alloc_match/run.sh``
+Formal proof       every input sequence from reset, by SymbiYosys                  PROVED by k-induction of depth 4,
+                                                                                   BMC of 24 cycles passed
+=================  ==============================================================  ==================================
+
+The sign-off command builds the testbench without the comparator, so the allocator-match script is the check that covers every testbench run.
+The proof's invariants are that the maps of both allocators are equal, that each bank's flag is the OR of its map, and that the index of a non-empty bank is the lowest set bit of its map.
 An undecided proof is reported as undecided and is not a pass.
 
 Resolve engine
 ==============
 
+Groups and filters
+------------------
+
 The resolve engine walks the 128 stamp addresses in turn.
-For each address it reads the four base-colour words, the pointer word and the flag row, and then the slots of the split pixels, one slot per pool bank per cycle.
-Split pixels of one address whose slots are in the same bank are read one after another.
-Each of the ``RESOLVE_LANES`` filter lanes takes one pixel per cycle.
-A split pixel gives the rounded mean of its four samples for each 8-bit channel, ``(s0 + s1 + s2 + s3 + 2) >> 2``, and an unsplit pixel passes its base colour.
-A gearbox packs the lanes' pixels into 256-bit beats in lane order.
+It reads the four base-colour words, the pointer word and the flag row of the next address while the current one is in use, and keeps a window of two addresses, which holds the pixels of the current address that are still pending and the eight pixels of the next one.
+In each cycle it takes a group, which is the longest run of up to ``RESOLVE_LANES`` window pixels, starting at the first pending one and spanning at most the two addresses, that reads each pool bank at most once.
+The group's split pixels read their slots, one slot per pool bank.
+Window pixel *i* is always served by lane *i* mod ``RESOLVE_LANES``, so the lanes of a group never collide.
 
-With ``rs_ready`` high, an address takes 8 / ``RESOLVE_LANES`` cycles, or as many cycles as it has split pixels in one bank where that is more.
-An unsplit tile therefore resolves in 1024 / ``RESOLVE_LANES`` cycles.
-``RESOLVE_LANES`` is a parameter of ``msp_top``, 8 by default, which gives 128 cycles.
-It may be set between 4 and 8 (256 to 128 cycles) after the first synthesis, and the interface specification is changed with it.
+Because a group reads each bank at most once, at most four pixels need filtering in a cycle.
+One box filter per pool bank therefore serves every lane, and each lane selects the mean of its pixel's bank, or the base colour for an unsplit pixel.
+This replaced one filter per lane, which needed twice as many filters at eight lanes.
+A filter gives the rounded mean of the four samples of each 8-bit channel, ``(s0 + s1 + s2 + s3 + 2) >> 2``.
+A gearbox packs the lane colours into 256-bit beats in lane order, one beat per address.
 
-The beat leaves through an output register and an output skid buffer.
-``rs_ready`` drives only the output register's enable and the skid buffer's write, because a ready that is registered in the block loses the beat on the port when the sink drops it.
-The engine's own pipeline stalls on the skid buffer's registered full flag, so the port input has a short path.
+Timing
+------
 
-In the final pass, the write port of each base-colour bank writes the working clear colour behind the read.
-In an early-flush pass it writes the resolved colour back as the new base colour.
-The pass ends when every write-back has been made and the last beat has been taken.
-In that cycle the split flags clear and the allocator receives the pool-clear, so the next tile, or the replay, starts at once.
+Tile control's start is sampled at edge *s*.
+The macros read the first address at *s*\ +1, the group registers load at *s*\ +2, the pool banks read at *s*\ +3, the filtered lane colours are registered at *s*\ +4, and the gearbox loads the first beat into the output register at *s*\ +5.
+With ``RESOLVE_LANES`` at 8 and ``rs_ready`` high, ``rs_valid`` therefore rises at edge *s*\ +5.
+
+With ``rs_ready`` high, an unsplit tile takes 1024 / ``RESOLVE_LANES`` groups, rounded up, of which the first 8 / ``RESOLVE_LANES``, rounded up, complete the first beat.
+The table below gives the cycles of an unsplit tile, counted from the edge that takes the first beat to the edge that takes the last one, both included.
+
+=================  ======
+``RESOLVE_LANES``  Cycles
+=================  ======
+8                  128
+6                  170
+4                  255
+=================  ======
+
+Two split pixels in one bank within a window end a group early and add cycles.
+At eight lanes the window is a single address while the whole of it is pending, so a pass in which no two split pixels of one address share a bank also takes 128 cycles.
+
+``RESOLVE_LANES`` is a parameter of ``msp_top`` and is set to 8.
+It may lie between 4 and 8, and is chosen to bring the block nearest the estimate of about 50,000 placed cells.
+The synthesized count at eight lanes is already below that estimate, so the largest value is kept.
+
+Output and stalls
+-----------------
+
+The beat leaves through an output register and a one-entry skid buffer.
+``rs_ready`` reaches only four flops (``rs_valid``, ``rs_last``, ``rs_early`` and the skid entry's valid flag) and the enable of the clock gate of the 256 data flops of the output register, because a ready that is registered in the block loses the beat on the port when the sink drops it.
+The engine's own pipeline stalls on the skid entry's registered full flag, so the port input has a short path.
+
+A stalled stage issues no read, and the reads already in flight are held by the macros (section `Read data hold`_).
+The base-colour and pointer macros are read again only once the window has taken their data, and a pool bank is read again only once the filter stage has moved on.
+
+Write-back and pass end
+-----------------------
+
+Every beat is written to all four base-colour banks at its address in the cycle after it is loaded into the output register.
+An early-flush pass writes the beat from the output register, so the resolved colour becomes the new base colour and the write needs no data register of its own.
+A final pass writes the working clear colour.
+The pass ends when the last beat has been taken and the last write-back made.
+In the cycle in which tile control sees the end, the split flags clear and the allocator receives the pool-clear, so the next tile, or the replay, starts at once.
 
 Tile control
 ============
@@ -274,7 +373,7 @@ ACCUMULATE  stamps flow through the pipeline
 STALL       a stamp waits in S3 on an exhausted pool, or an open request waits at the tile end,
             until the acknowledge
 FLUSH       S4 and S5 drain, the early-flush pass runs, the held stamps replay
-RESOLVE     the final pass, while the next tile's first stamp waits in the skid buffer
+RESOLVE     the final pass, while the next tile's first stamp waits in the input buffer
 ==========  ===================================================================================
 
 The transitions are given below, in order of priority where two conditions meet.
@@ -289,7 +388,7 @@ ACCUMULATE  STALL        the ``st_last`` stamp has committed with the request hi
 ACCUMULATE  RESOLVE      the ``st_last`` stamp has committed with the request low
 STALL       FLUSH        ``ts_flush_ack`` sampled high
 FLUSH       RESOLVE      the early-flush pass has ended and the ``st_last`` stamp had committed
-FLUSH       ACCUMULATE   the early-flush pass has ended otherwise, and the replay starts
+FLUSH       ACCUMULATE   the early-flush pass has ended otherwise, three edges later, after the replay
 RESOLVE     ACCUMULATE   the final pass has ended
 ==========  ===========  ============================================================================
 
@@ -299,26 +398,29 @@ Flush request and acknowledge
 -----------------------------
 
 The request is the flop ``flush_req_q`` in ``u_tile_ctrl``.
-It is set by exhaustion, and in the ECO revision also by the watermark (section `ECO revision`_).
+It is set by exhaustion in ACCUMULATE, and in the ECO revision also by the watermark (section `ECO revision`_).
 It is cleared at the edge that samples ``ts_flush_ack`` high, and that clear wins over any set at the same edge.
 An acknowledge with the request low is counted as stray and changes nothing else, so an exhaustion at the same edge still raises the request.
 The port value is the flop gated by ``rst_n``.
 
 Every acknowledged request takes the same path, whatever raised it, and the table below gives it edge by edge.
 
-================  ===================================================================================
-Edge              Action
-================  ===================================================================================
-*a*               ``ts_flush_ack`` is sampled high with the request high, the request falls, tile control
-                  enters FLUSH, S3 makes no further pass and the stamps in S1 to S3 are kept for replay
-*a*\ +1, *a*\ +2  the passes left in S5 and S4 commit, where there are any
-next cycle        the resolve engine starts the early-flush pass
-end of the pass   the split flags clear, the allocator receives the pool-clear
-following edges   the kept stamps enter S1 again, oldest first, and then the skid buffer's stamps
-================  ===================================================================================
+=======================  ===================================================================================
+Edge                     Action
+=======================  ===================================================================================
+*a*                      ``ts_flush_ack`` is sampled high with the request high, the request falls, tile
+                         control enters FLUSH, and S3 makes no pass after this edge
+*a*\ +1, *a*\ +2         the passes left in S4 and S5 commit, where there are any
+*s*                      the resolve engine samples the start of the early-flush pass, one edge after the
+                         first FLUSH cycle with S4 and S5 empty, so *s* lies between *a*\ +2 and *a*\ +4
+*p*                      the pass has ended, the split flags clear and the allocator receives the pool-clear
+*p*\ +1 to *p*\ +3       S1 to S3 turn as a ring and the held stamps read their state again (section
+                         `Drain and replay`_)
+*p*\ +3                  tile control returns to ACCUMULATE, S3 makes passes again from the next cycle, and
+                         the input buffer feeds S1 again
+=======================  ===================================================================================
 
-After an exhaustion, S4 and S5 have already drained in STALL, and the pass starts in the cycle after *a*.
-Where the ``st_last`` stamp had committed, S1 to S3 are empty, because the next tile's first stamp waits in the skid buffer, and the final pass follows the early-flush pass.
+Where the ``st_last`` stamp has committed before the early-flush pass ends, S1 to S3 are empty, because the next tile's first stamp waits in the input buffer, and the final pass starts after *p* in place of the ring.
 
 Rules where events meet
 -----------------------
@@ -330,7 +432,7 @@ The rules below settle the cases in which a flush request, the tile end and a co
 - On exhaustion, passes continue until only lanes that need a new slot remain, and only then does tile control enter STALL and raise the request (section `Exhaustion`_).
 - The clear colour is copied into the working register only when INIT starts and when a final pass starts.
   A write that is taken later applies from the following clear, as the interface specification states under Registers, Configuration crossing.
-- In the ECO revision the watermark sets the request only in ACCUMULATE, and the free-slot count reloads on the pool-clear at the end of the flush pass, so that one crossing gives one flush.
+- In the ECO revision the watermark sets the request only in ACCUMULATE, and the free-slot count reloads on the pool-clear at the end of every early-flush pass and final pass, so that one crossing gives one flush.
 - After a reset of ``clk`` alone, INIT accepts its first configuration load only after the ``pclk`` domain has answered the resend request (section `Configuration and status crossings`_).
 
 Clocks, resets and modes
@@ -419,14 +521,23 @@ The table below lists them.
 =====================  ==============================================  =====================================================
 Gate                   Clocks                                          Enable
 =====================  ==============================================  =====================================================
-Resolve engine         every register of the engine, output register   a pass running or starting, a beat held on the port,
-                                                                       or ``rst``
+Resolve engine         every register of the engine, and the gates     a pass running or starting, the cycle after it ends,
+                       below it                                        or ``rst``
+Resolve stages         payload of the group, pool-read, filter and     the engine advancing, that is the skid entry empty
+                       lane colour registers
+Resolve window         the current address of the window               the window taking the next address
+Resolve gearbox        the partial beat                                a group leaving the lane colour register
+Resolve output         the 256 data flops of the output register       a beat loaded, from ``rs_ready`` or an empty output
+                                                                       register
+Resolve skid           the data of the skid entry                      a new beat from the gearbox
 Pool bank *b* (four)   both macros of the bank, its S5 staging         S4 loading the staging registers, S5 writing, the
                        registers                                       engine reading the bank, or ``rst``
 =====================  ==============================================  =====================================================
 
 A gate sits at the root of its branch, so its enable must settle before the gate's clock edge, which arrives earlier than the leaves' by the branch's insertion delay.
 The enables are therefore taken from registers through little logic.
+The one exception is the resolve output gate, whose enable follows ``rs_ready`` so that the port input reaches one gate instead of 256 flops, and its budget is derived in section `Port budgets`_.
+Only the engine's root gate and the pool bank gates include ``rst``, because the registers below the other gates have no reset.
 
 Design for test
 ===============
@@ -550,7 +661,8 @@ to the output register's enable
 =========================================  ========  ========  ===========  ========
 
 Every port of the stamp, resolve and scheduler groups is registered at the boundary, so each path inside holds only a flop, wire and buffers, and every budget inside is above 450 ps.
-``rs_ready`` drives the enables of the 259 flops of the output register and the skid buffer's write, and the buffer tree for that fanout must fit in 576 ps less setup.
+``rs_ready`` reaches four flops and the enable of the output register's clock gate.
+That gate's clock pin is early by the insertion delay from the gate to its 256 data flops, so the path from the port to the gate's enable has 576 ps less that delay and the gate's setup.
 
 Allocator loop
 --------------
@@ -605,62 +717,122 @@ Testbench
 
 The specification and a SystemVerilog reference model come before the RTL.
 The self-checking testbench of ``msp_top`` is written from the interface specification, independently of the RTL.
-It compares every beat against the reference model and checks every port rule of the interface specification.
+In every run it compares every beat with the reference model, checks every port rule of the interface specification, checks that no output of the stamp, resolve and scheduler groups moves between clock edges, and fails on a failed assertion of the RTL or on its watchdog.
 Its runs are listed below.
 
-================  ==========================================================================================
-Run               Content
-================  ==========================================================================================
-``workload``      sustained stamps, each writing at most one slot per bank, printing
-                  ``FIGURE stamp_rate_pct`` (stamps taken per 100 cycles of each tile's accumulation),
-                  and giving the activity for power
-``unsplit``       an unsplit tile with ``rs_ready`` high, printing ``FIGURE unsplit_resolve_cycles``
-``splits``        splits and frees, second passes, owned and new lanes in one pass
-``exhaust``       pool exhaustion and early flush with stamps in every stage, owned lanes at exhaustion,
-                  stray acknowledges
-``same_addr``     stamps to one address at distances 1 to 6, with and without a hold
-``next_tile``     the next tile's stamp on the edge after ``st_last``, also with ``st_last`` behind a hold
-``backpressure``  ``rs_ready`` dropped for single cycles and for long stretches
-``clk_reset``     reset of ``clk`` alone in mid-traffic and during a pass, a stamp and a ``CLEAR_COLOR``
-                  write in the first cycle after it
-``pclk_reset``    reset of ``pclk`` alone in mid-traffic, an APB access in the first cycle after it
-``apb``           register map, errors, read-only writes, ``CLEAR_COLOR`` written during a final pass
-``random``        random stamps, ready and acknowledges
-================  ==========================================================================================
+=================  ==========================================================================================
+Run                Content
+=================  ==========================================================================================
+``workload``       four tiles of 400 stamps, each taking one pass, printing ``FIGURE stamp_rate_pct``
+                   (the lowest count over the tiles of stamps taken per 100 cycles of accumulation), and
+                   giving the activity for power
+``unsplit``        an unsplit tile with ``rs_ready`` high, printing ``FIGURE unsplit_resolve_cycles``, then
+                   tiles whose split pixels never share a bank within an address
+``splits``         the owned-lane case of finding R7 of the *Spodumene-MSP Design Review* in one pass,
+                   splits, masked writes, frees and new splits up to a full pool, split pixels of one
+                   address in one bank, and stamps of two and three passes with their pass counts checked
+``exhaust``        more than 256 split pixels from a sustained stream, owned lanes committed before the
+                   flush, a ``st_last`` stamp that exhausts the pool, the acknowledge at once and one cycle
+                   later, and a stray acknowledge during an early-flush pass
+``same_addr``      five chains of visits to one address at distances 1 to 6, spaced by stamps of one pass,
+                   by idle cycles, and with stamps of several passes, then a pool filled to exactly 256
+                   slots, which shows that no slot leaked
+``next_tile``      the next tile's stamp on the edge after ``st_last``, also with ``st_last`` behind a stall,
+                   without coverage, after an idle cycle and in a tile of one stamp
+``backpressure``   ``rs_ready`` dropped for single cycles, held low for 300 and 97 cycles, toggling during
+                   an early-flush pass, and low at the start and on the last beat of a final pass
+``clk_reset``      ``rst_n`` alone in mid-traffic, mid-resolve and with the request high, a stamp offered
+                   from the first cycle after it and ``CLEAR_COLOR`` written in the first ``pclk`` cycle
+``pclk_reset``     ``presetn`` alone while stamps and beats flow and while a ``CLEAR_COLOR`` write crosses,
+                   with an access in the first cycle after it
+``apb``            reset values, bad offsets, writes to read-only registers, the reserved ``WATERMARK``,
+                   ``CLEAR_COLOR`` between tiles and during a final pass, merged writes, ``STATUS`` in
+                   every state and stray acknowledges
+``random``         twelve random tiles with random ready, acknowledge delays, stray acknowledges and
+                   ``CLEAR_COLOR`` writes, run with seeds 1 and 2
+=================  ==========================================================================================
 
-The workload must give ``stamp_rate_pct`` of 100, and ``unsplit_resolve_cycles`` must lie between 128 and 256.
-The ECO revision's bench adds one run, ``watermark``, in which the watermark is crossed in mid-traffic, at the tile end and again after an acknowledge.
+The workload must give ``stamp_rate_pct`` of 100, and ``unsplit_resolve_cycles`` must be 128.
+Every pass in which ``rs_ready`` stays high and no two split pixels of one address share a bank must also take 128 cycles.
+The ECO revision's bench adds one run, ``watermark``, in which the watermark is crossed in mid-traffic, at the tile end and again after an acknowledge, and which comes with the ECO.
 
 Allocator equivalence
 ---------------------
 
-The comparator of section `Original and restructured allocator`_ runs in every testbench run, so every run also checks the restructured allocator against the original.
-The formal proof of the same section covers every input sequence where it completes.
+The three checks of section `Original and restructured allocator`_ hold the restructured allocator to the original, and that section gives their results.
 
 Protocol models
 ---------------
 
-The flush handshake and the stamp pipeline are model-checked in Murphi before their RTL is written.
-The table below gives the two models and what they check.
-Each runs at the smallest size at which requests collide, and must finish within five minutes.
-Each counterexample becomes a directed testbench case.
+The flush handshake and the stamp pipeline were model-checked in Murphi before their RTL was written, each at the smallest size at which requests collide.
+In each model one rule is one edge of ``clk``, whose parameters are the inputs of that edge, so the checker tries every sequence of stamps, ``rs_ready`` values and acknowledges.
+``make model`` runs both outside CI, with a limit of five minutes each.
+The table below gives the scope and size of each model and what it checks.
 
-==================  ================================================================  =========================================
-Model               Scope                                                             Checks
-==================  ================================================================  =========================================
-Flush handshake     messages between the pipeline, tile control, the resolve engine   every request ends in one early flush,
-                    and the tile scheduler, where a message that a state does not     no pass starts with the request open,
-                    expect is an error                                                the final pass follows an open request's
-                                                                                      flush, one crossing gives one flush,
-                                                                                      and nothing deadlocks
-Stamp pipeline      the six stages cycle by cycle with the macros, flags, maps and    no slot is owned twice or lost, every
-                    pointers, the four forwarding sources, the held-stamp merge,      pixel equals the result of applying
-                    passes, the exhaustion stall, drain and replay                    the stamps in order, no lane is applied
-                                                                                      twice, and nothing deadlocks
-==================  ================================================================  =========================================
+==================  ===============================================  =========================================
+Model               Scope and size                                   Checks
+==================  ===============================================  =========================================
+Flush handshake     messages between the stamp link, the stages,     every request ends in one early flush,
+                    tile control, the resolve stream and the tile    no pass starts with the request open,
+                    scheduler, with 1 to 3 stamps a tile, 0 to 2     the final pass follows an open request's
+                    new slots a stamp, a pool of one slot, two       flush, one crossing gives one flush,
+                    beats a pass and a watermark of 0 or 1 slot      beats keep their order and flags, and a
+                                                                     message that a state does not expect is
+                                                                     an error
+Stamp pipeline      the six stages cycle by cycle with base          no slot is owned twice or lost, every
+                    colours, flags, pointers, maps and samples,      pixel and every pass equals that of a
+                    against a sequential reference, with 2           sequential reference, no lane is applied
+                    addresses, 2 lanes, 2 samples, banks of 2 and    twice, and in the base revision no early
+                    1 slots, 3 stamps a tile and a watermark of 0    flush comes while a lane of the waiting
+                    to 3 slots                                       stamp could still be applied
+==================  ===============================================  =========================================
 
-What each model leaves out, what had to be decided in writing it and what it found belong in this section.
-No model result is recorded yet.
+The table below gives one run of ``make -C model`` with rumur 2025.02.02 on four threads.
+Times are wall-clock seconds of the verifier, liveness included.
+
+==================  ==========  ===========  ======  ===================================
+Model               States      Rules fired  Time    Result
+==================  ==========  ===========  ======  ===================================
+Flush handshake     223,050     2,107,632    85 s    no error found, every cover reached
+Stamp pipeline      4,184,608   11,012,004   67 s    no error found, every cover reached
+==================  ==========  ===========  ======  ===================================
+
+The checker's own deadlock detection is off, because the clock rule is enabled in every state.
+The flush handshake model checks instead, as a liveness property, that the end of a final pass can be reached from every state.
+The stamp pipeline model fails when more than eight edges pass without a stamp taken, a pass committed, an early flush or a final pass, while the source offers a stamp whenever ``st_ready`` is high and the scheduler acknowledges at once.
+The longest such run in the design is five edges, in which the tile's last stamp reaches S3 on an exhausted pool and the request, the acknowledge and the drain follow.
+
+The flush handshake model leaves out the data, the lanes, the banks and the allocation policy, INIT, resets, the APB side, the engine's pool reads, gearbox and write-back, and the watermark's units of 16 slots.
+Its pool of one slot makes every stamp that needs two slots exhaust it, so it has no second pass without exhaustion.
+The stamp pipeline model runs the early-flush and final passes as single steps and takes an acknowledge only with the request high.
+It reduces the crossbar and the seeding to two samples with one partial pattern, and gives a next-tile stamp behind ``st_last`` a single payload, which covers its lane 0 fully.
+It leaves out INIT, resets, the APB side, clock gating and the restructured allocator, and uses the original policy.
+
+The RTL differs from the models in two points of timing, neither of which changes what is applied.
+The RTL applies a first pass's full-coverage lanes in the pass that finds the pool exhausted, where the model applies them one pass earlier, so the request can rise one cycle sooner in the RTL.
+The input of the ``st_ready`` flop counts the stamp taken at the edge (``st_valid`` with ``st_ready``), where the model counts ``st_ready`` alone, so ready can stay high one cycle longer in the RTL.
+
+Each variant below switches one model back to a reading of the plan that fails, and ``make -C model variants`` passes only when each fails with its own message.
+The variants run on one thread, so each trace is a shortest one.
+The last column names the testbench run that exercises the same case at full size.
+
+===================  ===============  ==============================================  ====================================  =====  ==============
+Variant              Model            Reading of the plan                             Failure                               Edges  Run
+===================  ===============  ==============================================  ====================================  =====  ==============
+``RAISE_OVER_ACK``   flush handshake  a raise wins over the acknowledge at one edge   acknowledge that no state expects     9      ``exhaust``
+``EXHAUST_LEVEL``    flush handshake  exhaustion raises the request during the drain  request high in a resolve pass        10     ``exhaust``
+``ECO_UNMASKED``     flush handshake  the watermark raises the request whenever the   request high in a resolve pass        10     ``watermark``
+                                      count is below it
+``FINAL_ON_LAST``    flush handshake  the final pass starts when the ``st_last``      request high in a resolve pass        8      ``watermark``
+                                      stamp commits
+``NO_TILE_CLOSE``    flush handshake  ``st_ready`` follows the buffer space alone     next-tile stamp leaves the buffer     4      ``next_tile``
+``STALE_COUNT``      flush handshake  the count reloads only at the final pass        watermark request above the           14     ``watermark``
+                                                                                      watermark
+``READ_FROM_S0``     stamp pipeline   the read address comes from S0                  free of a slot that is already free   11     ``same_addr``
+``NO_HELD_MERGE``    stamp pipeline   the S2 register merges no commit while held     slot leaked                           11     ``splits``
+===================  ===============  ==============================================  ====================================  =====  ==============
+
+The rules that writing the models needed are stated where they apply: the request and the acknowledge in section `Flush request and acknowledge`_, ``st_ready`` and the closing of the tile in `Stages`_, the last pass and the stamp without coverage in `Passes`_, the grant of a freed slot in `Policy`_, exhaustion in `Exhaustion`_, the replay in `Drain and replay`_, and the watermark count in `ECO revision`_.
 
 Other checks
 ------------
@@ -671,6 +843,24 @@ The project's own checks cover what the sign-off command does not.
 - A four-state simulation in which no control output is unknown after reset.
 - A floorplan check on the placed and routed design and on the written LEF: utilization, keep-outs, pin sides, macro orientation, chains, routing layers, no block wire in an M7 band, and the bands open in the LEF.
 - The share of SLVT cells on the final netlist.
+
+Assumptions
+===========
+
+The design rests on the assumptions about the macros listed below, which no check of the project can confirm.
+
+================================  ================================  ==================================================
+Assumption                        Relied on by                      Basis
+================================  ================================  ==================================================
+A macro keeps its read data at    the resolve engine's stalls,      the project's simulation models implement it, the
+every edge at which ``ren_in``    section `Output and stalls`_      kit's Liberty views give ``rdata_out`` one clock
+is low, until the next read                                         arc with no condition on ``ren_in`` and so do not
+                                                                    contradict it, and the kit's behavioural models
+                                                                    have other pins and are not used
+The macros' delays at the slow    the macro path budgets, section   the kit has typical views only, so their arcs
+and fast corners lie within 10%   `Macro paths and hold`_           carry a 10% derate and every figure that rests on
+of the typical view                                                 them is an estimate
+================================  ================================  ==================================================
 
 ECO revision
 ============
@@ -686,7 +876,7 @@ The events of a pass in the cycle that ends at edge *e* are registered at *e* an
 The request is set at an edge at which the count taken at that edge is below 16 x ``WATERMARK`` while tile control is in ACCUMULATE.
 A new ``WATERMARK`` applies from the cycle in which the ``clk`` domain takes it, unlike the clear colour.
 Once raised, the request takes the same acknowledge, drain and replay path as on exhaustion, so in tile control the ECO changes only the request flop's input.
-Outside ACCUMULATE the watermark does not set the request, and the pool-clear at the end of the flush pass reloads the count, so one crossing gives exactly one flush.
+Outside ACCUMULATE the watermark does not set the request, and the pool-clear at the end of every early-flush pass and final pass reloads the count, so one crossing gives exactly one flush.
 
 The ECO is limited to 170 added cells and 2% of the instances moved, with the clock tree and the placement frozen.
 By count of its parts it needs about 33 flops (16 event bits, the 9-bit count, and the 4-bit field in each domain) and about 80 gates for two 8-bit population counts, the adder, the comparison and the register access, some 115 cells in all.
