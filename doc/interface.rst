@@ -92,6 +92,7 @@ A stamp that has been taken is never dropped, except by a reset of ``clk``.
   A stamp that is offered in the cycle after ``st_last`` is taken may still be taken at that edge.
   It belongs to the next tile, waits in the input buffer and enters only after the final pass.
 - While the input buffer is full, which happens when a stamp needs more than one pass, while the pool is exhausted, and during an early flush.
+  A stamp of ``n`` passes holds the stamps behind it for ``n - 1`` cycles, and ``st_ready`` falls for about as long.
 
 A stamp with ``st_last`` may have no coverage.
 It still ends the tile.
@@ -250,7 +251,7 @@ Configuration crossing
 ----------------------
 
 ``CTRL`` and ``CLEAR_COLOR`` are copied into the ``clk`` domain as a whole, never half old.
-A write is taken by the ``clk`` domain within 4 ``pclk`` cycles and 8 ``clk`` cycles after the APB transfer ends.
+A write is taken by the ``clk`` domain within 4 ``pclk`` cycles plus 8 ``clk`` cycles after the APB transfer ends.
 The bound does not hold during a reset of either domain, nor after a reset of ``clk`` until ``CFG_LOADED`` is high.
 Writes that follow each other faster are merged, and the last value is always taken.
 
@@ -263,6 +264,7 @@ Status crossing
 ---------------
 
 ``STATUS`` and the three counters are snapshots taken in the ``clk`` domain and copied as a whole.
+While tile control moves between states, ``STATE`` may show either the old or the new state, and only steady states are defined.
 A read returns a snapshot no older than 9 ``pclk`` cycles at the end of the transfer, unless the ``clk`` domain is in reset.
 While ``rst_n`` is low the last snapshot is held.
 
@@ -281,6 +283,7 @@ A reset of ``clk`` alone does the following.
 - The APB registers keep their values.
   After the reset, the ``clk`` domain asks for a fresh copy of the configuration and waits for it.
   INIT starts only when that copy has been taken, so a ``CLEAR_COLOR`` write in the first cycle after the reset is taken whole.
+  INIT uses the value that ``CLEAR_COLOR`` holds when the ``pclk`` domain answers the request, which includes every write made in the first cycle after the reset.
 - INIT writes the clear colour into every pixel in 128 cycles, and ``st_ready`` rises after it.
 
 A reset of ``pclk`` alone does the following.
