@@ -75,27 +75,34 @@ module msp_alloc #(
   logic [BANKS-1:0]                keep_ready;
   logic [BANKS-1:0]                take_ready;
 
-  // freed slots
+  // Freed slots. Here and below, a bit of a two-dimensional packed array is
+  // set or read through a flat or one-row copy, because Icarus Verilog
+  // rejects a variable index on both dimensions.
   always_comb begin
-    logic [BANK_BITS-1:0] bank;
-    logic [SLOT_BITS-1:0] slot;
+    logic [BANK_BITS-1:0]   bank;
+    logic [SLOT_BITS-1:0]   slot;
+    logic [BANKS*SLOTS-1:0] freed_flat;
 
-    freed_slots = '0;
+    freed_flat = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       bank = free_ptr[lane*PTR_BITS+SLOT_BITS +: BANK_BITS];
       slot = free_ptr[lane*PTR_BITS +: SLOT_BITS];
       if (free_valid[lane]) begin
-        freed_slots[bank][slot] = 1'b1;
+        freed_flat[{bank, slot}] = 1'b1;
       end
     end
+    freed_slots = freed_flat;
   end
 
   // Next map and first free slot, both without and with a grant, so that
   // the late grant of a bank only selects.
   always_comb begin
+    logic [SLOTS-1:0] onehot;
+
     for (int bank = 0; bank < BANKS; bank++) begin
-      first_onehot[bank] = '0;
-      first_onehot[bank][first_free[bank]] = 1'b1;
+      onehot                   = '0;
+      onehot[first_free[bank]] = 1'b1;
+      first_onehot[bank]       = onehot;
 
       // no grant
       keep_map[bank]   = free_map[bank] | freed_slots[bank];
@@ -194,6 +201,7 @@ module msp_alloc #(
   always_comb begin
     logic [BANK_BITS-1:0] bank;
     logic [BANKS-1:0]     remaining;
+    logic [BANKS-1:0]     pick;
     logic                 found;
 
     remaining = open_banks;
@@ -203,8 +211,10 @@ module msp_alloc #(
       for (int step = 0; step < BANKS; step++) begin
         bank = BANK_BITS'(lane + step);
         if (lane_need[lane] && !found && remaining[bank]) begin
-          found                 = 1'b1;
-          lane_pick[lane][bank] = 1'b1;
+          found           = 1'b1;
+          pick            = lane_pick[lane];
+          pick[bank]      = 1'b1;
+          lane_pick[lane] = pick;
         end
       end
       remaining = remaining & ~lane_pick[lane];
@@ -213,10 +223,13 @@ module msp_alloc #(
 
   // grant pointers
   always_comb begin
+    logic [BANKS-1:0] pick;
+
     grant_ptr = '0;
     for (int lane = 0; lane < LANES; lane++) begin
+      pick = lane_pick[lane];
       for (int bank = 0; bank < BANKS; bank++) begin
-        if (lane_pick[lane][bank]) begin
+        if (pick[bank]) begin
           grant_ptr[lane*PTR_BITS +: PTR_BITS] = {BANK_BITS'(bank), first_free[bank]};
         end
       end
