@@ -1,0 +1,254 @@
+# ------------------------------------------------------------------------------
+# cts.tcl: clock trees, macro clocks and timing repair
+# ------------------------------------------------------------------------------
+
+source $::env(MSP_ROOT)/flow/corners.tcl
+read_db $::env(FLOW_BUILD)/6_scan.odb
+read_sdc $::env(MSP_ROOT)/flow/msp_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's choices for congestion and scan
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $::env(FLOW_BUILD)/reports
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# ==============================================================================
+# Macro clock pins off the tree
+# ==============================================================================
+
+# The tree builder would put the 13 macros on a macro tree of their own and
+# clock them far from their registers. Their clock pins are taken off before
+# the tree is built and hung on the register tree after it.
+set macro_clock {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach pin {rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    dict set macro_clock [$inst getName] $pin [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+}
+
+# ==============================================================================
+# Clock trees
+# ==============================================================================
+
+# The platform's clock wire estimate (51 ohm/um) is far above M5, where the
+# trunks run (19 ohm/um), and BUFx12 keeps the levels few.
+set_wire_rc -clock -layer M5
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
+  -sink_clustering_enable -repair_clock_nets
+
+# ==============================================================================
+# Constraints on the built tree
+# ==============================================================================
+
+# Port budgets count from the mean register arrival, which exists only now.
+set ::clock_tree_built 1
+read_sdc $::env(MSP_ROOT)/flow/msp_func.sdc
+estimate_parasitics -placement
+
+# ==============================================================================
+# Macro clocks on the register tree
+# ==============================================================================
+
+# A macro's two clock pins load 50 fF, which would slow any leaf that took
+# them. Each macro gets its own BUFx12 beside its pins, fed from the net of its
+# own branch whose arrival puts the pins about 15 ps before the registers'
+# mean latency at the slow corner, never after it.
+proc tree_nets {root} {
+  set nets {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} continue
+      set output [[[$iterm getInst] findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $nets
+}
+
+proc slow_arrival {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrival [::clock_arrival::at_vertex $vertex rise 1]
+  if {![dict exists $arrival clk slow]} {
+    return ""
+  }
+  return [expr {1e12 * [dict get $arrival clk slow]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# Wire delay and length both count against a distant net. The search widens
+# when no net near the macro is early enough.
+proc choose_feed {root px py target} {
+  global block dbu
+  set candidates {}
+  foreach net [tree_nets $root] {
+    set driver [net_driver $net]
+    if {$driver eq "" || [string match *_clkbuf [[$driver getInst] getName]]} continue
+    lassign [[$driver getInst] getLocation] x y
+    lappend candidates [list $net $driver [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
+  }
+  set earliest ""
+  set earliest_time 1e12
+  foreach radius {60.0 120.0 1e9} {
+    set best ""
+    set best_cost 1e12
+    foreach candidate $candidates {
+      lassign $candidate net driver distance
+      if {$distance > $radius} continue
+      set arrival [slow_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+      if {$arrival eq ""} continue
+      set estimate [expr {$arrival + 0.1 * $distance}]
+      if {$estimate < $earliest_time} {
+        set earliest $net
+        set earliest_time $estimate
+      }
+      set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
+      if {$estimate <= $target + 10.0 && $cost < $best_cost} {
+        set best $net
+        set best_cost $cost
+      }
+    }
+    if {$best ne ""} {
+      return $best
+    }
+  }
+  # A pool bank's gate output can itself be later than the target. The
+  # macro then takes the earliest net of its branch.
+  if {$earliest eq ""} {
+    error "cts: no clock net found near ($px, $py)"
+  }
+  return $earliest
+}
+
+set mean_slow     [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
+set macro_target  [expr {$mean_slow - 15.0}]
+set buffer_delay  28.0
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+
+dict for {name pins} $macro_clock {
+  set inst [$block findInst $name]
+  set pin_box [[$inst findITerm rclk] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set root [$block findNet [dict get $pins rclk]]
+  set target [expr {$macro_target - $buffer_delay}]
+  set feed [choose_feed $root $px $py $target]
+
+  # The buffer stands in the channel in front of the pins.
+  set label [string map {. _} $name]
+  set buffer [odb::dbInst_create $block $buffer_master ${label}_clkbuf]
+  set net [odb::dbNet_create $block ${label}_clk]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  foreach pin {rclk wclk} {
+    [$inst findITerm $pin] connect $net
+  }
+  set west [expr {$px < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
+  $buffer setLocation [expr {$px + ($west ? -3 : 2) * $dbu}] $py
+  $buffer setPlacementStatus PLACED
+  dict set macro_clock $name [dict create root $root x $px y $py target $target buffer $buffer feed [$feed getName]]
+}
+global_connect
+estimate_parasitics -placement
+
+# The estimate misses the wire to the buffer and the feed's own change of
+# load, so each macro is moved by its measured error, twice.
+foreach pass {1 2} {
+  dict for {name macro} $macro_clock {
+    set error [expr {[slow_arrival $name/rclk] - $macro_target}]
+    if {$error > -10.0 && $error < 5.0} continue
+    set target [expr {[dict get $macro target] - $error}]
+    set feed [choose_feed [dict get $macro root] [dict get $macro x] [dict get $macro y] $target]
+    set input [[dict get $macro buffer] findITerm A]
+    $input disconnect
+    $input connect $feed
+    dict set macro_clock $name target $target
+    dict set macro_clock $name feed [$feed getName]
+  }
+  estimate_parasitics -placement
+}
+
+# Macro clock arrivals against the registers' mean latency, at each corner
+proc report_macro_clocks {file macro_clock} {
+  lassign [::clock_arrival::measure clk] name pins means
+  set channel [open $file w]
+  puts $channel [format "%-20s %-36s %8s %8s %8s %8s" macro feed slow_ps mean_ps fast_ps mean_ps]
+  sta::worst_slack_cmd max
+  dict for {name macro} $macro_clock {
+    set vertex [lindex [[get_pins $name/rclk] vertices] 0]
+    set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] clk]
+    puts $channel [format "%-20s %-36s %8.1f %8.1f %8.1f %8.1f" $name [dict get $macro feed] \
+      [expr {1e12 * [dict get $arrival slow]}] [expr {1e12 * [dict get $means slow]}] \
+      [expr {1e12 * [dict get $arrival fast]}] [expr {1e12 * [dict get $means fast]}]]
+  }
+  close $channel
+}
+report_macro_clocks $reports/7_macro_clocks.rpt $macro_clock
+
+proc report_stage {file} {
+  sta::with_output_to_variable text {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_clock_skew
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+  }
+  set channel [open $file w]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+report_stage $reports/7_pre_repair.rpt
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# Setup and hold are repaired at both corners at once. The margins cover the
+# change from placement estimates to extracted routes.
+# Hold buffers may also be the kit's HB delay cells, which give more delay
+# for their area than BUFx2 and so keep the count down in the macro channels.
+set before [llength [$block getInsts]]
+repair_timing -setup -setup_margin 10 -repair_tns 100
+set after_setup [llength [$block getInsts]]
+unset_dont_use {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+repair_timing -hold -hold_margin 10
+set after_hold [llength [$block getInsts]]
+puts "cts: [expr {$after_setup - $before}] cells from setup repair, [expr {$after_hold - $after_setup}] hold buffers"
+
+global_connect
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_macro_clocks $reports/7_macro_clocks_final.rpt $macro_clock
+report_stage $reports/7_cts.rpt
+report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $reports/7_setup_paths.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/7_hold_paths.rpt
+
+write_db $::env(FLOW_BUILD)/7_cts.odb
