@@ -1,0 +1,82 @@
+# ------------------------------------------------------------------------------
+# route.tcl: global route with repair, then detailed route
+# ------------------------------------------------------------------------------
+
+# ROUTE_STEP is "global" (7_cts.odb to 8_grt.odb) or "detailed" (8_grt.odb to
+# 9_route.odb), so that the global route is judged before detailed routing.
+source $::env(MSP_ROOT)/flow/corners.tcl
+set step $::env(ROUTE_STEP)
+set input [dict get {global 7_cts detailed 8_grt} $step]
+read_db $::env(FLOW_BUILD)/$input.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(MSP_ROOT)/flow/msp_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# The platform's choices for congestion and scan
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+
+set block   [ord::get_db_block]
+set reports $::env(FLOW_BUILD)/reports
+
+# Signals use M2 to M7 and clocks M4 to M7. The M7 bands are routing
+# blockages from the floorplan, which the router keeps out of.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+proc report_stage {file} {
+  sta::with_output_to_variable text {
+    report_worst_slack -max
+    report_worst_slack -min
+    report_tns
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+    report_design_area
+  }
+  set channel [open $file w]
+  puts $channel $text
+  close $channel
+  puts $text
+}
+
+if {$step eq "global"} {
+  # ============================================================================
+  # Global route
+  # ============================================================================
+
+  pin_access
+  global_route -congestion_report_file $reports/8_congestion.rpt -verbose
+  estimate_parasitics -global_routing
+  report_stage $reports/8_pre_repair.rpt
+
+  # Timing repair on routed estimates, with the moved cells rerouted
+  global_route -start_incremental
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 5
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/8_congestion_repair.rpt
+
+  estimate_parasitics -global_routing
+  report_stage $reports/8_grt.rpt
+  report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+    > $reports/8_setup_paths.rpt
+  report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/8_hold_paths.rpt
+  write_db $::env(FLOW_BUILD)/8_grt.odb
+} else {
+  # ============================================================================
+  # Detailed route
+  # ============================================================================
+
+  if {![grt::have_routes]} {
+    error "route: 8_grt.odb holds no global route"
+  }
+  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/9_route_drc.rpt -output_maze $reports/9_maze.log \
+    -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $reports/9_antennas.rpt
+  write_db $::env(FLOW_BUILD)/9_route.odb
+}
