@@ -27,7 +27,7 @@ bench:
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that can't run fails.
-CI_STEPS := ci-signoff ci-flow ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-alloc-match ci-flow ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -39,9 +39,12 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-signoff ci-flow ci-early ci-floorplan
+.PHONY: ci-signoff ci-alloc-match ci-flow ci-early ci-floorplan
 ci-signoff:
-	signoff run signoff/msp.toml --only lock,design,bench
+	signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
+
+ci-alloc-match:
+	bash tests/alloc_match/run.sh
 
 # The flow runs on through legalization, a minute past global placement, so
 # that the checks see a legal placement.
@@ -126,3 +129,10 @@ place:        $(FLOW_BUILD)/5_2_place.odb
 check_floorplan: $(FLOW_BUILD)/5_2_place.odb
 	CHECK_ODB=$(FLOW_BUILD)/5_2_place.odb FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# ==============================================================================
+# Back end
+# ==============================================================================
+
+# Scan stitching, clock tree, routing and finishing, from the placed database
+-include flow/backend.mk

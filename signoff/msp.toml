@@ -12,7 +12,7 @@ patience = 3
 
 [files]
 synth = "build/flow/orfs/results/asap7/msp/base/1_2_yosys.v"
-odb   = "build/flow/6_final.odb"
+odb   = "build/flow/10_final.odb"
 gds   = "build/flow/6_final.gds"
 
 # ==============================================================================
@@ -31,8 +31,8 @@ sdc  = ["flow/msp_shift.sdc"]
 # Ports
 # ==============================================================================
 
-# The clock and reset pins have no budget in functional mode, but the SDC gives
-# them the same driver and load as every other port.
+# The clock, reset and scan pins have no budget in functional mode, but the SDC
+# gives them the same driver and load as every other port.
 [[timing.port]]
 name    = "clk"
 modes   = ["func"]
@@ -53,6 +53,12 @@ load_ff = 5
 
 [[timing.port]]
 name    = "presetn"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "scan_*"
 modes   = ["func"]
 driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5
