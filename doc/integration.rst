@@ -54,7 +54,7 @@ The west pins lie below the north macro row and the east pins above the south ma
 The pin order file gives the edge and position of every pin.
 Buses are grouped by lane in lane order, with the coverage and colour bits of a lane together.
 
-Every input of the stamp, resolve and scheduler groups is registered at the boundary, except ``rs_ready``, which drives the enable of the output register.
+Every input of the stamp, resolve and scheduler groups is registered at the boundary, except ``rs_ready``, which drives the enable of the output register, and ``ts_flush_ack``, which reaches the request and tile-control registers through a few gates.
 Every output of these groups comes from a register.
 The only combinational arcs from an input to an output are those from the reset pins to the handshake outputs (section `Resets`_).
 

@@ -310,5 +310,7 @@ Ports                           Clock       External delay, each way
 ``apb_*``                       ``pclk``    2.5 ns
 ==============================  ==========  ============================
 
-Every input of these groups is registered at the boundary, except ``rs_ready``, which drives the enable of the output register directly.
+Every input of these groups is registered at the boundary, with two exceptions.
+``rs_ready`` drives the enable of the output register directly, so that no beat is lost when the sink drops it.
+``ts_flush_ack`` reaches the request register, the stray-acknowledge register and the tile-control state register through a few gates, so that ``ts_flush_req`` is low from the edge that samples the acknowledge.
 Every output comes from a register, gated only by its reset pin where stated above.

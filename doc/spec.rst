@@ -661,6 +661,9 @@ to the output register's enable
 =========================================  ========  ========  ===========  ========
 
 Every port of the stamp, resolve and scheduler groups is registered at the boundary, so each path inside holds only a flop, wire and buffers, and every budget inside is above 450 ps.
+There are two exceptions.
+``ts_flush_ack`` reaches the request flop, the stray-acknowledge flop and the tile-control state register through a few gates, so that the request is low from the edge that samples the acknowledge, as the interface specification states.
+The placed design uses 231 ps of its 466 ps inside.
 ``rs_ready`` reaches four flops and the enable of the output register's clock gate.
 That gate's clock pin is early by the insertion delay from the gate to its 256 data flops, so the path from the port to the gate's enable has 576 ps less that delay and the gate's setup.
 
