@@ -1,0 +1,17 @@
+============
+Run records
+============
+
+Each run below decided something, and each has a record in this folder.
+Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and as stated for hold, in ps.
+A dash means that the stage did not produce the figure.
+
+===  ==========  =============  ===  ===  ==========  =========  ===  ========  =================
+Run  RTL commit  Stage reached  WNS  TNS  Worst hold  Overflow   DRC  Area um2  Record
+===  ==========  =============  ===  ===  ==========  =========  ===  ========  =================
+r01  9f55ff5     synthesis      --   --   --          --         --   8,908     r01_synthesis.rst
+r02  9f55ff5     placement      0    0    +26.7 (SS)  0 (trial)  --   9,577     r02_placement.rst
+===  ==========  =============  ===  ===  ==========  =========  ===  ========  =================
+
+Areas count the standard cells and the 13 macros (3,277 um2).
+The picture ``msp_placed.png`` is the placed database of r02, made by ``scripts/layout_picture.py``.

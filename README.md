@@ -1,0 +1,92 @@
+# Spodumene-MSP
+
+Spodumene-MSP is the multisample tile sample pool of a tile-based mobile GPU, one instance per shader core.
+It takes one 2x4-pixel stamp per clock from the rasterizer, keeps one base colour per pixel of a 32x32 tile, splits a partly covered pixel into four samples held in a pool of 256 slots, and streams the box-filtered tile out on a 256-bit valid/ready link.
+The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, with 13 SRAM macros and an APB register block on its own 200 MHz clock.
+
+![Placed block](runs/msp_placed.png)
+
+*Placed block from run r02 (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
+
+**Status: not signed off.** The design is placed and its trial timing is met at the slow corner; the clock tree, routing and sign-off are in progress (see below).
+Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `e66ac23`, in the runs that each row names.
+
+## Targets and results
+
+The table lists every target of the requirements against the figure measured so far, with the run that measured it.
+
+| Target | Specification | Measured | Run | State |
+|---|---|---|---|---|
+| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | worst slack +135.8 ps, placed, ideal clocks | r02 | placed; routed sign-off open |
+| Hold at FF | 8 ps uncertainty | not yet timed after the clock tree | r03 | open |
+| APB clock | 200 MHz, asynchronous | constrained, crossings bounded at 1.0 ns | r02 | placed; sign-off open |
+| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | in the SDC through `at_mean_arrival` | r02 | early sign-off |
+| Modes | func, and shift at 100 MHz | two SDCs | r02 | sign-off open |
+| Full scan, clock gating on resolve and pool banks | full scan | SDFH swap of every flop; nine chains stitched in the back end | r02, r03 | chains open |
+| Outline | 1.4:1, 48% starting utilization | core 161.2 x 115.0 um (1.40:1), die 163.4 x 117.2 um, 48.05% | r02 | met |
+| Edges | st west, rs east, ts and APB north | by the floorplan check | r02 | met |
+| Signal layers | M1 to M7, one third of M7 kept free | M7 bands as routing blockages | r02 | routed check open |
+| Vt mix | SLVT at most 32% of cells | 9.97% of placed cells | r02 | met at placement |
+| Static IR drop | at most 3% per rail | not run | | open |
+| Cells | about 50,000 placed (estimate) | 42,459 synthesized, 44,862 placed with taps | r01, r02 | estimate only |
+| Macros | 13 | 13 | r01 | met |
+| Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
+| Unsplit tile resolve | 128 to 256 cycles | 128 (`RESOLVE_LANES` = 8) | bench `unsplit` | met |
+| Stamp-to-commit latency | at most six cycles | six | spec, pipeline | met by construction |
+| Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
+| ECO revision | at most 170 cells, 2% moved | not started | | open |
+
+## What is closed and what is open
+
+Closed:
+- Specification (`doc/spec.rst`), port and register contract (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`).
+- Murphi models of the flush handshake and of the stamp pipeline (`make model`): no error, and every plan variant that the review found is caught.
+- Full RTL at full size, the reference model and the self-checking testbench with twelve runs; the signoff command's design, bench, coverage and mutants checks pass.
+- Allocator match: the comparator on every bench run and a k-induction proof of the two allocators.
+- Constraints for both modes, synthesis, floorplan, power grid, scan flop swap and placement, with the floorplan check and the early sign-off in CI.
+- Four-state reset simulation (Icarus) and the Vt mix check.
+
+Open (each stands in `signoff/pending` with its figure):
+- Clock trees, routing, GDS and the full sign-off run.
+- Static IR drop, scan shift simulation on the final netlist, M7 reservation on the routed database and LEF.
+- RTL freeze and the ECO revision.
+
+## Running it
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the flow through placement, `signoff run --early` on the placed database and the floorplan check, and ends with a line `N passed, N failed`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the checks of every landing |
+| `make synth`, `make place` | synthesis and the stages to placement, each saving a database under `build/flow/` |
+| `make stitch cts grt route final gds` | scan stitching, clock trees, routing, fill and GDS |
+| `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
+| `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
+| `formal/run.sh` | equivalence proof of the restructured and original allocators |
+| `scripts/four_state_sim.sh` | four-state reset simulation |
+
+`build/` is not committed; every result rebuilds from the committed files.
+
+## Tools
+
+The project needs these installed tools: the `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD and OpenROAD-flow-scripts with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, SymbiYosys, KLayout's Python module, and rumur for `make model`.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | synthesizable SystemVerilog, one module per file |
+| `sim/` | simulation models of the two fakeregfile macros |
+| `tb/` | reference model and self-checking testbench |
+| `tests/` | allocator match and four-state simulation |
+| `formal/` | allocator equivalence proof |
+| `model/` | Murphi models |
+| `flow/` | constraints by mode and the Tcl stages |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, the specification's limits and the open items |
+| `doc/` | specification, interface, review table, integration notes |
+| `runs/` | run table, run records and layout pictures |
