@@ -103,19 +103,34 @@ define stage
 	  $(FLOW_BUILD)/logs/$(1).log
 endef
 
-$(FLOW_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) flow/floorplan.tcl $(STAGE_DEPS)
+# A stage's inputs are stamped by content, so that a checkout laid anew, with
+# new dates on every file, redoes only the stages whose inputs have changed.
+define content_stamp
+$(FLOW_BUILD)/stamps/$(1).hash: FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | sha256sum > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+endef
+
+$(eval $(call content_stamp,2_floorplan,flow/floorplan.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,3_pdn,flow/pdn.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,4_scan,flow/scan_swap.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,5_1_global_place,flow/global_place.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,5_2_place,flow/place.tcl $(STAGE_DEPS)))
+
+$(FLOW_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_BUILD)/stamps/2_floorplan.hash
 	$(call stage,2_floorplan,floorplan)
 
-$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb flow/pdn.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/3_pdn.odb: $(FLOW_BUILD)/2_floorplan.odb $(FLOW_BUILD)/stamps/3_pdn.hash
 	$(call stage,3_pdn,pdn)
 
-$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_pdn.odb flow/scan_swap.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/4_scan.odb: $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/stamps/4_scan.hash
 	$(call stage,4_scan,scan_swap)
 
-$(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_BUILD)/4_scan.odb flow/global_place.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/5_1_global_place.odb: $(FLOW_BUILD)/4_scan.odb $(FLOW_BUILD)/stamps/5_1_global_place.hash
 	$(call stage,5_1_global_place,global_place)
 
-$(FLOW_BUILD)/5_2_place.odb: $(FLOW_BUILD)/5_1_global_place.odb flow/place.tcl $(STAGE_DEPS)
+$(FLOW_BUILD)/5_2_place.odb: $(FLOW_BUILD)/5_1_global_place.odb $(FLOW_BUILD)/stamps/5_2_place.hash
 	$(call stage,5_2_place,place)
 
 .PHONY: floorplan pdn scan global_place place
