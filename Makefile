@@ -151,3 +151,43 @@ check_floorplan: $(FLOW_BUILD)/5_2_place.odb
 
 # Scan stitching, clock tree, routing and finishing, from the placed database
 -include flow/backend.mk
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+# The whole sign-off: the command on the final database and GDS, then the
+# project's own checks of what the command does not measure. Every step runs,
+# and the last line counts them.
+SIGNOFF_STEPS := so-signoff so-four-state so-alloc-match so-vt-mix so-floorplan so-scan-sim so-m7
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff: views
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "==== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else failed=$$((failed + 1)); echo "FAIL $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+so-signoff:
+	signoff run signoff/msp.toml -j 8
+
+so-four-state:
+	scripts/four_state_sim.sh
+
+so-alloc-match:
+	bash tests/alloc_match/run.sh
+
+so-vt-mix: $(FLOW_BUILD)/10_final.odb
+	CHECK_ODB=$(FLOW_BUILD)/10_final.odb $(OPENROAD) scripts/check_vt_mix.tcl
+
+so-floorplan: $(FLOW_BUILD)/10_final.odb
+	CHECK_ODB=$(FLOW_BUILD)/10_final.odb FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorplan.odb \
+	  $(OPENROAD) scripts/check_floorplan.tcl
+
+so-scan-sim: scan_sim
+
+so-m7: check_m7
