@@ -267,6 +267,7 @@ Status crossing
 While tile control moves between states, ``STATE`` may show either the old or the new state, and only steady states are defined.
 A read returns a snapshot no older than 9 ``pclk`` cycles at the end of the transfer, unless the ``clk`` domain is in reset.
 While ``rst_n`` is low the last snapshot is held.
+For 9 ``pclk`` cycles after ``rst_n`` rises, a read may still return a snapshot taken before the reset acted, which at power-up can hold any value.
 
 Resets
 ======
