@@ -58,12 +58,14 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the flow through placement, `signoff run --early` on the placed database and the floorplan check, and ends with a line `N passed, N failed`.
+From an empty build folder it took 21 minutes on this machine's 15 cores.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing |
 | `make synth`, `make place` | synthesis and the stages to placement, each saving a database under `build/flow/` |
-| `make stitch cts grt route final gds` | scan stitching, clock trees, routing, fill and GDS |
+| `make stitch cts grt route final gds views` | scan stitching, clock trees, routing, fill, GDS and hand-off views |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks (hours; not in CI) |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
 | `formal/run.sh` | equivalence proof of the restructured and original allocators |
