@@ -118,3 +118,17 @@ reason = "configuration and status values held stable while their toggle is sync
 
 [power]
 workload = "test=workload"
+
+# ==============================================================================
+# The project's own checks, each seen to fail on a planted bug
+# ==============================================================================
+
+[[fault]]
+patch   = "tests/faults/alloc_search_from_zero.patch"
+command = "bash tests/alloc_match/run.sh"
+says    = "BENCH FAIL alloc_match"
+
+[[fault]]
+patch   = "tests/faults/skid_flags_no_reset.patch"
+command = "scripts/four_state_sim.sh"
+says    = "UNKNOWN"
