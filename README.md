@@ -51,6 +51,19 @@ Open (each stands in `signoff/pending` with its figure):
 - Static IR drop, scan shift simulation on the final netlist, M7 reservation on the routed database and LEF.
 - RTL freeze and the ECO revision.
 
+## Known weaknesses
+
+These were found by tests, probes or reasoning and are not fixed.
+- The reset path from `presetn` to `apb_pready` has no timing bound: with the 2.5 ns output budget, no `set_max_delay` of at most 1.0 ns can be met. It is one AND gate; the synchronized reset also drops `apb_pready` within three edges.
+- `scan_en` is constant in both modes, so it is untimed, and placement buffered it as long chains rather than a balanced tree.
+- Synthesis merges the duplicated high-fanout registers of the stamp pipeline (`first_q`, the address-match flags, `rd_addr_q`); the flow does not yet keep them apart. Placed timing is met without them.
+- The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
+- For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
+- A write that is still on the APB bus when `presetn` falls can be applied in the two or three edges before the synchronized reset, and its value can reach the `clk` domain briefly before the defaults follow.
+- Two mutants of the default draw survive: the capture condition of the status crossing inverted (only a half-old capture, which zero-delay simulation cannot show, tells it apart) and the reset value of the resolve engine's early flag (overwritten by every start before it is read). The bars are met.
+- The 16-bit counters' wrap is stated but not simulated, and tile-control branches that only the watermark revision reaches are not covered.
+- The Murphi pipeline model checks deadlock with a bounded-progress assertion, not full liveness, and the handshake model has a pool of one slot.
+
 ## Running it
 
 The test command, which CI runs, is:
