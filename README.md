@@ -4,11 +4,11 @@ Spodumene-MSP is the multisample tile sample pool of a tile-based mobile GPU, on
 It takes one 2x4-pixel stamp per clock from the rasterizer, keeps one base colour per pixel of a 32x32 tile, splits a partly covered pixel into four samples held in a pool of 256 slots, and streams the box-filtered tile out on a 256-bit valid/ready link.
 The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, with 13 SRAM macros and an APB register block on its own 200 MHz clock.
 
-![Placed block](runs/msp_placed.png)
+![Routed block](runs/msp_routed.png)
 
-*Placed block from run r02 (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
+*Routed block from run r03 (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
 
-**Status: not signed off.** The design is placed and its trial timing is met at the slow corner; the clock tree, routing and sign-off are in progress (see below).
+**Status: not signed off.** The design is placed, clock-tree built and routed with no router marker and no overflow, with setup and hold met at global-route parasitics; the finish stage, GDS, extraction and the sign-off run are still open (see below).
 Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `e66ac23`, in the runs that each row names.
 
 ## Targets and results
@@ -17,12 +17,12 @@ The table lists every target of the requirements against the figure measured so 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | worst slack +135.8 ps, placed, ideal clocks | r02 | placed; routed sign-off open |
-| Hold at FF | 8 ps uncertainty | not yet timed after the clock tree | r03 | open |
+| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +135.8 ps placed (ideal clocks); +6.4 ps at global route after the tree | r02, r03 | routed sign-off open |
+| Hold at FF | 8 ps uncertainty | worst hold +4.9 ps at global route, SS and FF | r03 | routed sign-off open |
 | APB clock | 200 MHz, asynchronous | constrained, crossings bounded at 1.0 ns | r02 | placed; sign-off open |
 | Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | in the SDC through `at_mean_arrival` | r02 | early sign-off |
 | Modes | func, and shift at 100 MHz | two SDCs | r02 | sign-off open |
-| Full scan, clock gating on resolve and pool banks | full scan | SDFH swap of every flop; nine chains stitched in the back end | r02, r03 | chains open |
+| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains stitched; 10 clock gates | r02, r03 | shift simulation on the final netlist open |
 | Outline | 1.4:1, 48% starting utilization | core 161.2 x 115.0 um (1.40:1), die 163.4 x 117.2 um, 48.05% | r02 | met |
 | Edges | st west, rs east, ts and APB north | by the floorplan check | r02 | met |
 | Signal layers | M1 to M7, one third of M7 kept free | M7 bands as routing blockages | r02 | routed check open |
