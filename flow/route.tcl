@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------------------
 
 # ROUTE_STEP is "global" (7_cts.odb to 8_grt.odb) or "detailed" (8_grt.odb to
-# 9_route.odb), so that the global route is judged before detailed routing.
+# 9_route.odb and, after the repair of eco_fix.tcl, 9_1_eco.odb), so that the
+# global route is judged before detailed routing.
 source $::env(MSP_ROOT)/flow/corners.tcl
 set step $::env(ROUTE_STEP)
 set input [dict get {global 7_cts detailed 8_grt} $step]
@@ -74,9 +75,14 @@ if {$step eq "global"} {
   if {![grt::have_routes]} {
     error "route: 8_grt.odb holds no global route"
   }
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  detailed_route \
     -output_drc $reports/9_route_drc.rpt -output_maze $reports/9_maze.log \
     -droute_end_iter 64 -verbose 1
   check_antennas -report_file $reports/9_antennas.rpt
   write_db $::env(FLOW_BUILD)/9_route.odb
+
+  # Timing repair on extracted parasitics, routed in this session
+  set ::routed_in_session 1
+  source $::env(MSP_ROOT)/flow/eco_fix.tcl
+  check_antennas -report_file $reports/9_1_antennas.rpt
 }

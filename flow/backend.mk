@@ -1,0 +1,99 @@
+# ------------------------------------------------------------------------------
+# backend.mk: scan stitching to GDS and hand-off views
+# ------------------------------------------------------------------------------
+
+# Included by the top Makefile after its placement rules, whose stage macro
+# runs each script and stops on an error in its log.
+BACKEND_DEPS := flow/corners.tcl flow/msp_func.sdc
+
+# ==============================================================================
+# Stages
+# ==============================================================================
+
+$(FLOW_BUILD)/6_scan.odb: $(FLOW_BUILD)/5_2_place.odb flow/scan_stitch.tcl flow/kit.tcl
+	$(call stage,6_scan,scan_stitch)
+
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_scan.odb flow/cts.tcl $(BACKEND_DEPS)
+	$(call stage,7_cts,cts)
+
+$(FLOW_BUILD)/8_grt.odb: export ROUTE_STEP = global
+$(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_cts.odb flow/route.tcl $(BACKEND_DEPS)
+	$(call stage,8_grt,route)
+
+$(FLOW_BUILD)/9_route.odb: export ROUTE_STEP = detailed
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_grt.odb flow/route.tcl $(BACKEND_DEPS)
+	$(call stage,9_route,route)
+
+$(FLOW_BUILD)/9_1_eco.odb: $(FLOW_BUILD)/9_route.odb flow/eco_fix.tcl $(BACKEND_DEPS)
+	$(call stage,9_1_eco,eco_fix)
+
+$(FLOW_BUILD)/10_final.odb: export FINISH_STEP = final
+$(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_1_eco.odb flow/finish.tcl $(BACKEND_DEPS)
+	$(call stage,10_final,finish)
+
+# Sign-off's configuration names the final database 6_final.odb.
+$(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/10_final.odb
+	cp $< $@
+
+.PHONY: stitch cts grt route final
+stitch: $(FLOW_BUILD)/6_scan.odb
+cts:    $(FLOW_BUILD)/7_cts.odb
+grt:    $(FLOW_BUILD)/8_grt.odb
+route:  $(FLOW_BUILD)/9_route.odb
+final:  $(FLOW_BUILD)/6_final.odb
+
+# ==============================================================================
+# GDS
+# ==============================================================================
+
+# The fakeregfile macros have no layout in the kit, so their cells stay empty
+# in the stream and their pins are judged as a black box.
+KIT_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+            $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+            $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+KIT_GDS  := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+            $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+# The technology file finds its LEFs from the DEF's folder, or the stream
+# loses its vias.
+$(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $< --output $@ --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
+
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=msp_top \
+	  -rd in_def=$(FLOW_BUILD)/10_final.def -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ \
+	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_final_gds.log 2>&1
+	@! grep -E "^\[ERROR" $(FLOW_BUILD)/logs/6_final_gds.log
+
+.PHONY: gds
+gds: $(FLOW_BUILD)/6_final.gds
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+# Each Liberty view comes from a session that holds its corner alone.
+$(FLOW_BUILD)/views/msp_%.lib: export FINISH_STEP = view
+$(FLOW_BUILD)/views/msp_%.lib: export VIEW_CORNER = $*
+$(FLOW_BUILD)/views/msp_%.lib: $(FLOW_BUILD)/10_final.odb flow/finish.tcl
+	$(call stage,10_view_$*,finish)
+
+.PHONY: views
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/msp_slow.lib $(FLOW_BUILD)/views/msp_fast.lib
+
+# ==============================================================================
+# Back-end checks
+# ==============================================================================
+
+.PHONY: scan_sim check_m7
+scan_sim: $(FLOW_BUILD)/10_final.odb
+	scripts/scan_shift_sim.sh $(FLOW_BUILD)/10_final.v $(FLOW_BUILD)/reports/6_scan_chains.rpt
+
+check_m7: $(FLOW_BUILD)/10_final.odb
+	CHECK_ODB=$(FLOW_BUILD)/10_final.odb CHECK_LEF=$(FLOW_BUILD)/views/msp.lef \
+	  $(OPENROAD) scripts/check_m7.tcl

@@ -1,0 +1,178 @@
+# ------------------------------------------------------------------------------
+# finish.tcl: fill, final checks and hand-off views
+# ------------------------------------------------------------------------------
+
+# FINISH_STEP is "final" (fill, checks, database, DEF, netlist, SPEF, LEF) or
+# "view", which writes the Liberty view of VIEW_CORNER in a session that holds
+# that corner alone. The abstract and Liberty views go to views/, away from the
+# DEF, whose reader would take any LEF in its folder.
+source $::env(MSP_ROOT)/flow/corners.tcl
+set step  $::env(FINISH_STEP)
+set build $::env(FLOW_BUILD)
+file mkdir $build/views
+
+if {$step eq "final"} {
+  read_db $build/9_1_eco.odb
+} else {
+  read_db $build/10_final.odb
+}
+set ::clock_tree_built 1
+read_sdc $::env(MSP_ROOT)/flow/msp_func.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block   [ord::get_db_block]
+set dbu     [$block getDbUnitsPerMicron]
+set reports $build/reports
+
+if {$step eq "view"} {
+  # ============================================================================
+  # Liberty view of one corner
+  # ============================================================================
+
+  # The view counts from the clock pin, and an ideal input drive keeps the
+  # driving cell out of every arc.
+  read_spef -corner $::env(VIEW_CORNER) $build/10_final.spef
+  set_drive 0 [all_inputs]
+  set_clock_latency -source 0 [all_clocks]
+  write_timing_model -library_name msp_$::env(VIEW_CORNER) \
+    $build/views/msp_$::env(VIEW_CORNER).lib
+  exit
+}
+
+# ==============================================================================
+# Fill
+# ==============================================================================
+
+# Filler cells carry only the supply rails, so they follow detailed routing.
+# Decap cells are left out, since their metal could break spacing to wires.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+# ==============================================================================
+# Final checks
+# ==============================================================================
+
+set unconnected 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      incr unconnected
+    }
+  }
+}
+if {$unconnected} {
+  error "finish: $unconnected supply pins unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+check_antennas -report_file $reports/10_antennas.rpt
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "finish: $unrouted signal nets have no wire"
+}
+
+# ==============================================================================
+# Database, DEF and netlist
+# ==============================================================================
+
+# Both are written before extraction, which drops the router's patches.
+write_db  $build/10_final.odb
+write_def $build/10_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build/10_final.v
+
+# ==============================================================================
+# Parasitics and timing
+# ==============================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/10_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build/10_final.spef
+}
+report_parasitic_annotation
+
+sta::with_output_to_variable text {
+  report_worst_slack -max
+  report_worst_slack -min
+  report_tns
+  report_clock_skew
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
+  report_design_area
+}
+set channel [open $reports/10_final.rpt w]
+puts $channel $text
+close $channel
+puts $text
+
+# ==============================================================================
+# Abstract
+# ==============================================================================
+
+# The stock abstract obstructs every used layer whole. On M7 the obstruction
+# is cut back to the complement of the bands, which the GPU top's buses use.
+write_abstract_lef -bloat_occupied_layers $build/views/msp_full.lef
+
+set m7 [[ord::get_db_tech] findLayer M7]
+set bands {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq $m7} {
+    lappend bands [list [$box xMin] [$box xMax]]
+  }
+}
+set bands [lsort -integer -index 0 $bands]
+set die [$block getDieArea]
+set open_x [$die xMin]
+set m7_rects {}
+foreach band $bands {
+  lassign $band x1 x2
+  if {$x1 > $open_x} {
+    lappend m7_rects [list $open_x $x1]
+  }
+  set open_x [expr {max($open_x, $x2)}]
+}
+if {$open_x < [$die xMax]} {
+  lappend m7_rects [list $open_x [$die xMax]]
+}
+
+set source [open $build/views/msp_full.lef]
+set text [read $source]
+close $source
+set lines {}
+set in_obstruction 0
+set skip 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*OBS\M} $line]} {
+    set in_obstruction 1
+  } elseif {$in_obstruction && [regexp {^\s*END\s*$} $line]} {
+    set in_obstruction 0
+    set skip 0
+  } elseif {$in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    set skip [expr {$layer eq "M7"}]
+    if {$skip} {
+      lappend lines "    LAYER M7 ;"
+      foreach rect $m7_rects {
+        lassign $rect x1 x2
+        lappend lines [format "      RECT %.3f %.3f %.3f %.3f ;" \
+          [expr {double($x1) / $dbu}] [expr {double([$die yMin]) / $dbu}] \
+          [expr {double($x2) / $dbu}] [expr {double([$die yMax]) / $dbu}]]
+      }
+      continue
+    }
+  }
+  if {!$skip} {
+    lappend lines $line
+  }
+}
+set target [open $build/views/msp.lef w]
+puts -nonewline $target [join $lines "\n"]
+close $target
