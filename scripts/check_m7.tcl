@@ -6,8 +6,10 @@
 #
 # It was seen to fail on the stock abstract of the block (write_abstract_lef
 # -bloat_occupied_layers, before the M7 obstruction is cut back), whose one
-# M7 rectangle covers the die: abstract failed with that rectangle in a band,
-# and the script exited with 1.
+# M7 rectangle covers the die: abstract failed with that rectangle in a band.
+# On a copy of the routed database with one VDD strap added on M7 at x = 40.0
+# to 40.5 um (dbSBox_create), routing failed on that strap. Both runs exited
+# with 1.
 
 set passed 0
 set failed 0
@@ -107,13 +109,20 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr wires
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} {
-      if {[via_on_m7 $shape]} {
-        note "[$net getName] via" [$shape xMin] [$shape xMax]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} {
+        if {[via_on_m7 $shape]} {
+          note "[$net getName] via" [$shape xMin] [$shape xMax]
+        }
+      } elseif {[$shape getTechLayer] eq $m7} {
+        note "[$net getName] wire" [$shape xMin] [$shape xMax]
       }
-    } elseif {[$shape getTechLayer] eq $m7} {
-      note "[$net getName] wire" [$shape xMin] [$shape xMax]
     }
   }
 }
