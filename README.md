@@ -46,8 +46,11 @@ Closed:
 - Constraints for both modes, synthesis, floorplan, power grid, scan flop swap and placement, with the floorplan check and the early sign-off in CI.
 - Four-state reset simulation (Icarus) and the Vt mix check.
 
+- Scan stitching (nine chains), clock trees, hold repair at SS and FF, global and detailed routing with no overflow and no router marker (run r03).
+
 Open (each stands in `signoff/pending` with its figure):
-- Clock trees, routing, GDS and the full sign-off run.
+- The routed database of r03 came from the placement of an earlier floorplan script revision; the back end reruns on the frozen placement.
+- The finish stage, GDS, extraction and the full sign-off run on the final database.
 - Static IR drop, scan shift simulation on the final netlist, M7 reservation on the routed database and LEF.
 - RTL freeze and the ECO revision.
 
