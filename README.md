@@ -6,9 +6,9 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Routed block](runs/msp_routed.png)
 
-*Routed block from run r03 (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
+*Routed block from runs r03 and r04 (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
 
-**Status: not signed off.** The design is placed, clock-tree built and routed with no router marker and no overflow, with setup and hold met at global-route parasitics; the finish stage, GDS, extraction and the sign-off run are still open (see below).
+**Status: not signed off.** The first whole sign-off run (r04) on the routed block gives SIGNOFF FAIL: functional setup is met at SS (+18.4 ps), DRC, LVS, equivalence, crossings and IR pass, and the misses in `signoff/pending` remain (hold on six scan inputs, shift-mode reset-output bounds, 24 to 41 slew pins, port buffers, scan-port budgets).
 Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `e66ac23`, in the runs that each row names.
 
 ## Targets and results
@@ -17,17 +17,17 @@ The table lists every target of the requirements against the figure measured so 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +135.8 ps placed (ideal clocks); +6.4 ps at global route after the tree | r02, r03 | routed sign-off open |
-| Hold at FF | 8 ps uncertainty | worst hold +4.9 ps at global route, SS and FF | r03 | routed sign-off open |
+| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +18.4 ps extracted, func SS (+135.8 ps placed, +6.4 ps at global route) | r04 | met in func; shift-mode reset outputs miss |
+| Hold at FF | 8 ps uncertainty | -60 ps at FF, -106 ps at SS, on 6 scan-input paths | r04 | open |
 | APB clock | 200 MHz, asynchronous | constrained, crossings bounded at 1.0 ns | r02 | placed; sign-off open |
 | Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | in the SDC through `at_mean_arrival` | r02 | early sign-off |
 | Modes | func, and shift at 100 MHz | two SDCs | r02 | sign-off open |
-| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains stitched; 10 clock gates | r02, r03 | shift simulation on the final netlist open |
+| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains (8 x 962-963 clk, 163 pclk); shift simulation passes on all nine | r03, r04 | met |
 | Outline | 1.4:1, 48% starting utilization | core 161.2 x 115.0 um (1.40:1), die 163.4 x 117.2 um, 48.05% | r02 | met |
 | Edges | st west, rs east, ts and APB north | by the floorplan check | r02 | met |
-| Signal layers | M1 to M7, one third of M7 kept free | M7 bands as routing blockages | r02 | routed check open |
+| Signal layers | M1 to M7, one third of M7 kept free | 849 of 2,546 M7 tracks free of block wiring (33.3%) | r04 | met |
 | Vt mix | SLVT at most 32% of cells | 9.97% of placed cells | r02 | met at placement |
-| Static IR drop | at most 3% per rail | not run | | open |
+| Static IR drop | at most 3% per rail | 0.87% | r04 | met |
 | Cells | about 50,000 placed (estimate) | 42,459 synthesized, 44,862 placed with taps | r01, r02 | estimate only |
 | Macros | 13 | 13 | r01 | met |
 | Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
@@ -48,9 +48,12 @@ Closed:
 
 - Scan stitching (nine chains), clock trees, hold repair at SS and FF, global and detailed routing with no overflow and no router marker (run r03).
 
+- The first whole sign-off run on the routed block (run r04): DRC, LVS, equivalence, RTL match, crossings, gate-level simulation, power and IR pass.
+
 Open (each stands in `signoff/pending` with its figure):
-- The routed database of r03 came from the placement of an earlier floorplan script revision; the back end reruns on the frozen placement.
-- The finish stage, GDS, extraction and the full sign-off run on the final database.
+- Hold on six scan inputs, shift-mode bounds of the reset-gated outputs, slew on 24 to 41 pins, port buffers and scan-port budgets (run r04).
+- The routed database of r03 came from the placement of an earlier floorplan script revision; the back end reruns on the frozen placement, with repair on extracted parasitics.
+- The pool macros' clocks arrive 11 to 33 ps after the registers' mean, against the rule of never after it.
 - Static IR drop, scan shift simulation on the final netlist, M7 reservation on the routed database and LEF.
 - RTL freeze and the ECO revision.
 
