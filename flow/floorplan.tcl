@@ -24,21 +24,21 @@ proc um {value} {
   return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
-proc snap {value step} {
-  return [expr {round($value / $step) * $step}]
-}
-
 # ==============================================================================
 # Outline
 # ==============================================================================
 
-# The starting utilization counts the synthesized cells and the macros over
-# the core, fixed at 48% on a 1.4:1 rectangle.
-set utilization 0.48
-set aspect      1.4
+# The outline is fixed at the RTL freeze. It was derived from the frozen RTL's
+# synthesized cells and the macros at 48% starting utilization on a 1.4:1
+# rectangle (specification, "Floorplan"), snapped to sites and rows, and is
+# kept as numbers so that a later netlist, such as the ECO's, keeps it.
 set site_width  0.054
 set row_height  0.27
 set die_margin  1.08
+set core_width  161.190
+set core_height 115.020
+set die_width   [expr {$core_width + 2 * $die_margin}]
+set die_height  [expr {$core_height + 2 * $die_margin}]
 
 set cell_area  0.0
 set macro_area 0.0
@@ -51,11 +51,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area   [expr {($cell_area + $macro_area) / $utilization}]
-set core_width  [snap [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap [expr {$core_area / $core_width}] $row_height]
-set die_width   [expr {$core_width + 2 * $die_margin}]
-set die_height  [expr {$core_height + 2 * $die_margin}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area  [list 0 0 $die_width $die_height] \
@@ -63,7 +59,8 @@ initialize_floorplan -site asap7sc7p5t \
     [expr {$die_margin + $core_width}] [expr {$die_margin + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, starting utilization %.2f%%" \
+  $cell_area $macro_area [expr {100.0 * $utilization}]]
 puts [format "floorplan: core %.3f x %.3f um, die %.3f x %.3f um" \
   $core_width $core_height $die_width $die_height]
 
