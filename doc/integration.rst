@@ -84,13 +84,17 @@ Each must stay low for at least four edges of a running clock of its domain.
 Either can be asserted alone, and the interface specification, section Resets, states what each does.
 
 ``st_ready``, ``rs_valid`` and ``ts_flush_req`` are gated by ``rst_n``, and ``apb_pready`` by ``presetn``, so that they fall as soon as the reset pin falls.
-These four arcs are combinational and bounded inside the block by a ``set_max_delay`` of 1.0 ns, and the Liberty views carry them.
+These four arcs are combinational, and the Liberty views carry them.
+The three ``rst_n`` arcs are bounded inside the block by a ``set_max_delay`` of 1.0 ns in func.
+The ``presetn`` arc to ``apb_pready`` carries no bound: the timer takes the port's 2.5 ns output budget off any ``set_max_delay``, and the bound may be at most 1.0 ns.
+It is one gate, and only simulation covers it.
 The GPU top must not loop these outputs back into the reset pins.
 
 Scan
 ----
 
 ``scan_en`` high selects shift mode, in which both clocks run at 100 MHz and every clock gate is open.
+The test protocol holds ``rst_n`` and ``presetn`` high while the chains shift, and the shift-mode constraints assume it.
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
 Each stage of a chain inverts, because the kit's scan flop has only an inverting output, and the pattern generator must allow for it.
 Each ``scan_out`` follows the last flop of its chain in both modes and carries meaning only in shift mode.
@@ -168,9 +172,10 @@ Uncertainty, setup and hold            35 and 8                    35 and 8
 ``rs_*`` delay, in and out             0 to 500                    0 to 4000
 ``ts_*`` delay, in and out             0 to 610                    0 to 4000
 ``apb_*`` delay, in and out            0 to 2500                   0 to 4000
-``scan_*`` delay, in and out           unused                      0 to 4000
+``scan_*`` delay, in and out           0 to 500                    0 to 4000
 Driver and load at every port          ``BUFx2_ASAP7_75t_L``, 5    ``BUFx2_ASAP7_75t_L``, 5
-Crossings and reset pins               ``set_max_delay`` 1000      ``set_max_delay`` 1000
+Crossings                              ``set_max_delay`` 1000      ``set_max_delay`` 1000
+``rst_n`` and ``presetn``              ``set_max_delay`` 1000      1 by case analysis
 Derate                                 5%, 10% on the macros       5%, 10% on the macros
 =====================================  ==========================  ==========================
 

@@ -85,8 +85,8 @@ set_output_delay {*}$pclk_edge -min 0    $apb_out
 
 # The chains do not shift in this mode, so scan_in and scan_out carry nothing,
 # but once stitched each is a port buffer and a flop of its chain's clock. They
-# are timed as ordinary ports with the budgets of their neighbours, so that no
-# endpoint is left unconstrained.
+# are timed as an ordinary port with a budget of 500 ps against its chain's
+# clock, so that no endpoint is left unconstrained.
 set scan_clk_in   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_clk_out  [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set scan_pclk_in  [get_ports {scan_in[8]}]
@@ -96,9 +96,9 @@ set_input_delay  {*}$clk_edge  -max 500  $scan_clk_in
 set_input_delay  {*}$clk_edge  -min 0    $scan_clk_in
 set_output_delay {*}$clk_edge  -max 500  $scan_clk_out
 set_output_delay {*}$clk_edge  -min 0    $scan_clk_out
-set_input_delay  {*}$pclk_edge -max 2500 $scan_pclk_in
+set_input_delay  {*}$pclk_edge -max 500  $scan_pclk_in
 set_input_delay  {*}$pclk_edge -min 0    $scan_pclk_in
-set_output_delay {*}$pclk_edge -max 2500 $scan_pclk_out
+set_output_delay {*}$pclk_edge -max 500  $scan_pclk_out
 set_output_delay {*}$pclk_edge -min 0    $scan_pclk_out
 
 # ==============================================================================

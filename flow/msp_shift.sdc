@@ -66,25 +66,12 @@ set_output_delay {*}$pclk_edge -min 0    $pclk_out
 # Resets
 # ==============================================================================
 
-# rst_n is asynchronous to clk. Its only loads are the first stage of the reset
-# synchronizer and the gates that drop the handshake outputs at once, so every
-# path from it is bounded and none is held to a hold check.
-set_max_delay   1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_rst_sync.stage1_q*}]
-set_false_path  -hold -from [get_ports rst_n]
-
-# The raw rst_n gates st_ready, rs_valid and ts_flush_req, so that each falls
-# as soon as the reset is asserted, ahead of the synchronized reset.
-set_max_delay   1000 -from [get_ports rst_n] -to [get_ports {st_ready rs_valid ts_flush_req}]
-
-# presetn is asynchronous to pclk and reaches only the first stage of its
-# synchronizer and the gate on apb_pready.
-set_max_delay   1000 -ignore_clock_latency -from [get_ports presetn] -to [get_cells {u_apb.u_prst_sync.stage1_q*}]
-set_false_path  -hold -from [get_ports presetn]
-
-# The raw presetn also gates apb_pready, so that it falls as soon as the reset
-# is asserted. That path carries no bound: the timer takes the port's 2.5 ns
-# output budget off any set_max_delay, and a bound of at most 1 ns can't be
-# met. The path is one gate, and its timing is left to simulation.
+# The chains shift with both resets held inactive, as the test protocol in the
+# integration notes says: a reset during shift would clear the synchronizers
+# in the middle of a chain's load. The reset paths themselves are timed in
+# func, where rst_n and presetn are free.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports presetn]
 
 # ==============================================================================
 # Clock-domain crossings

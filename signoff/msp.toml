@@ -58,10 +58,12 @@ driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name    = "scan_*"
-modes   = ["func"]
-driver  = "BUFx2_ASAP7_75t_L"
-load_ff = 5
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]                  # the chains do not shift in func
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
 
 # ==============================================================================
 # Macros
