@@ -3,32 +3,41 @@
 # ------------------------------------------------------------------------------
 
 # Included by the top Makefile after its placement rules, whose stage macro
-# runs each script and stops on an error in its log.
+# runs each script and stops on an error in its log. Each stage redoes when
+# the content of its scripts changes (content_stamp), not their dates.
 BACKEND_DEPS := flow/corners.tcl flow/msp_func.sdc
+
+$(eval $(call content_stamp,6_scan,flow/scan_stitch.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,7_cts,flow/cts.tcl $(BACKEND_DEPS)))
+$(eval $(call content_stamp,8_grt,flow/route.tcl $(BACKEND_DEPS)))
+$(eval $(call content_stamp,9_route,flow/route.tcl flow/eco_fix.tcl $(BACKEND_DEPS)))
+$(eval $(call content_stamp,10_final,flow/finish.tcl $(BACKEND_DEPS)))
 
 # ==============================================================================
 # Stages
 # ==============================================================================
 
-$(FLOW_BUILD)/6_scan.odb: $(FLOW_BUILD)/5_2_place.odb flow/scan_stitch.tcl flow/kit.tcl
+$(FLOW_BUILD)/6_scan.odb: $(FLOW_BUILD)/5_2_place.odb $(FLOW_BUILD)/stamps/6_scan.hash
 	$(call stage,6_scan,scan_stitch)
 
-$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_scan.odb flow/cts.tcl $(BACKEND_DEPS)
+$(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_scan.odb $(FLOW_BUILD)/stamps/7_cts.hash
 	$(call stage,7_cts,cts)
 
 $(FLOW_BUILD)/8_grt.odb: export ROUTE_STEP = global
-$(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_cts.odb flow/route.tcl $(BACKEND_DEPS)
+$(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_cts.odb $(FLOW_BUILD)/stamps/8_grt.hash
 	$(call stage,8_grt,route)
 
+# Detailed routing writes 9_route.odb and then, after the repair on extracted
+# parasitics that eco_fix.tcl makes in the same session, 9_1_eco.odb.
 $(FLOW_BUILD)/9_route.odb: export ROUTE_STEP = detailed
-$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_grt.odb flow/route.tcl $(BACKEND_DEPS)
+$(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_grt.odb $(FLOW_BUILD)/stamps/9_route.hash
 	$(call stage,9_route,route)
 
-$(FLOW_BUILD)/9_1_eco.odb: $(FLOW_BUILD)/9_route.odb flow/eco_fix.tcl $(BACKEND_DEPS)
-	$(call stage,9_1_eco,eco_fix)
+$(FLOW_BUILD)/9_1_eco.odb: $(FLOW_BUILD)/9_route.odb
+	@test -f $@
 
 $(FLOW_BUILD)/10_final.odb: export FINISH_STEP = final
-$(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_1_eco.odb flow/finish.tcl $(BACKEND_DEPS)
+$(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_1_eco.odb $(FLOW_BUILD)/stamps/10_final.hash
 	$(call stage,10_final,finish)
 
 # Sign-off's configuration names the final database 6_final.odb.
@@ -80,7 +89,7 @@ gds: $(FLOW_BUILD)/6_final.gds
 # Each Liberty view comes from a session that holds its corner alone.
 $(FLOW_BUILD)/views/msp_%.lib: export FINISH_STEP = view
 $(FLOW_BUILD)/views/msp_%.lib: export VIEW_CORNER = $*
-$(FLOW_BUILD)/views/msp_%.lib: $(FLOW_BUILD)/10_final.odb flow/finish.tcl
+$(FLOW_BUILD)/views/msp_%.lib: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/stamps/10_final.hash
 	$(call stage,10_view_$*,finish)
 
 .PHONY: views

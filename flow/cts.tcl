@@ -16,6 +16,66 @@ set reports $::env(FLOW_BUILD)/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # ==============================================================================
+# Port buffers
+# ==============================================================================
+
+# Every port that switches meets a buffer of its own at its pin before any
+# logic. buffer_ports leaves out the clocks, which the tree roots at its own
+# buffer, and scan_en, which is held by case analysis in this SDC; scan_en
+# gets its buffer by insert_buffer.
+proc unbuffered_ports {block} {
+  set ports {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+    foreach iterm [$net getITerms] {
+      if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+        lappend ports [$bterm getName]
+        break
+      }
+    }
+  }
+  return $ports
+}
+
+puts "cts: [llength [unbuffered_ports $block]] ports without a buffer"
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+foreach port [unbuffered_ports $block] {
+  set bterm [$block findBTerm $port]
+  if {[$bterm getIoType] ne "INPUT"} {
+    error "cts: output $port has no buffer after buffer_ports"
+  }
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell BUFx4_ASAP7_75t_L \
+    -buffer_name ${port}_port_buf
+}
+if {[llength [unbuffered_ports $block]]} {
+  error "cts: ports still without a buffer: [unbuffered_ports $block]"
+}
+
+# ==============================================================================
+# Pool bank clock gates
+# ==============================================================================
+
+# Each pool bank's gate drives the clock pins of its two macros through one
+# buffer and the root of its register branch. From the RTL's ICGx1 its output
+# slew was 92 ps at SS, which put the macros' clock pins 15 to 35 ps after the
+# registers' mean latency (run r03). ICGx4 drives that load with a sharp edge,
+# so the macros can be fed at or before the mean (design review R9).
+set pool_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+set pool_gates 0
+foreach inst [$block getInsts] {
+  if {![string match {u_pool*.u_gate.u_icg} [$inst getName]]} continue
+  $inst swapMaster $pool_gate_master
+  incr pool_gates
+}
+if {$pool_gates != 4} {
+  error "cts: found $pool_gates pool bank clock gates, not 4"
+}
+global_connect
+detailed_placement
+check_placement -verbose
+
+# ==============================================================================
 # Macro clock pins off the tree
 # ==============================================================================
 

@@ -71,7 +71,7 @@ if {$setup < 0 || $hold < 0 || $slew_misses > 0} {
 
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design
+  repair_design -slew_margin 5 -cap_margin 5
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5

@@ -52,7 +52,7 @@ if {$step eq "global"} {
   # Timing repair on routed estimates, with the moved cells rerouted
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 10 -cap_margin 10
+  repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   repair_timing -hold -hold_margin 5
