@@ -270,6 +270,25 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# The wire shapes of a routed net as {layer xMin xMax}, walked path by path
+# (this OpenROAD's dbWire has no list of its shapes); vias are left out. Each
+# shape is read at once, since the iterator reuses it.
+proc wire_boxes {wire} {
+  set boxes {}
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {[$shape isVia]} continue
+      lappend boxes [list [$shape getTechLayer] [$shape xMin] [$shape xMax]]
+    }
+  }
+  return $boxes
+}
+
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
     foreach swire [$net getSWires] {
@@ -283,9 +302,10 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend bad "[$net getName] routed on [[$shape getTechLayer] getName]"
+  foreach box [wire_boxes $wire] {
+    set layer [lindex $box 0]
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend bad "[$net getName] routed on [$layer getName]"
       break
     }
   }
@@ -346,9 +366,10 @@ foreach net [$block getNets] {
       }
     }
   } elseif {[$net getWire] ne "NULL"} {
-    foreach shape [[$net getWire] getShapes] {
-      if {![$shape isVia] && [$shape getTechLayer] eq $m7} {
-        lappend boxes [list [$shape xMin] [$shape xMax]]
+    foreach box [wire_boxes [$net getWire]] {
+      lassign $box layer x1 x2
+      if {$layer eq $m7} {
+        lappend boxes [list $x1 $x2]
       }
     }
   }
@@ -464,8 +485,12 @@ if {![llength $xs]} {
     }
   }
   set used_area 0.0
+  # Filler and decap cells of a finished database give way to an ECO's cells,
+  # so they count as free.
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$inst isPlaced]} continue
+    if {[$master getType] eq "CORE_SPACER" || [string match {DECAP*} [$master getName]]} continue
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     lassign $window wx1 wy1 wx2 wy2
     set w [expr {min($x2, $wx2) - max($x1, $wx1)}]
