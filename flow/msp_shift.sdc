@@ -67,9 +67,10 @@ set_output_delay {*}$pclk_edge -min 0    $pclk_out
 # ==============================================================================
 
 # The chains shift with both resets held inactive, as the test protocol in the
-# integration notes says: a reset during shift would clear the synchronizers
-# in the middle of a chain's load. The reset paths themselves are timed in
-# func, where rst_n and presetn are free.
+# integration notes ("Scan") says. The raw resets then hold the gates on
+# st_ready, rs_valid, ts_flush_req and apb_pready open, and no shift path
+# starts at a reset pin. The reset paths are timed in func, where rst_n and
+# presetn are free.
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports presetn]
 
