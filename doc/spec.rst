@@ -575,7 +575,21 @@ The core area *A* and the width *W* and height *H* follow from the cell area *A*
 
 The macros cover 5 x 8.36 x 33.6 + 8 x 8.36 x 28.0 = 1,404 + 1,873 = 3,277 um\ :sup:`2`.
 With the estimate of 6,000 um\ :sup:`2` for the cells, *A* = 9,277 / 0.48 = 19,330 um\ :sup:`2`, *W* = 164.5 um and *H* = 117.5 um.
-These figures are estimates until the first synthesis gives *A*\ :sub:`cells`, and the outline is fixed at RTL freeze.
+These figures were estimates until synthesis gave *A*\ :sub:`cells`.
+
+The outline is fixed at the RTL freeze.
+Synthesis of the frozen RTL (``RESOLVE_LANES`` = 8) gives *A*\ :sub:`cells` = 5,631.2 um\ :sup:`2` and *A*\ :sub:`macros` = 3,277.1 um\ :sup:`2`, so *A* = 8,908.3 / 0.48 = 18,559 um\ :sup:`2`, *W* = 161.19 um and *H* = 115.14 um.
+*W* is snapped to the 0.054 um site and *H* to the 0.27 um row, and the die adds a margin of 1.08 um on each side:
+
+==========  ==========  ===========  ===================
+Outline     Width (um)  Height (um)  Area (um\ :sup:`2`)
+==========  ==========  ===========  ===================
+Core        161.190     115.020      18,540.1
+Die         163.350     117.180      19,141.4
+==========  ==========  ===========  ===================
+
+The starting utilization over this core is 48.05% and its aspect ratio 1.401:1.
+The floorplan script holds these numbers, so that a later netlist, such as the ECO revision's, keeps the outline.
 
 Macro placement
 ---------------

@@ -18,3 +18,19 @@ r04  9f55ff5     sign-off        0 (func)  0    -106 (SS)      0          0     
 Areas count the standard cells and the 13 macros (3,277 um2).
 The picture ``msp_placed.png`` is the placed database of r02 and ``msp_routed.png`` the routed database of r03, both made by ``scripts/layout_picture.py``.
 The slack of r03 is at global-route parasitics; r04 is the sign-off command's extracted timing of the same routed database, whose functional setup is met and whose worst hold is on six scan inputs.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9f55ff5`` (``RESOLVE_LANES`` = 8).
+No sign-off item of r04, no review row and no failing test called for a later RTL change.
+The outline is fixed in the floorplan script from this RTL's synthesis, as the specification ("Floorplan", "Outline") derives it at 48% starting utilization and 1.4:1:
+
+======  ==========  ===========  ==================
+Box     Width (um)  Height (um)  Area (um2)
+======  ==========  ===========  ==================
+Core    161.190     115.020      18,540.1
+Die     163.350     117.180      19,141.4
+======  ==========  ===========  ==================
+
+A later RTL change needs a reason from a report, a review or a failing test, and is recorded here with it.
