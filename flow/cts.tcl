@@ -158,34 +158,52 @@ proc net_driver {net} {
   return ""
 }
 
-# Wire delay and length both count against a distant net. The search widens
-# when no net near the macro is early enough.
-proc choose_feed {root px py target} {
-  global block dbu
+# A feed is chosen by a model of the macro's pin arrival: the feed's arrival
+# at its driver, plus the wire to the macro's buffer and the buffer itself.
+# The model starts from 0.3 ps/um and 45 ps (BUFx12 into 50 fF at SS) and is
+# corrected for each macro by what the timer then measures at its pins, so
+# the choice converges on the branch that puts the pins in their window.
+set wire_ps_per_um 0.3
+# The delay chains and the nets into a clock gate set the latency of the gated
+# branches, so a macro's buffer on them would move those branches: they are
+# never a feed.
+proc drives_gate {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc candidate_feeds {root px py} {
+  global dbu
   set candidates {}
   foreach net [tree_nets $root] {
     set driver [net_driver $net]
     if {$driver eq "" || [string match *_clkbuf [[$driver getInst] getName]]} continue
+    if {[string match delaybuf_* [[$driver getInst] getName]] || [drives_gate $net]} continue
+    set arrival [slow_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$arrival eq ""} continue
     lassign [[$driver getInst] getLocation] x y
-    lappend candidates [list $net $driver [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
+    lappend candidates [list $net $arrival [expr {(abs($x - $px) + abs($y - $py)) / double($dbu)}]]
   }
-  set earliest ""
-  set earliest_time 1e12
+  return $candidates
+}
+
+# Nearer nets come first; the search widens when none near the macro is
+# predicted inside the window.
+proc choose_feed {candidates offset aim low high} {
+  global wire_ps_per_um
   foreach radius {60.0 120.0 1e9} {
     set best ""
     set best_cost 1e12
     foreach candidate $candidates {
-      lassign $candidate net driver distance
+      lassign $candidate net arrival distance
       if {$distance > $radius} continue
-      set arrival [slow_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-      if {$arrival eq ""} continue
-      set estimate [expr {$arrival + 0.1 * $distance}]
-      if {$estimate < $earliest_time} {
-        set earliest $net
-        set earliest_time $estimate
-      }
-      set cost [expr {abs($estimate - $target) + 0.2 * $distance}]
-      if {$estimate <= $target + 10.0 && $cost < $best_cost} {
+      set predicted [expr {$arrival + $wire_ps_per_um * $distance + $offset}]
+      set cost [expr {abs($predicted - $aim) + 0.05 * $distance}]
+      if {$predicted >= $low && $predicted <= $high && $cost < $best_cost} {
         set best $net
         set best_cost $cost
       }
@@ -194,17 +212,38 @@ proc choose_feed {root px py target} {
       return $best
     }
   }
-  # A pool bank's gate output can itself be later than the target. The
-  # macro then takes the earliest net of its branch.
-  if {$earliest eq ""} {
-    error "cts: no clock net found near ($px, $py)"
+  # No net is predicted inside the window: take the one nearest the aim.
+  set best ""
+  set best_cost 1e12
+  foreach candidate $candidates {
+    lassign $candidate net arrival distance
+    set cost [expr {abs($arrival + $wire_ps_per_um * $distance + $offset - $aim)}]
+    if {$cost < $best_cost} {
+      set best $net
+      set best_cost $cost
+    }
   }
-  return $earliest
+  if {$best eq ""} {
+    error "cts: no clock net to feed a macro"
+  }
+  return $best
 }
 
+proc candidate_of {candidates net} {
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] eq $net} {
+      return $candidate
+    }
+  }
+  error "cts: [$net getName] is not a candidate feed"
+}
+
+# The window: at the registers' mean latency or up to 30 ps before it, aiming
+# at 15 ps before, at the slow corner.
 set mean_slow     [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
-set macro_target  [expr {$mean_slow - 15.0}]
-set buffer_delay  28.0
+set macro_aim     [expr {$mean_slow - 15.0}]
+set macro_low     [expr {$mean_slow - 30.0}]
+set macro_high    $mean_slow
 set buffer_master [[ord::get_db] findMaster $clock_buffer]
 
 dict for {name pins} $macro_clock {
@@ -213,8 +252,9 @@ dict for {name pins} $macro_clock {
   set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set root [$block findNet [dict get $pins rclk]]
-  set target [expr {$macro_target - $buffer_delay}]
-  set feed [choose_feed $root $px $py $target]
+  set candidates [candidate_feeds $root $px $py]
+  set offset 45.0
+  set feed [choose_feed $candidates $offset $macro_aim $macro_low $macro_high]
 
   # The buffer stands in the channel in front of the pins.
   set label [string map {. _} $name]
@@ -229,27 +269,52 @@ dict for {name pins} $macro_clock {
   set west [expr {$px < [lindex [$inst getLocation] 0] + [[$inst getMaster] getWidth] / 2}]
   $buffer setLocation [expr {$px + ($west ? -3 : 2) * $dbu}] $py
   $buffer setPlacementStatus PLACED
-  dict set macro_clock $name [dict create root $root x $px y $py target $target buffer $buffer feed [$feed getName]]
+  dict set macro_clock $name [dict create root $root x $px y $py buffer $buffer \
+    feed [$feed getName] offset $offset]
 }
 global_connect
 estimate_parasitics -placement
 
-# The estimate misses the wire to the buffer and the feed's own change of
-# load, so each macro is moved by its measured error, twice.
-foreach pass {1 2} {
+# Each macro outside its window corrects its own offset by the measured error
+# and takes a new feed, up to four times. The candidates' arrivals are read
+# again each pass, since every feed's new load moves its branch.
+proc macro_window {} {
+  global mean_slow macro_aim macro_low macro_high
+  set mean_slow  [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
+  set macro_aim  [expr {$mean_slow - 15.0}]
+  set macro_low  [expr {$mean_slow - 30.0}]
+  set macro_high $mean_slow
+}
+
+foreach pass {1 2 3 4} {
+  set moved 0
+  # The macros' loads move the registers' mean too, so it is read again.
+  macro_window
+  puts [format "cts: pass %d, register mean %.1f ps" $pass $mean_slow]
   dict for {name macro} $macro_clock {
-    set error [expr {[slow_arrival $name/rclk] - $macro_target}]
-    if {$error > -10.0 && $error < 5.0} continue
-    set target [expr {[dict get $macro target] - $error}]
-    set feed [choose_feed [dict get $macro root] [dict get $macro x] [dict get $macro y] $target]
+    set arrival [slow_arrival $name/rclk]
+    if {$arrival >= $macro_low && $arrival <= $macro_high} continue
+    set candidates [candidate_feeds [dict get $macro root] [dict get $macro x] [dict get $macro y]]
     set input [[dict get $macro buffer] findITerm A]
+    set old [candidate_of $candidates [$input getNet]]
+    set offset [expr {$arrival - [lindex $old 1] - $wire_ps_per_um * [lindex $old 2]}]
+    set feed [choose_feed $candidates $offset $macro_aim $macro_low $macro_high]
+    puts [format "cts: pass %d, %s at %.1f ps from %s, now from %s" $pass $name $arrival \
+      [[$input getNet] getName] [$feed getName]]
     $input disconnect
     $input connect $feed
-    dict set macro_clock $name target $target
     dict set macro_clock $name feed [$feed getName]
+    dict set macro_clock $name offset $offset
+    incr moved
   }
+  if {!$moved} break
   estimate_parasitics -placement
 }
+
+# A pool macro can be no earlier than its bank's gate output plus its buffer.
+# Hanging its pins on the gate output directly was tried and put them 60 to
+# 95 ps later, since the gate stands some 20 um from the pins and then drives
+# the wire and 50 fF itself, so each keeps its buffer.
 
 # Macro clock arrivals against the registers' mean latency, at each corner
 proc report_macro_clocks {file macro_clock} {
