@@ -172,8 +172,11 @@ signoff: views
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures; the file is then committed.
+SIGNOFF_ARGS ?=
 so-signoff:
-	signoff run signoff/msp.toml -j 8
+	signoff run signoff/msp.toml -j 8 $(SIGNOFF_ARGS)
 
 so-four-state:
 	scripts/four_state_sim.sh
