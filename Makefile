@@ -27,7 +27,7 @@ bench:
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that can't run fails.
-CI_STEPS := ci-signoff ci-alloc-match ci-flow ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-alloc-match ci-latency ci-flow ci-early ci-floorplan
 
 ci:
 	@passed=0; failed=0; \
@@ -39,12 +39,16 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-.PHONY: ci-signoff ci-alloc-match ci-flow ci-early ci-floorplan
+.PHONY: ci-signoff ci-alloc-match ci-latency ci-flow ci-early ci-floorplan
 ci-signoff:
 	signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff/ci
 
 ci-alloc-match:
 	bash tests/alloc_match/run.sh
+
+# Stamp-to-commit latency, at most six cycles, on every bench run
+ci-latency:
+	bash tests/latency/run.sh
 
 # The flow runs on through legalization, a minute past global placement, so
 # that the checks see a legal placement.
@@ -159,7 +163,7 @@ check_floorplan: $(FLOW_BUILD)/5_2_place.odb
 # The whole sign-off: the command on the final database and GDS, then the
 # project's own checks of what the command does not measure. Every step runs,
 # and the last line counts them.
-SIGNOFF_STEPS := so-signoff so-four-state so-alloc-match so-vt-mix so-floorplan so-scan-sim so-m7
+SIGNOFF_STEPS := so-signoff so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-scan-sim so-m7
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: views
@@ -183,6 +187,9 @@ so-four-state:
 
 so-alloc-match:
 	bash tests/alloc_match/run.sh
+
+so-latency:
+	bash tests/latency/run.sh
 
 so-vt-mix: $(FLOW_BUILD)/10_final.odb
 	CHECK_ODB=$(FLOW_BUILD)/10_final.odb $(OPENROAD) scripts/check_vt_mix.tcl
