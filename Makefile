@@ -163,7 +163,7 @@ check_floorplan: $(FLOW_BUILD)/5_2_place.odb
 # The whole sign-off: the command on the final database and GDS, then the
 # project's own checks of what the command does not measure. Every step runs,
 # and the last line counts them.
-SIGNOFF_STEPS := so-signoff so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-scan-sim so-m7
+SIGNOFF_STEPS := so-signoff so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-macro-clocks so-scan-sim so-m7
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: views
@@ -197,6 +197,12 @@ so-vt-mix: $(FLOW_BUILD)/10_final.odb
 so-floorplan: $(FLOW_BUILD)/10_final.odb
 	CHECK_ODB=$(FLOW_BUILD)/10_final.odb FLOORPLAN_ODB=$(FLOW_BUILD)/2_floorplan.odb \
 	  $(OPENROAD) scripts/check_floorplan.tcl
+
+# Design review R9: each macro's clock pins at or up to 30 ps before the
+# registers' mean latency, at both corners, on extracted parasitics
+so-macro-clocks: $(FLOW_BUILD)/10_final.odb
+	CHECK_ODB=$(FLOW_BUILD)/10_final.odb CHECK_SPEF=$(FLOW_BUILD)/10_final.spef \
+	  $(OPENROAD) scripts/check_macro_clocks.tcl
 
 so-scan-sim: scan_sim
 
