@@ -7,6 +7,11 @@
 # the content of its scripts changes (content_stamp), not their dates.
 BACKEND_DEPS := flow/corners.tcl flow/msp_func.sdc
 
+# A stage that is stopped must not cost the databases already written:
+# make keeps every database of the flow.
+.PRECIOUS: $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,2_floorplan 3_pdn 4_scan \
+  5_1_global_place 5_2_place 6_scan 7_cts 8_grt 9_route 9_1_eco 10_final))
+
 $(eval $(call content_stamp,6_scan,flow/scan_stitch.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,7_cts,flow/cts.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,8_grt,flow/route.tcl $(BACKEND_DEPS)))

@@ -60,7 +60,18 @@ report_stage $reports/9_route.rpt
 # up only the nets that changed.
 set slew_misses [sta::max_slew_violation_count]
 puts [format "eco_fix: setup %.1f ps, hold %.1f ps, %d slew misses" [expr {1e12 * $setup}] [expr {1e12 * $hold}] $slew_misses]
-if {$setup < 0 || $hold < 0 || $slew_misses > 0} {
+report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
+  > $reports/9_route_hold_endpoints.rpt
+
+# The repair and reroute run only with ECO_REROUTE=1. In run r05 a repair of
+# eight cells (seven hold buffers) was followed by a detailed route that
+# worked over the whole block again and had not ended after 28 minutes, so by
+# default the routed database goes on as it is and its misses stand.
+set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
+if {!$reroute && ($setup < 0 || $hold < 0 || $slew_misses > 0)} {
+  puts "eco_fix: repair and reroute are off (ECO_REROUTE is not 1); the misses above stand"
+}
+if {$reroute && ($setup < 0 || $hold < 0 || $slew_misses > 0)} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
