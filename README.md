@@ -32,7 +32,7 @@ The table lists every target of the requirements against the figure measured so 
 | Macros | 13 | 13 | r01 | met |
 | Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
 | Unsplit tile resolve | 128 to 256 cycles | 128 (`RESOLVE_LANES` = 8) | bench `unsplit` | met |
-| Stamp-to-commit latency | at most six cycles | six | spec, pipeline | met by construction |
+| Stamp-to-commit latency | at most six cycles | six on every stamp of the 12 bench runs | `tests/latency` | met |
 | Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
 | ECO revision | at most 170 cells, 2% moved | not started | | open |
 
@@ -69,6 +69,7 @@ These were found by tests, probes or reasoning and are not fixed.
 - Two mutants of the default draw survive: the capture condition of the status crossing inverted (only a half-old capture, which zero-delay simulation cannot show, tells it apart) and the reset value of the resolve engine's early flag (overwritten by every start before it is read). The bars are met.
 - The 16-bit counters' wrap is stated but not simulated, and tile-control branches that only the watermark revision reaches are not covered.
 - The Murphi pipeline model checks deadlock with a bounded-progress assertion, not full liveness, and the handshake model has a pool of one slot.
+- The self-checking bench alone does not guard the six-cycle stamp-to-commit latency: with one extra register stage on the write ports its `unsplit` run still passes, and only the latency monitor of `tests/latency` fails. The monitor takes a stamp's held edges from the pipeline's own stall signals, so a fault that reports a false stall would be counted as waiting; its figure for stamps that were never held does not rest on them.
 
 ## Running it
 
@@ -76,7 +77,7 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the flow through placement, `signoff run --early` on the placed database and the floorplan check, and ends with a line `N passed, N failed`.
+It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, and ends with a line `N passed, N failed`.
 From an empty build folder it took 21 minutes on this machine's 15 cores.
 
 | Command | What it does |
@@ -84,9 +85,10 @@ From an empty build folder it took 21 minutes on this machine's 15 cores.
 | `make ci` | the checks of every landing |
 | `make synth`, `make place` | synthesis and the stages to placement, each saving a database under `build/flow/` |
 | `make stitch cts grt route final gds views` | scan stitching, clock trees, routing, fill, GDS and hand-off views |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks (hours; not in CI) |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
+| `bash tests/latency/run.sh` | every bench run with the stamp-to-commit latency monitor bound in |
 | `formal/run.sh` | equivalence proof of the restructured and original allocators |
 | `scripts/four_state_sim.sh` | four-state reset simulation |
 
@@ -103,7 +105,7 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `rtl/` | synthesizable SystemVerilog, one module per file |
 | `sim/` | simulation models of the two fakeregfile macros |
 | `tb/` | reference model and self-checking testbench |
-| `tests/` | allocator match and four-state simulation |
+| `tests/` | allocator match, stamp-to-commit latency, four-state simulation and planted faults |
 | `formal/` | allocator equivalence proof |
 | `model/` | Murphi models |
 | `flow/` | constraints by mode and the Tcl stages |
