@@ -11,6 +11,9 @@ Spodumene-MSP (``msp_top``) is the multisample tile sample pool of one shader co
 It is a flat ASAP7 block with 13 ``fakeregfile`` SRAM macros, closed at 900 MHz.
 Its port contract and register map are the *Spodumene-MSP Interface Specification*, and its design, floorplan and budgets are the *Spodumene-MSP Specification*.
 
+The outline is fixed: the die is 163.350 x 117.180 um (19,141.4 um\ :sup:`2`), with the core 1.080 um inside each edge (161.190 x 115.020 um).
+The block is one level, so its flat timing is its sign-off timing, and no timing across a hierarchy inside it is left to the GPU top.
+
 Two revisions are delivered, with the same outline, pins and abstract.
 They differ in one register field, as the table below shows.
 
@@ -105,7 +108,17 @@ M7 reservation
 
 The GPU top keeps one third of the M7 tracks for the buses between the cores and L2, which cross the block from north to south.
 M7 is vertical with a pitch of 64 nm, and the block keeps at least a third of its M7 tracks free as full-height bands.
-On the estimated outline of 164.5 um that is about 860 of 2,570 tracks, or 55 um in all.
+On the frozen die width of 163.350 um the five bands below hold 849 of 2,546 M7 tracks (33.3%), 54.5 um in all, from the south edge to the north edge at every x inside them.
+
+=====  ==============  ==============
+Band   From x (um)     To x (um)
+=====  ==============  ==============
+1      11.533          22.428
+2      39.612          50.508
+3      83.227          94.122
+4      107.288         118.184
+5      141.869         152.765
+=====  ==============  ==============
 
 The abstract follows the table below.
 
@@ -119,7 +132,7 @@ M8, M9      none                                              none
 
 The GPU top may route on M7 inside the bands, and on M8 and M9 anywhere over the block.
 Inside the block's own flow the bands are routing blockages, so no block wire enters them.
-The bands' number and positions are fixed with the outline at RTL freeze, and the LEF then states them.
+The bands' number and positions are fixed with the outline at the RTL freeze, and the LEF states them as gaps in its M7 obstruction.
 
 Power
 =====
@@ -189,9 +202,6 @@ Open items
 The items below are not delivered yet.
 
 - Every view of both revisions, because the routed design does not exist yet.
-- The outline.
-  It is estimated at 164.5 x 117.5 um for the core, follows the first synthesis and is fixed at RTL freeze.
-- The positions of the M7 bands, which are fixed with the outline.
 - The clock insertion delay, the port timing in Liberty, the power and the IR drop, which follow the clock-tree, routing and power runs.
 - The ECO revision, which is made only after netlist freeze.
 - Sign-off of both revisions, for which no run exists yet.
