@@ -108,7 +108,7 @@ M7 reservation
 
 The GPU top keeps one third of the M7 tracks for the buses between the cores and L2, which cross the block from north to south.
 M7 is vertical with a pitch of 64 nm, and the block keeps at least a third of its M7 tracks free as full-height bands.
-On the frozen die width of 163.350 um the five bands below hold 849 of 2,546 M7 tracks (33.3%), 54.5 um in all, from the south edge to the north edge at every x inside them.
+On the frozen die width of 163.350 um the five bands below hold 851 of 2,552 M7 tracks (33.3%), 54.5 um in all, from the south edge to the north edge at every x inside them.
 
 =====  ==============  ==============
 Band   From x (um)     To x (um)
