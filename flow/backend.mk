@@ -42,7 +42,7 @@ $(FLOW_BUILD)/9_1_eco.odb: $(FLOW_BUILD)/9_route.odb
 	@test -f $@
 
 $(FLOW_BUILD)/10_final.odb: export FINISH_STEP = final
-$(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_1_eco.odb $(FLOW_BUILD)/stamps/10_final.hash
+$(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_1_eco.odb $(FLOW_BUILD)/stamps/10_final.hash
 	$(call stage,10_final,finish)
 
 # Sign-off's configuration names the final database 6_final.odb.
@@ -76,9 +76,13 @@ $(FLOW_BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $< --output $@ --lef-files $(KIT_LEFS) --reference-dir $(FLOW_BUILD)
 
-$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/klayout.lyt
+# The stream reads a copy of the DEF without the router's short zero-extension
+# wire ends, which it would draw 6 nm short of the database
+# (scripts/def_wire_ends.py). The copy stays in the DEF's folder.
+$(FLOW_BUILD)/6_final.gds: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/klayout.lyt scripts/def_wire_ends.py
+	$(PYTHON_EXE) scripts/def_wire_ends.py $(FLOW_BUILD)/10_final.def $(FLOW_BUILD)/10_final_stream.def
 	GDS_ALLOW_EMPTY='fakeregfile_.*' klayout -zz -rd design_name=msp_top \
-	  -rd in_def=$(FLOW_BUILD)/10_final.def -rd in_files="$(KIT_GDS)" \
+	  -rd in_def=$(FLOW_BUILD)/10_final_stream.def -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ \
 	  -rd tech_file=$(FLOW_BUILD)/klayout.lyt \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(FLOW_BUILD)/logs/6_final_gds.log 2>&1
