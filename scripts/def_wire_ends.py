@@ -13,7 +13,9 @@
 # last 6 nm of metal is lost. Where such an end point lies on the line of the
 # point before it, and no further from it than 9 nm (half the narrowest
 # routing width), dropping it leaves exactly the database's metal: the path
-# then ends at the earlier point with its normal extension.
+# then ends at the earlier point with its normal extension. A path of two
+# points keeps both, since one point alone draws nothing; the stream draws
+# such a path with its start extension as the database does.
 #
 # Only the NETS section is changed, and only such end points. The number of
 # points dropped is printed.
@@ -37,6 +39,7 @@ token = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+([-\d]+))?\s*\)|;|\bNEW\b|\
 drops = []
 previous = None        # (x, y) of the last point of the current path
 previous_kind = None   # "point" or "other" for the token before this one
+points = 0             # points of the current path so far
 pending = None         # a zero-extension point that may end its path
 for match in token.finditer(section):
     word = match.group(0)
@@ -45,13 +48,14 @@ for match in token.finditer(section):
         x = previous[0] if x_text == "*" and previous else (int(x_text) if x_text != "*" else None)
         y = previous[1] if y_text == "*" and previous else (int(y_text) if y_text != "*" else None)
         pending = None
-        if (extension == "0" and previous is not None and previous_kind == "point"
+        if (extension == "0" and previous is not None and previous_kind == "point" and points >= 2
                 and x is not None and y is not None
                 and (x == previous[0] or y == previous[1])
                 and abs(x - previous[0]) + abs(y - previous[1]) <= HALF_WIDTH):
             pending = (match.start(), match.end())
         previous = (x, y)
         previous_kind = "point"
+        points += 1
         continue
     if word in (";", "NEW", "+") or word.startswith("-"):
         if pending is not None:
@@ -59,6 +63,7 @@ for match in token.finditer(section):
         pending = None
         previous = None
         previous_kind = "other"
+        points = 0
         continue
     pending = None
     previous_kind = "other"
