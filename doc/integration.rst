@@ -150,21 +150,23 @@ Hand-off views
 ==============
 
 The views below are delivered for each revision.
-All of them are written from the routed design, and that design does not exist yet, so every view is open.
+``make views`` writes those of the base revision from the finished design (run r05); the ECO revision has none yet.
 
-==============  ============================================================================  ======
-View            Content                                                                       Status
-==============  ============================================================================  ======
-GDS             the routed layout, with the macros as empty cells because the kit's           open
+==============  ============================================================================  ==========================
+View            Content                                                                       Base revision
+==============  ============================================================================  ==========================
+GDS             the routed layout, with the macros as empty cells because the kit's           ``6_final.gds``
                 ``fakeregfile`` macros have no layout
-Netlist         the final Verilog netlist with scan stitched                                  open
-LEF             outline, pins, M7 supply pins, obstructions as in section `M7 reservation`_   open
-Liberty         timing views at the SS, TT and FF corners, each written in a session of       open
-                its own and without a port driver
-SDC             the block's constraints for the modes func and shift                          open
-SPEF            parasitics of the routed design for each corner                               open
-Pin order       the edge and position of every pin                                            open
-==============  ============================================================================  ======
+Netlist         the final Verilog netlist with scan stitched                                  ``10_final.v``
+LEF             outline, pins, M7 supply pins, obstructions as in section `M7 reservation`_   ``views/msp.lef``
+Liberty         timing views at the SS and FF corners, each written in a session of its own   ``views/msp_slow.lib``,
+                and without a port driver                                                     ``views/msp_fast.lib``;
+                                                                                              TT open
+SDC             the block's constraints for the modes func and shift                          ``flow/msp_func.sdc``,
+                                                                                              ``flow/msp_shift.sdc``
+SPEF            parasitics of the routed design, one extraction for every corner              ``10_final.spef``
+Pin order       the edge and position of every pin                                            open; the LEF holds it
+==============  ============================================================================  ==========================
 
 Every timing view rests on the ``fakeregfile`` models, which are typical only, so their macro arcs carry a 10% derate and are estimates.
 
@@ -201,7 +203,6 @@ Open items
 
 The items below are not delivered yet.
 
-- Every view of both revisions, because the routed design does not exist yet.
-- The clock insertion delay, the port timing in Liberty, the power and the IR drop, which follow the clock-tree, routing and power runs.
-- The ECO revision, which is made only after netlist freeze.
-- Sign-off of both revisions, for which no run exists yet.
+- The ECO revision and its views, made only after netlist freeze.
+- The typical-corner Liberty view and a pin-order file of the base revision.
+- Sign-off of the base revision, whose open items stand in the project's pending list, and of the ECO revision.

@@ -92,3 +92,62 @@ The detailed route that followed the eight-cell repair in the same session worke
 It was stopped, and make then deleted the routed database of that stage, because the stage's target was the one being made.
 The flow now keeps every database (``.PRECIOUS``), and the repair and reroute after extraction run only with ``ECO_REROUTE=1``.
 Detailed routing was then run again from the same global route.
+
+The second detailed route gave the same markers in every iteration and the same extracted figures (setup +18.9 ps, hold -5.4 ps on one path from ``scan_in[5]``), this time with the repair off.
+
+First sign-off run (r05a)
+-------------------------
+
+``signoff run signoff/msp.toml -j 8 --record`` on that block took 20 minutes and gave SIGNOFF FAIL.
+Every timing item passed in both modes at SS, TT and FF, as did slew, port buffers, the scan-port budgets, equivalence, crossings, gate-level simulation, power and IR; the fixes of r04 held, and the rows of r04 in ``signoff/pending`` were removed.
+Two new misses came from the layout:
+
+.. code-block:: text
+
+   fail rules/Corner_Spacing/M3: 4230 in .../routing/violations.txt
+   fail rule/V1.M2.EN.2: 10236 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   fail gds/wires: 11 wires, vias or pins of the database are missing from the GDS: on M2 at 2.856 24.183 um, ...
+
+Cause: the finish stage read ``9_1_eco.odb``, which ``route.tcl`` writes after its extraction of the routed block, and ``extract_parasitics`` drops the router's patch shapes.
+The router had ended with no marker, and the block it wrote before extraction (``9_route.odb``) keeps the patches.
+Fix: the finish stage now reads ``9_route.odb`` unless the repair and reroute ran.
+
+The 11 missing wire ends are a separate fault of the stream: the router ends some wires with a point a few nm past the last one and an extension of 0, as in ``VIA12 ( 2850 * ) ( 2853 * 0 )``.
+The database draws each segment with its own extensions, to 2859, and the stream draws one path that stops at 2853.
+Fix: the GDS is streamed from a copy of the DEF without such end points when they lie within 9 nm of the point before them (``scripts/def_wire_ends.py``; 22 on this block), which leaves exactly the database's metal.
+
+The project's own checks on this block: Vt mix (10.04% SLVT), floorplan, scan shift simulation on all nine chains, M7 reservation, four-state simulation, allocator match and latency passed; the macro clock check failed, with the pool macros 0 to 8.1 ps after the register mean at SS and ``u_base0`` 1.4 ps after it at FF.
+
+Second sign-off run (r05b)
+--------------------------
+
+With the block finished from ``9_route.odb``, the routing check found no violation and the DRC deck none beyond the stock markers (27,014 of them, which the check does not judge).
+Every check passed but one item, shared by the DRC and LVS checks:
+
+.. code-block:: text
+
+   fail gds/wires: 2 wires, vias or pins of the database are missing from the GDS: on M2 at 108.871 41.085 um, on M2 at 108.871 42.075 um
+
+Cause: the first version of ``scripts/def_wire_ends.py`` also dropped the end point of two-point paths such as ``NEW M2 ( 108870 41085 ) ( 108873 * 0 )``, which left one point and no metal.
+Fix: a two-point path keeps both points; on this block no point is then dropped, since the finished block (with its patches) has none of the short ends that the patch-less block had.
+The GDS was streamed again from the same database, and the whole sign-off was run a third time (r05c).
+
+The table gives the sign-off figures of r05b, which r05c shares, since only the GDS changed.
+
+==============================  ==============================================
+Figure                          Value
+==============================  ==============================================
+Setup slack, func               +18.9 ps SS, +170.5 ps TT, +239.9 ps FF
+Setup slack, shift              +731.0 ps SS
+Hold slack, func and shift      +3.1 ps SS, +4.9 ps TT, +1.3 ps FF
+Clock latency / skew (SS)       400 ps / 71.4 ps; clock slew 24.9 ps
+Port skew                       35.9 ps
+Router violations, DRC          0, 0 (27,014 stock markers not judged)
+Static IR drop                  0.93% (6.5 mV)
+Power (workload)                80.1 mW, of which macros 60.1 mW
+Coverage, lines / branches      99.1% / 98.6%
+Mutants, all / control          100% / 90%
+Placed cells, utilization       44,915 (and 3,367 taps), 53.9%
+Clock buffers, hold buffers     834 (13 of them for the macros), 1,278
+Wire length, vias               377,232 um, 543,868
+==============================  ==============================================

@@ -6,10 +6,11 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Routed block](runs/msp_routed.png)
 
-*Routed block from runs r03 and r04 (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
+*Finished block of run r05 (north up, fill included): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
 
-**Status: not signed off.** The first whole sign-off run (r04) on the routed block gives SIGNOFF FAIL: functional setup is met at SS (+18.4 ps), DRC, LVS, equivalence, crossings and IR pass, and the misses in `signoff/pending` remain (hold on six scan inputs, shift-mode reset-output bounds, 24 to 41 slew pins, port buffers, scan-port budgets).
-Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `e66ac23`, in the runs that each row names.
+**Status: not signed off.** The RTL is frozen at commit `9f55ff5` with the outline fixed: core 161.190 x 115.020 um, die 163.350 x 117.180 um (19,141 um2).
+The whole sign-off run on the block that the committed scripts build (run r05) gives @VERDICT@: timing in both modes at every corner, slew, port buffers, DRC, equivalence and IR pass; the project's own macro clock check still fails (pool macros' clocks up to 8.1 ps after the register mean), and stands in `signoff/pending`.
+Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `9a685ea`, in the runs that each row names.
 
 ## Targets and results
 
@@ -17,23 +18,25 @@ The table lists every target of the requirements against the figure measured so 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +18.4 ps extracted, func SS (+135.8 ps placed, +6.4 ps at global route) | r04 | met in func; shift-mode reset outputs miss |
-| Hold at FF | 8 ps uncertainty | -60 ps at FF, -106 ps at SS, on 6 scan-input paths | r04 | open |
-| APB clock | 200 MHz, asynchronous | constrained, crossings bounded at 1.0 ns | r02 | placed; sign-off open |
-| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | in the SDC through `at_mean_arrival` | r02 | early sign-off |
-| Modes | func, and shift at 100 MHz | two SDCs | r02 | sign-off open |
-| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains (8 x 962-963 clk, 163 pclk); shift simulation passes on all nine | r03, r04 | met |
-| Outline | 1.4:1, 48% starting utilization | core 161.2 x 115.0 um (1.40:1), die 163.4 x 117.2 um, 48.05% | r02 | met |
-| Edges | st west, rs east, ts and APB north | by the floorplan check | r02 | met |
-| Signal layers | M1 to M7, one third of M7 kept free | 849 of 2,546 M7 tracks free of block wiring (33.3%) | r04 | met |
-| Vt mix | SLVT at most 32% of cells | 9.97% of placed cells | r02 | met at placement |
-| Static IR drop | at most 3% per rail | 0.87% | r04 | met |
-| Cells | about 50,000 placed (estimate) | 42,459 synthesized, 44,862 placed with taps | r01, r02 | estimate only |
+| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +18.9 ps at SS in func (+171 ps TT, +240 ps FF); shift +731 ps | r05 | met |
+| Hold at SS and FF | 8 ps uncertainty | +3.1 ps at SS, +1.3 ps at FF, in func and shift | r05 | met |
+| APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r05 | met |
+| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 35.9 ps; clock skew 71.4 ps, latency 400 ps at SS | r05 | met |
+| Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF | r05 | met |
+| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains (8 x 962-963 clk, 163 pclk); shift simulation passes on all nine | r05 | met |
+| Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um, 48.05% | r05 | met, frozen |
+| Edges | st west, rs east, ts and APB north | 664 signal pins on their edges (floorplan check) | r05 | met |
+| Signal layers | M1 to M7, one third of M7 kept free | 851 of 2,552 M7 tracks free of block wiring (33.3%), open in the LEF | r05 | met |
+| Vt mix | SLVT at most 32% of cells | 10.04% of placed cells | r05 | met |
+| Static IR drop | at most 3% per rail | 0.93% (6.5 mV); power 80.1 mW on the workload, 60.1 mW of it in the macros | r05 | met |
+| Cells | about 50,000 placed (estimate) | 44,915 cells and 3,367 taps (42,459 synthesized) | r05 | estimate only |
 | Macros | 13 | 13 | r01 | met |
 | Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
 | Unsplit tile resolve | 128 to 256 cycles | 128 (`RESOLVE_LANES` = 8) | bench `unsplit` | met |
 | Stamp-to-commit latency | at most six cycles | six on every stamp of the 12 bench runs | `tests/latency` | met |
 | Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
+| Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean | -7.2 to +8.1 ps at SS, -4.3 to +5.7 ps at FF | r05 | open |
+| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | GDS, netlist, LEF, Liberty at SS and FF, SPEF and SDC written from the finished database; TT Liberty and a pin-order file not written | r05 | base written; ECO open |
 | ECO revision | at most 170 cells, 2% moved | not started | | open |
 
 ## What is closed and what is open
@@ -41,27 +44,25 @@ The table lists every target of the requirements against the figure measured so 
 Closed:
 - Specification (`doc/spec.rst`), port and register contract (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`).
 - Murphi models of the flush handshake and of the stamp pipeline (`make model`): no error, and every plan variant that the review found is caught.
-- Full RTL at full size, the reference model and the self-checking testbench with twelve runs; the signoff command's design, bench, coverage and mutants checks pass.
-- Allocator match: the comparator on every bench run and a k-induction proof of the two allocators.
-- Constraints for both modes, synthesis, floorplan, power grid, scan flop swap and placement, with the floorplan check and the early sign-off in CI.
-- Four-state reset simulation (Icarus) and the Vt mix check.
-
-- Scan stitching (nine chains), clock trees, hold repair at SS and FF, global and detailed routing with no overflow and no router marker (run r03).
-
-- The first whole sign-off run on the routed block (run r04): DRC, LVS, equivalence, RTL match, crossings, gate-level simulation, power and IR pass.
+- Full RTL at full size, the reference model and the self-checking testbench with twelve runs; the signoff command's design, bench, coverage and mutants checks pass, in CI.
+- Allocator match: the comparator on every bench run and a k-induction proof of the two allocators. Stamp-to-commit latency: six cycles on every stamp.
+- RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze").
+- Constraints for both modes, synthesis, floorplan, power grid, scan flop swap, placement, scan stitching (nine chains), port buffers, clock trees with the macros hung on the register tree, hold repair at SS and FF, global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts (run r05).
+- The whole sign-off run on that block (r05c): timing in func and shift at SS, TT and FF, slew, capacitance, fanout, port buffers, clocks, constraints and exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power and IR pass; `runs/signoff.csv` holds its main figures.
+- The project's own checks on the finished block: four-state reset simulation, Vt mix, floorplan (utilization, outline, pin sides, macro orientation, keep-outs, layers, M7 bands, scan, room for the ECO), M7 reservation in the routed block and the LEF, scan shift simulation on all nine chains, allocator match and latency.
 
 Open (each stands in `signoff/pending` with its figure):
-- Hold on six scan inputs, shift-mode bounds of the reset-gated outputs, slew on 24 to 41 pins, port buffers and scan-port budgets (run r04).
-- The routed database of r03 came from the placement of an earlier floorplan script revision; the back end reruns on the frozen placement, with repair on extracted parasitics.
-- The pool macros' clocks arrive 11 to 33 ps after the registers' mean, against the rule of never after it.
-- Static IR drop, scan shift simulation on the final netlist, M7 reservation on the routed database and LEF.
-- RTL freeze and the ECO revision.
+- Design review R9: the pool macros' clocks arrive up to 8.1 ps after the registers' mean at SS (bank 0), and `u_base0` 1.4 ps after it at FF (`scripts/check_macro_clocks.tcl`). Each pool bank's gate output is the earliest net of its branch, and the gate stands about 20 um from the pins.
+- `make signoff` from a clean checkout ran synthesis through global routing without an error (4 threads, commits `1740608` and `2622e0e`) and was stopped in detailed routing to free the cores; it has not run to the end. The working checkout ran the same stages with `make views` and then the sign-off command and the own checks one by one (run r05).
+- Hold margin after routing is thin (+1.3 ps at FF), and the flow has no working repair after detailed routing (see the weaknesses).
+- The ECO revision.
 
 ## Known weaknesses
 
 These were found by tests, probes or reasoning and are not fixed.
 - The reset path from `presetn` to `apb_pready` has no timing bound: with the 2.5 ns output budget, no `set_max_delay` of at most 1.0 ns can be met. It is one AND gate; the synchronized reset also drops `apb_pready` within three edges.
 - `scan_en` is constant in both modes, so it is untimed, and placement buffered it as long chains rather than a balanced tree.
+- Hold margin is thin on the scan inputs: the flow's own extraction read -5.4 ps at SS on `scan_in[5]` to the first flop of its chain, where sign-off's extraction passes. The global-route repair keeps 5 ps of hold margin, and the flow has no working repair after detailed routing: a reroute after an eight-cell repair worked over the whole block and had not ended after 28 minutes, so it runs only with `ECO_REROUTE=1`. That path also writes its database after extraction, which drops the router's patch shapes, so it is not usable as it stands.
 - Synthesis merges the duplicated high-fanout registers of the stamp pipeline (`first_q`, the address-match flags, `rd_addr_q`); the flow does not yet keep them apart. Placed timing is met without them.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
