@@ -151,3 +151,28 @@ Placed cells, utilization       44,915 (and 3,367 taps), 53.9%
 Clock buffers, hold buffers     834 (13 of them for the macros), 1,278
 Wire length, vias               377,232 um, 543,868
 ==============================  ==============================================
+
+Third sign-off run (r05c)
+-------------------------
+
+``signoff run signoff/msp.toml -j 8 --record`` on the same database with the GDS streamed again took 19 minutes:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 337 s
+   PASS  drc          3 of 3 items passed, 1067 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS msp: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+Its figures equal those of r05b in the table above, and ``runs/signoff.csv`` holds them.
+The project's own checks on the finished database (``build/flow/10_final.odb``) were run one by one, as ``make signoff`` runs them: the Vt mix, floorplan, scan shift simulation, M7 reservation, four-state simulation, allocator match and latency checks passed, and the macro clock check failed, with the figures below (ps, pin arrival minus the register mean on extracted parasitics), so its row stays in ``signoff/pending``.
+
+.. code-block:: text
+
+   FAIL  u_base0.u_ram       rclk slow    -2.9  rclk fast    +0.5  wclk slow    -2.0  wclk fast    +1.4 ps  (late at fast)
+   FAIL  u_pool0.u_hi.u_ram  rclk slow    +8.1  rclk fast    +5.7  wclk slow    +7.2  wclk fast    +4.8 ps  (late at fast, late at slow)
+   FAIL  u_pool1.u_hi.u_ram  rclk slow    +3.8  rclk fast    +2.8  wclk slow    +3.7  wclk fast    +2.7 ps  (late at fast, late at slow)
+   PASS  u_ptr.u_ram         rclk slow    -6.7  rclk fast    -2.9  wclk slow    -6.5  wclk fast    -2.8 ps
+
+Nine of the 13 macros fail: the eight pool macros (0 to +8.1 ps at SS) and ``u_base0`` at FF.
+Against r04 (pool macros +11 to +33 ps) the ICGx4 gates and the new feed search took 3 to 25 ps off, but each pool bank's gate output is still the earliest net of its branch.
