@@ -159,13 +159,14 @@ GDS             the routed layout, with the macros as empty cells because the ki
                 ``fakeregfile`` macros have no layout
 Netlist         the final Verilog netlist with scan stitched                                  ``10_final.v``
 LEF             outline, pins, M7 supply pins, obstructions as in section `M7 reservation`_   ``views/msp.lef``
-Liberty         timing views at the SS and FF corners, each written in a session of its own   ``views/msp_slow.lib``,
-                and without a port driver                                                     ``views/msp_fast.lib``;
-                                                                                              TT open
+Liberty         timing views at the SS, TT and FF corners, each written in a session of its   ``views/msp_slow.lib``,
+                own and without a port driver                                                 ``views/msp_typ.lib``,
+                                                                                              ``views/msp_fast.lib``
 SDC             the block's constraints for the modes func and shift                          ``flow/msp_func.sdc``,
                                                                                               ``flow/msp_shift.sdc``
 SPEF            parasitics of the routed design, one extraction for every corner              ``10_final.spef``
-Pin order       the edge and position of every pin                                            open; the LEF holds it
+Pin order       the edge, place along the edge, layer and centre of every pin, written by     ``views/msp_pin_order.csv``
+                the floorplan script
 ==============  ============================================================================  ==========================
 
 Every timing view rests on the ``fakeregfile`` models, which are typical only, so their macro arcs carry a 10% derate and are estimates.
@@ -204,5 +205,4 @@ Open items
 The items below are not delivered yet.
 
 - The ECO revision and its views, made only after netlist freeze.
-- The typical-corner Liberty view and a pin-order file of the base revision.
 - Sign-off of the base revision, whose open items stand in the project's pending list, and of the ECO revision.

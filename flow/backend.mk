@@ -102,7 +102,8 @@ $(FLOW_BUILD)/views/msp_%.lib: $(FLOW_BUILD)/10_final.odb $(FLOW_BUILD)/stamps/1
 	$(call stage,10_view_$*,finish)
 
 .PHONY: views
-views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/msp_slow.lib $(FLOW_BUILD)/views/msp_fast.lib
+views: $(FLOW_BUILD)/6_final.gds $(FLOW_BUILD)/views/msp_slow.lib $(FLOW_BUILD)/views/msp_typ.lib \
+       $(FLOW_BUILD)/views/msp_fast.lib
 
 # ==============================================================================
 # Back-end checks

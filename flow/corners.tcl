@@ -8,9 +8,10 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 # Setup is closed at SS and hold at both SS and FF. A view is written in a
 # session of one corner (VIEW_CORNER), because with both loaded the fast view
 # takes the slow clock-to-output.
+# The typical corner serves only its view.
 set corner_tags {slow SS fast FF}
 if {[info exists ::env(VIEW_CORNER)] && $::env(VIEW_CORNER) ne ""} {
-  set corner_tags [list $::env(VIEW_CORNER) [dict get $corner_tags $::env(VIEW_CORNER)]]
+  set corner_tags [list $::env(VIEW_CORNER) [dict get {slow SS typ TT fast FF} $::env(VIEW_CORNER)]]
 }
 define_corners {*}[dict keys $corner_tags]
 

@@ -63,9 +63,11 @@ if {[llength [unbuffered_ports $block]]} {
 # so the macros can be fed at or before the mean (design review R9).
 set pool_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 set pool_gates 0
+set pool_gate_names {}
 foreach inst [$block getInsts] {
   if {![string match {u_pool*.u_gate.u_icg} [$inst getName]]} continue
   $inst swapMaster $pool_gate_master
+  lappend pool_gate_names [$inst getName]
   incr pool_gates
 }
 if {$pool_gates != 4} {
@@ -117,7 +119,7 @@ estimate_parasitics -placement
 # ==============================================================================
 
 # A macro's two clock pins load 50 fF, which would slow any leaf that took
-# them. Each macro gets its own BUFx12 beside its pins, fed from the net of its
+# them. Each macro gets its own BUFx16f beside its pins, fed from the net of its
 # own branch whose arrival puts the pins about 15 ps before the registers'
 # mean latency at the slow corner, never after it.
 proc tree_nets {root} {
@@ -160,7 +162,7 @@ proc net_driver {net} {
 
 # A feed is chosen by a model of the macro's pin arrival: the feed's arrival
 # at its driver, plus the wire to the macro's buffer and the buffer itself.
-# The model starts from 0.3 ps/um and 45 ps (BUFx12 into 50 fF at SS) and is
+# The model starts from 0.3 ps/um and 38 ps (BUFx16f into 50 fF at SS) and is
 # corrected for each macro by what the timer then measures at its pins, so
 # the choice converges on the branch that puts the pins in their window.
 set wire_ps_per_um 0.3
@@ -176,13 +178,14 @@ proc drives_gate {net} {
   return 0
 }
 
-proc candidate_feeds {root px py} {
+# A clock gate's own feed (for_gate) may be any net of the tree above it.
+proc candidate_feeds {root px py {for_gate 0}} {
   global dbu
   set candidates {}
   foreach net [tree_nets $root] {
     set driver [net_driver $net]
     if {$driver eq "" || [string match *_clkbuf [[$driver getInst] getName]]} continue
-    if {[string match delaybuf_* [[$driver getInst] getName]] || [drives_gate $net]} continue
+    if {!$for_gate && ([string match delaybuf_* [[$driver getInst] getName]] || [drives_gate $net])} continue
     set arrival [slow_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
     if {$arrival eq ""} continue
     lassign [[$driver getInst] getLocation] x y
@@ -238,13 +241,131 @@ proc candidate_of {candidates net} {
   error "cts: [$net getName] is not a candidate feed"
 }
 
-# The window: at the registers' mean latency or up to 30 ps before it, aiming
-# at 15 ps before, at the slow corner.
+# {slow ps fast ps}: a pin's clock arrival at both corners
+proc corner_arrivals {pin_name} {
+  sta::worst_slack_cmd max
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  set arrival [dict get [::clock_arrival::at_vertex $vertex rise 1] clk]
+  return [list [expr {1e12 * [dict get $arrival slow]}] [expr {1e12 * [dict get $arrival fast]}]]
+}
+
+proc mean_slow_arrival {pin_names} {
+  set sum 0.0
+  foreach pin_name $pin_names {
+    set sum [expr {$sum + [slow_arrival $pin_name]}]
+  }
+  return [expr {$sum / [llength $pin_names]}]
+}
+
+# Buffers left without a load once a feed has moved are taken out, up the
+# chain that fed it.
+proc remove_unloaded_buffers {net} {
+  global block
+  while {$net ne "NULL"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        return
+      }
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    set input [[$inst findITerm A] getNet]
+    puts "cts: removing [$inst getName], which no longer drives a load"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
+# ==============================================================================
+# Pool bank gates moved up the tree
+# ==============================================================================
+
+# A pool macro is clocked from its bank's gate output through its own buffer,
+# so the gate output sets the earliest arrival its pins can have: in run r05
+# they came 0 to 8 ps after the registers' mean at SS. Each bank's registers
+# are therefore put behind one more BUFx12 just below the gate, and the gate
+# takes a feed from further up the tree that is earlier by what that buffer
+# adds. The bank's registers keep their latency, and the gate output, which
+# the macros' buffers hang on, comes a buffer's delay earlier. The feed is
+# chosen by the same arrival model as the macros' feeds, and corrected until
+# the registers' branch is within 3 ps of where the tree builder put it.
+set clock_root [$block findNet clk]
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
+# A macro's buffer drives its two clock pins (50 fF) and is BUFx16f, which
+# takes 38 ps into that load at SS against 48 ps for BUFx12. With BUFx12, the
+# macros of pool bank 0 stayed 11 ps after the aim on their gate's output,
+# the earliest net they can take.
+set macro_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+foreach gate_name $pool_gate_names {
+  set gate [$block findInst $gate_name]
+  set gclk [[$gate findITerm GCLK] getNet]
+  set loads {}
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  set branch_before [mean_slow_arrival $loads]
+  set old_feed [[$gate findITerm CLK] getNet]
+
+  # The registers' buffer stands beside the gate.
+  set label [string map {. _} $gate_name]
+  set buffer [odb::dbInst_create $block $buffer_master ${label}_regbuf]
+  set branch [odb::dbNet_create $block ${label}_regclk]
+  $branch setSigType CLOCK
+  foreach iterm [$gclk getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+  }
+  [$buffer findITerm A] connect $gclk
+  [$buffer findITerm Y] connect $branch
+  lassign [$gate getLocation] gx gy
+  $buffer setLocation [expr {$gx + [[$gate getMaster] getWidth]}] $gy
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+
+  set pin_box [[$gate findITerm CLK] getBBox]
+  set px [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach pass {1 2 3 4 5} {
+    set error [expr {[mean_slow_arrival $loads] - $branch_before}]
+    set clk_arrival [slow_arrival $gate_name/CLK]
+    puts [format "cts: %s pass %d, branch %+.1f ps, gate clock %.1f ps from %s" \
+      $gate_name $pass $error $clk_arrival [[[$gate findITerm CLK] getNet] getName]]
+    if {abs($error) <= 3.0} break
+    if {$pass == 5} {
+      error "cts: $gate_name's branch stays [format %+.1f $error] ps off the tree's latency"
+    }
+    set candidates [candidate_feeds $clock_root $px $py 1]
+    set current [candidate_of $candidates [[$gate findITerm CLK] getNet]]
+    set offset [expr {$clk_arrival - [lindex $current 1] - $wire_ps_per_um * [lindex $current 2]}]
+    set aim [expr {$clk_arrival - $error}]
+    set feed [choose_feed $candidates $offset $aim [expr {$aim - 3.0}] [expr {$aim + 3.0}]]
+    set input [$gate findITerm CLK]
+    $input disconnect
+    $input connect $feed
+    estimate_parasitics -placement
+  }
+  remove_unloaded_buffers $old_feed
+  dict set pool_gate_feed $gate_name [[[$gate findITerm CLK] getNet] getName]
+}
+estimate_parasitics -placement
+
+# The window: at the registers' mean latency or up to 30 ps before it, at
+# both corners. The feeds aim at 15 ps before it and are taken again until
+# the pins are 3 to 27 ps before it at both, which leaves room for the change
+# from placement estimates to extracted routes.
 set mean_slow     [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
+set mean_fast     [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] fast]}]
 set macro_aim     [expr {$mean_slow - 15.0}]
 set macro_low     [expr {$mean_slow - 30.0}]
 set macro_high    $mean_slow
-set buffer_master [[ord::get_db] findMaster $clock_buffer]
 
 dict for {name pins} $macro_clock {
   set inst [$block findInst $name]
@@ -253,12 +374,12 @@ dict for {name pins} $macro_clock {
   set py [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
   set root [$block findNet [dict get $pins rclk]]
   set candidates [candidate_feeds $root $px $py]
-  set offset 45.0
+  set offset 38.0
   set feed [choose_feed $candidates $offset $macro_aim $macro_low $macro_high]
 
   # The buffer stands in the channel in front of the pins.
   set label [string map {. _} $name]
-  set buffer [odb::dbInst_create $block $buffer_master ${label}_clkbuf]
+  set buffer [odb::dbInst_create $block $macro_buffer_master ${label}_clkbuf]
   set net [odb::dbNet_create $block ${label}_clk]
   $net setSigType CLOCK
   [$buffer findITerm A] connect $feed
@@ -276,31 +397,52 @@ global_connect
 estimate_parasitics -placement
 
 # Each macro outside its window corrects its own offset by the measured error
-# and takes a new feed, up to four times. The candidates' arrivals are read
+# and takes a new feed, up to six times. The candidates' arrivals are read
 # again each pass, since every feed's new load moves its branch.
 proc macro_window {} {
-  global mean_slow macro_aim macro_low macro_high
-  set mean_slow  [expr {1e12 * [dict get [lindex [::clock_arrival::measure clk] 2] slow]}]
+  global mean_slow mean_fast macro_aim macro_low macro_high
+  set means      [lindex [::clock_arrival::measure clk] 2]
+  set mean_slow  [expr {1e12 * [dict get $means slow]}]
+  set mean_fast  [expr {1e12 * [dict get $means fast]}]
   set macro_aim  [expr {$mean_slow - 15.0}]
   set macro_low  [expr {$mean_slow - 30.0}]
   set macro_high $mean_slow
 }
 
-foreach pass {1 2 3 4} {
+# A macro's error against the aim of 15 ps before the mean, in slow-corner ps:
+# the two corners' errors averaged, the fast one scaled by the ratio of the
+# means. Empty when both corners lie 3 to 27 ps before their mean.
+proc macro_error {name} {
+  global mean_slow mean_fast
+  lassign [corner_arrivals $name/rclk] slow fast
+  set early_slow [expr {$mean_slow - $slow}]
+  set early_fast [expr {$mean_fast - $fast}]
+  if {$early_slow >= 3.0 && $early_slow <= 27.0 && $early_fast >= 3.0 && $early_fast <= 27.0} {
+    return ""
+  }
+  set scale [expr {$mean_slow / $mean_fast}]
+  return [expr {((15.0 - $early_slow) + $scale * (15.0 - $early_fast)) / 2}]
+}
+
+foreach pass {1 2 3 4 5 6} {
   set moved 0
   # The macros' loads move the registers' mean too, so it is read again.
   macro_window
   puts [format "cts: pass %d, register mean %.1f ps" $pass $mean_slow]
   dict for {name macro} $macro_clock {
+    set error [macro_error $name]
+    if {$error eq ""} continue
     set arrival [slow_arrival $name/rclk]
-    if {$arrival >= $macro_low && $arrival <= $macro_high} continue
     set candidates [candidate_feeds [dict get $macro root] [dict get $macro x] [dict get $macro y]]
     set input [[dict get $macro buffer] findITerm A]
     set old [candidate_of $candidates [$input getNet]]
     set offset [expr {$arrival - [lindex $old 1] - $wire_ps_per_um * [lindex $old 2]}]
-    set feed [choose_feed $candidates $offset $macro_aim $macro_low $macro_high]
-    puts [format "cts: pass %d, %s at %.1f ps from %s, now from %s" $pass $name $arrival \
-      [[$input getNet] getName] [$feed getName]]
+    # The aim moves by the averaged error, and the pins must stay inside the
+    # slow window.
+    set aim [expr {$arrival - $error}]
+    set feed [choose_feed $candidates $offset $aim [expr {$aim - 6.0}] [expr {$aim + 6.0}]]
+    puts [format "cts: pass %d, %s at %.1f ps (%+.1f ps off the aim) from %s, now from %s" \
+      $pass $name $arrival $error [[$input getNet] getName] [$feed getName]]
     $input disconnect
     $input connect $feed
     dict set macro_clock $name feed [$feed getName]

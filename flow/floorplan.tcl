@@ -170,6 +170,58 @@ set_io_pin_constraint -pin_names [port_names {scan_*}] \
 
 place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
+# The pin order file: every pin's edge, its place along the edge (west and
+# east from south to north, north and south from west to east), layer and
+# centre in um. Integration reads it with the LEF.
+proc write_pin_order {block file} {
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set rows {}
+  set ports 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    incr ports
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set distances [list \
+          west  [expr {$x - [$die xMin]}] east  [expr {[$die xMax] - $x}] \
+          south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+        set edge ""
+        set nearest 1e12
+        foreach {side distance} $distances {
+          if {$distance < $nearest} {
+            set edge $side
+            set nearest $distance
+          }
+        }
+        set along [expr {$edge in {west east} ? $y : $x}]
+        lappend rows [list $edge $along [$bterm getName] [[$box getTechLayer] getName] \
+          [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  set channel [open $file w]
+  puts $channel "# Pin order of msp_top, written by flow/floorplan.tcl from the placed pins."
+  puts $channel "# edge,index,port,layer,x_um,y_um (west and east from south to north,"
+  puts $channel "# north and south from west to east; die origin at 0 0)"
+  foreach edge {west east north south} {
+    set index 0
+    foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+      lassign $row side along port layer x y
+      puts $channel [format "%s,%d,%s,%s,%.3f,%.3f" $side $index $port $layer $x $y]
+      incr index
+    }
+  }
+  close $channel
+  if {[llength $rows] != $ports} {
+    error "floorplan: [llength $rows] pin shapes for $ports ports"
+  }
+}
+file mkdir $::env(FLOW_BUILD)/views
+write_pin_order $block $::env(FLOW_BUILD)/views/msp_pin_order.csv
+
 # ==============================================================================
 # M7 bands
 # ==============================================================================

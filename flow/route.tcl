@@ -55,7 +55,10 @@ if {$step eq "global"} {
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5
+  # Hold keeps 12 ps over the routed estimate: in run r05 the finished block
+  # read up to 5 ps less hold slack than this stage, and a block inside a top
+  # reads another 4 to 6 ps less than alone.
+  repair_timing -hold -hold_margin 12
   global_connect
   detailed_placement
   check_placement -verbose
