@@ -10,12 +10,13 @@ BACKEND_DEPS := flow/corners.tcl flow/msp_func.sdc
 # A stage that is stopped must not cost the databases already written:
 # make keeps every database of the flow.
 .PRECIOUS: $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,2_floorplan 3_pdn 4_scan \
-  5_1_global_place 5_2_place 6_scan 7_cts 8_grt 9_route 9_1_eco 10_final))
+  5_1_global_place 5_2_place 6_scan 7_cts 8_grt 9_route 9_1_eco 9_2_eco 10_final))
 
 $(eval $(call content_stamp,6_scan,flow/scan_stitch.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,7_cts,flow/cts.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,8_grt,flow/route.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,9_route,flow/route.tcl flow/eco_fix.tcl $(BACKEND_DEPS)))
+$(eval $(call content_stamp,9_2_eco,flow/eco_route.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,10_final,flow/finish.tcl $(BACKEND_DEPS)))
 
 # ==============================================================================
@@ -32,8 +33,8 @@ $(FLOW_BUILD)/8_grt.odb: export ROUTE_STEP = global
 $(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_cts.odb $(FLOW_BUILD)/stamps/8_grt.hash
 	$(call stage,8_grt,route)
 
-# Detailed routing writes 9_route.odb and then, after the repair on extracted
-# parasitics that eco_fix.tcl makes in the same session, 9_1_eco.odb.
+# Detailed routing writes 9_route.odb and then, after the extraction that
+# eco_fix.tcl makes in the same session, 9_1_eco.odb and 9_1_eco.spef.
 $(FLOW_BUILD)/9_route.odb: export ROUTE_STEP = detailed
 $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_grt.odb $(FLOW_BUILD)/stamps/9_route.hash
 	$(call stage,9_route,route)
@@ -41,19 +42,26 @@ $(FLOW_BUILD)/9_route.odb: $(FLOW_BUILD)/8_grt.odb $(FLOW_BUILD)/stamps/9_route.
 $(FLOW_BUILD)/9_1_eco.odb: $(FLOW_BUILD)/9_route.odb
 	@test -f $@
 
+# The last misses of the routed block are repaired in a stage of its own
+# (eco_route.tcl), which passes the routed database on unchanged when the
+# extraction shows none.
+$(FLOW_BUILD)/9_2_eco.odb: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_1_eco.odb $(FLOW_BUILD)/stamps/9_2_eco.hash
+	$(call stage,9_2_eco,eco_route)
+
 $(FLOW_BUILD)/10_final.odb: export FINISH_STEP = final
-$(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_1_eco.odb $(FLOW_BUILD)/stamps/10_final.hash
+$(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_2_eco.odb $(FLOW_BUILD)/stamps/10_final.hash
 	$(call stage,10_final,finish)
 
 # Sign-off's configuration names the final database 6_final.odb.
 $(FLOW_BUILD)/6_final.odb: $(FLOW_BUILD)/10_final.odb
 	cp $< $@
 
-.PHONY: stitch cts grt route final
+.PHONY: stitch cts grt route eco final
 stitch: $(FLOW_BUILD)/6_scan.odb
 cts:    $(FLOW_BUILD)/7_cts.odb
 grt:    $(FLOW_BUILD)/8_grt.odb
 route:  $(FLOW_BUILD)/9_route.odb
+eco:    $(FLOW_BUILD)/9_2_eco.odb
 final:  $(FLOW_BUILD)/6_final.odb
 
 # ==============================================================================

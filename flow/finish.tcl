@@ -11,18 +11,13 @@ set step  $::env(FINISH_STEP)
 set build $::env(FLOW_BUILD)
 file mkdir $build/views
 
-# The final stage starts from the database that detailed routing wrote before
-# any extraction, since extract_parasitics drops the router's patch shapes:
-# finished from 9_1_eco.odb, which route.tcl writes after its extraction, run
-# r05 had thousands of corner-spacing and via-enclosure errors. The repaired
-# 9_1_eco.odb is read only when the repair and reroute ran (ECO_REROUTE=1),
-# and it has the same fault, which is open.
+# The final stage starts from the repair stage's database (eco_route.tcl),
+# which is written before any extraction, since extract_parasitics drops the
+# router's patch shapes: finished from 9_1_eco.odb, which route.tcl writes
+# after its extraction, run r05 had thousands of corner-spacing and
+# via-enclosure errors.
 if {$step eq "final"} {
-  if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"} {
-    read_db $build/9_1_eco.odb
-  } else {
-    read_db $build/9_route.odb
-  }
+  read_db $build/9_2_eco.odb
 } else {
   read_db $build/10_final.odb
 }
