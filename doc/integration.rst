@@ -150,7 +150,7 @@ Hand-off views
 ==============
 
 The views below are delivered for each revision.
-``make views`` writes those of the base revision from the finished design (run r05); the ECO revision has none yet.
+``make views`` writes those of the base revision from the finished design (run r06); the ECO revision has none yet.
 
 ==============  ============================================================================  ==========================
 View            Content                                                                       Base revision

@@ -9,8 +9,10 @@
 # every placed cell is locked, the repair adds or resizes cells at extracted
 # parasitics, only those cells are legalized, the wires of every net that
 # touches them or whose pins changed are taken out, and the incremental
-# global route and the detailed router route those nets again. The database is written before any new extraction, which would drop
-# the router's patch shapes.
+# global route and the detailed router route those nets again. The finish
+# stage extracts and reports the repaired block; in run r06 an extraction at
+# the end of this session stopped with STA-0562 after the database had been
+# written.
 source $::env(MSP_ROOT)/flow/corners.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/9_route.odb
@@ -176,27 +178,3 @@ detailed_route \
   -output_drc $reports/9_2_route_drc.rpt -droute_end_iter 64 -verbose 1
 check_antennas -report_file $reports/9_2_antennas.rpt
 write_db $build/9_2_eco.odb
-
-# ==============================================================================
-# Extracted timing after the repair
-# ==============================================================================
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-set spef $build/9_2_eco.spef
-write_spef $spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-lassign [misses] setup hold slew
-puts [format "eco_route: after repair, setup %.1f ps, hold %.1f ps, %d slew misses" $setup $hold $slew]
-sta::with_output_to_variable text {
-  report_worst_slack -max
-  report_worst_slack -min
-  report_tns
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  report_design_area
-}
-set channel [open $reports/9_2_eco.rpt w]
-puts $channel $text
-close $channel

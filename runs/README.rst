@@ -16,13 +16,16 @@ r04   9f55ff5     sign-off        0 (func)  0    -106 (SS)      0          0    
 r05a  9f55ff5     sign-off        0         0    +1.3 (FF)      0          11,597    9,895     r05_frozen_back_end.rst
 r05b  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
 r05c  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
+r06a  9f55ff5     sign-off        0         0    +3.4 (FF)      0          0         9,920     r06_clean_checkout.rst
 ====  ==========  ==============  ========  ===  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
 The picture ``msp_placed.png`` is the placed database of r02, made by ``scripts/layout_picture.py``.
 The slack of r03 is at global-route parasitics; r04 is the sign-off command's extracted timing of the same routed database, whose functional setup is met and whose worst hold is on six scan inputs.
 Run r05 rebuilt the block on the frozen outline with the committed scripts; r05a, r05b and r05c are its three sign-off runs (worst setup slack +18.9 ps at SS), as its record explains: r05a was finished from a database that had lost the router's patches, r05b from the right one, and r05c after the GDS stream was corrected.
-``msp_routed.png`` is now the finished database of r05 (fill included), made by ``scripts/layout_picture.py``, and ``r05_worst_paths.rst`` holds the worst setup path at SS and the worst hold paths at SS and FF.
+``r05_worst_paths.rst`` holds the worst setup path at SS and the worst hold paths at SS and FF of r05.
+Run r06 is ``make signoff`` from a clean checkout of commit ``1b87dc1`` (pool bank gates moved up the tree for design review R9, 12 ps hold margin at global route); r06a is its first pass, which ran to the end with the sign-off command failing on 14 slew pins (worst setup slack +13.6 ps at SS).
+``msp_routed.png`` is now the finished database of r06a (fill included), made by ``scripts/layout_picture.py``.
 
 RTL freeze
 ----------

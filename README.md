@@ -6,11 +6,12 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Routed block](runs/msp_routed.png)
 
-*Finished block of run r05 (north up, fill included): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
+*Finished block of run r06a (north up, fill included): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
 
-**Status: SIGNOFF PASS from the sign-off command (run r05c); one of the project's own checks is open.** The RTL is frozen at commit `9f55ff5` with the outline fixed: core 161.190 x 115.020 um, die 163.350 x 117.180 um (19,141 um2).
-The whole sign-off run on the block that the committed scripts build (run r05) gives SIGNOFF PASS (29 checks passed, none pending): timing in both modes at every corner, slew, port buffers, routing, DRC, LVS, equivalence, gate-level simulation and IR pass; the project's own macro clock check still fails (pool macros' clocks up to 8.1 ps after the register mean), and stands in `signoff/pending`.
-Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `9a685ea`, in the runs that each row names.
+**Status: SIGNOFF FAIL in the last whole run of the committed scripts (r06a, on 14 slew pins); the repair stage added for it is running.** The RTL is frozen at commit `9f55ff5` with the outline fixed: core 161.190 x 115.020 um, die 163.350 x 117.180 um (19,141 um2).
+`make signoff` ran from a clean checkout to the end (run r06a, commit `1b87dc1`, 2 h 43 min): the sign-off command failed only on 14 pins of one net 9 ps over the slew limit, and the project's macro clock check failed on one macro.
+The repair stage on the routed block (`make eco`) was added for the slew miss; its run from the same clone (r06b) had not ended when these figures were written, and r05c (SIGNOFF PASS) came from the scripts before the pool-gate change.
+Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `1b87dc1` (run r06a), in the runs that each row names.
 
 ## Targets and results
 
@@ -18,25 +19,25 @@ The table lists every target of the requirements against the figure measured so 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +18.9 ps at SS in func (+171 ps TT, +240 ps FF); shift +731 ps | r05 | met |
-| Hold at SS and FF | 8 ps uncertainty | +3.1 ps at SS, +1.3 ps at FF, in func and shift | r05 | met |
-| APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r05 | met |
-| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 35.9 ps; clock skew 71.4 ps, latency 400 ps at SS | r05 | met |
-| Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF | r05 | met |
-| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains (8 x 962-963 clk, 163 pclk); shift simulation passes on all nine | r05 | met |
-| Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um, 48.05% | r05 | met, frozen |
-| Edges | st west, rs east, ts and APB north | 664 signal pins on their edges (floorplan check) | r05 | met |
-| Signal layers | M1 to M7, one third of M7 kept free | 851 of 2,552 M7 tracks free of block wiring (33.3%), open in the LEF | r05 | met |
-| Vt mix | SLVT at most 32% of cells | 10.04% of placed cells | r05 | met |
-| Static IR drop | at most 3% per rail | 0.93% (6.5 mV); power 80.1 mW on the workload, 60.1 mW of it in the macros | r05 | met |
-| Cells | about 50,000 placed (estimate) | 44,915 cells and 3,367 taps (42,459 synthesized) | r05 | estimate only |
+| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +13.6 ps at SS in func (+188 ps TT, +253 ps FF); shift +729 ps | r06a | met |
+| Hold at SS and FF | 8 ps uncertainty | +17.0 ps at SS, +3.4 ps at FF, in func and shift | r06a | met |
+| APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r06a | met |
+| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 39.8 ps; clock skew 79.1 ps, latency 406 ps at SS | r06a | met |
+| Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF | r06a | met |
+| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains (8 x 962-963 clk, 163 pclk); shift simulation passes on all nine | r06a | met |
+| Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um, 48.05% | r06a | met, frozen |
+| Edges | st west, rs east, ts and APB north | 664 signal pins on their edges (floorplan check); pin order file written | r06a | met |
+| Signal layers | M1 to M7, one third of M7 kept free | 851 of 2,552 M7 tracks free of block wiring (33.3%), open in the LEF | r06a | met |
+| Vt mix | SLVT at most 32% of cells | 9.94% of placed cells | r06a | met |
+| Static IR drop | at most 3% per rail | 1.12% (7.85 mV); power 80.3 mW on the workload, 60.1 mW of it in the macros | r06a | met |
+| Cells | about 50,000 placed (estimate) | 45,381 placed cells (42,446 synthesized) | r06a | estimate only |
 | Macros | 13 | 13 | r01 | met |
 | Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
 | Unsplit tile resolve | 128 to 256 cycles | 128 (`RESOLVE_LANES` = 8) | bench `unsplit` | met |
 | Stamp-to-commit latency | at most six cycles | six on every stamp of the 12 bench runs | `tests/latency` | met |
 | Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
-| Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean | -7.2 to +8.1 ps at SS, -4.3 to +5.7 ps at FF | r05 | open |
-| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC | GDS, netlist, LEF, Liberty at SS and FF, SPEF and SDC written from the finished database; TT Liberty and a pin-order file not written | r05 | base written; ECO open |
+| Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean | 12 of 13 macros pass; `u_pool1.u_hi` +1.5 ps at FF (-4.4 ps at SS); the others -2.1 to -21.5 ps | r06a | open (third approach) |
+| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | GDS, netlist, LEF, Liberty at SS, TT and FF (each in a session of its own), SPEF, SDC and pin order file written from the finished database | r06a | base written; ECO open |
 | ECO revision | at most 170 cells, 2% moved | not started | | open |
 
 ## What is closed and what is open
@@ -47,14 +48,15 @@ Closed:
 - Full RTL at full size, the reference model and the self-checking testbench with twelve runs; the signoff command's design, bench, coverage and mutants checks pass, in CI.
 - Allocator match: the comparator on every bench run and a k-induction proof of the two allocators. Stamp-to-commit latency: six cycles on every stamp.
 - RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze").
-- Constraints for both modes, synthesis, floorplan, power grid, scan flop swap, placement, scan stitching (nine chains), port buffers, clock trees with the macros hung on the register tree, hold repair at SS and FF, global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts (run r05).
-- The whole sign-off run on that block (r05c): timing in func and shift at SS, TT and FF, slew, capacitance, fanout, port buffers, clocks, constraints and exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power and IR pass; `runs/signoff.csv` holds its main figures.
+- Constraints for both modes, synthesis, floorplan, power grid, scan flop swap, placement, scan stitching (nine chains), port buffers, clock trees with the macros hung on the register tree and the pool bank gates moved up the tree, hold repair at SS and FF, global and detailed routing with no overflow and no marker, a repair stage on the routed block (`make eco`), finish, GDS and views, all from committed scripts.
+- `make signoff` from a clean checkout runs to the end in one command (run r06a, 2 h 43 min with eight threads).
+- The sign-off command on the r06a block: timing in func and shift at SS, TT and FF, capacitance, fanout, port buffers, clocks, constraints and exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power and IR pass.
 - The project's own checks on the finished block: four-state reset simulation, Vt mix, floorplan (utilization, outline, pin sides, macro orientation, keep-outs, layers, M7 bands, scan, room for the ECO), M7 reservation in the routed block and the LEF, scan shift simulation on all nine chains, allocator match and latency.
+- Hand-off views of the base revision: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and the pin order file (`doc/integration.rst`, "Views").
 
 Open (each stands in `signoff/pending` with its figure):
-- Design review R9: the pool macros' clocks arrive up to 8.1 ps after the registers' mean at SS (bank 0), and `u_base0` 1.4 ps after it at FF (`scripts/check_macro_clocks.tcl`). Each pool bank's gate output is the earliest net of its branch, and the gate stands about 20 um from the pins.
-- `make signoff` from a clean checkout ran synthesis through global routing without an error (4 threads, commits `1740608` and `2622e0e`) and was stopped in detailed routing to free the cores; it has not run to the end. The working checkout ran the same stages with `make views` and then the sign-off command and the own checks one by one (run r05).
-- Hold margin after routing is thin (+1.3 ps at FF), and the flow has no working repair after detailed routing (see the weaknesses).
+- Design review R9 (`scripts/check_macro_clocks.tcl`): 12 of the 13 macros pass; `u_pool1.u_hi` is 1.5 ps after the registers' mean at FF (run r06a). This is the third approach (r04: macros hung on the register tree; r05: ICGx4 gates and a corrected feed model, nine macros late; r06: each pool gate moved up the tree behind one more buffer for its registers, BUFx16f macro buffers, feeds judged at both corners). That macro's two feeds are about 21 ps apart, and the later one came 8 ps later after routing than at placement.
+- Slew: 14 pins of one 85-load net are up to 9.2 ps over the 320 ps limit at FF in r06a (`signoff/pending`); the repair stage met it in a trial on the same database (0 slew misses, setup +13.7 ps, hold +3.5 ps at the flow's extraction), and its run in the clean clone is not finished.
 - The ECO revision.
 
 ## Known weaknesses
@@ -62,7 +64,8 @@ Open (each stands in `signoff/pending` with its figure):
 These were found by tests, probes or reasoning and are not fixed.
 - The reset path from `presetn` to `apb_pready` has no timing bound: with the 2.5 ns output budget, no `set_max_delay` of at most 1.0 ns can be met. It is one AND gate; the synchronized reset also drops `apb_pready` within three edges.
 - `scan_en` is constant in both modes, so it is untimed, and placement buffered it as long chains rather than a balanced tree.
-- Hold margin is thin on the scan inputs: the flow's own extraction read -5.4 ps at SS on `scan_in[5]` to the first flop of its chain, where sign-off's extraction passes. The global-route repair keeps 5 ps of hold margin, and the flow has no working repair after detailed routing: a reroute after an eight-cell repair worked over the whole block and had not ended after 28 minutes, so it runs only with `ECO_REROUTE=1`. That path also writes its database after extraction, which drops the router's patch shapes, so it is not usable as it stands.
+- Hold margin at FF is still thin: the global-route repair keeps 12 ps (5 ps in r05), and routing takes 8 to 9 ps of it, so the finished block has +3.4 ps at FF. A block inside a top reads 4 to 6 ps less hold than alone.
+- The repair stage on the routed block (`flow/eco_route.tcl`) works but is slow: one buffer on one net took a detailed route of 55 minutes, because the router in a new session works over the whole block (185 violations after its first pass, 0 at the end). The in-session repair of the routing stage (`ECO_REROUTE=1` in `flow/eco_fix.tcl`) is superseded by it and not used; it stays in that script until the routing stage changes again, since the script is one of that stage's inputs.
 - Synthesis merges the duplicated high-fanout registers of the stamp pipeline (`first_q`, the address-match flags, `rd_addr_q`); the flow does not yet keep them apart. Placed timing is met without them.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
@@ -85,7 +88,7 @@ From an empty build folder it took 21 minutes on this machine's 15 cores.
 |---|---|
 | `make ci` | the checks of every landing |
 | `make synth`, `make place` | synthesis and the stages to placement, each saving a database under `build/flow/` |
-| `make stitch cts grt route final gds views` | scan stitching, clock trees, routing, fill, GDS and hand-off views |
+| `make stitch cts grt route eco final gds views` | scan stitching, clock trees, routing, the repair of the routed block, fill, GDS and hand-off views |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
