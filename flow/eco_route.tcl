@@ -10,9 +10,9 @@
 # parasitics, only those cells are legalized, the wires of every net that
 # touches them or whose pins changed are taken out, and the incremental
 # global route and the detailed router route those nets again. The finish
-# stage extracts and reports the repaired block; in run r06 an extraction at
-# the end of this session stopped with STA-0562 after the database had been
-# written.
+# stage extracts and reports the repaired block. An extraction at the end of
+# this session stopped once with STA-0562 (a trial on the r06a database,
+# after the database had been written), so this stage no longer extracts.
 source $::env(MSP_ROOT)/flow/corners.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/9_route.odb

@@ -17,6 +17,7 @@ r05a  9f55ff5     sign-off        0         0    +1.3 (FF)      0          11,59
 r05b  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
 r05c  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
 r06a  9f55ff5     sign-off        0         0    +3.4 (FF)      0          0         9,920     r06_clean_checkout.rst
+r06b  9f55ff5     sign-off        0         0    +3.5 (FF)      0          0         9,920     r06_clean_checkout.rst
 ====  ==========  ==============  ========  ===  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
@@ -25,7 +26,8 @@ The slack of r03 is at global-route parasitics; r04 is the sign-off command's ex
 Run r05 rebuilt the block on the frozen outline with the committed scripts; r05a, r05b and r05c are its three sign-off runs (worst setup slack +18.9 ps at SS), as its record explains: r05a was finished from a database that had lost the router's patches, r05b from the right one, and r05c after the GDS stream was corrected.
 ``r05_worst_paths.rst`` holds the worst setup path at SS and the worst hold paths at SS and FF of r05.
 Run r06 is ``make signoff`` from a clean checkout of commit ``1b87dc1`` (pool bank gates moved up the tree for design review R9, 12 ps hold margin at global route); r06a is its first pass, which ran to the end with the sign-off command failing on 14 slew pins (worst setup slack +13.6 ps at SS).
-``msp_routed.png`` is now the finished database of r06a (fill included), made by ``scripts/layout_picture.py``.
+r06b is its second pass from the new repair stage on the routed block, which met the slew miss with one buffer: SIGNOFF PASS (worst setup slack +13.7 ps at SS), with the project's macro clock check failing on one macro.
+``msp_routed.png`` is now the finished database of r06b (fill included), made by ``scripts/layout_picture.py``.
 
 RTL freeze
 ----------

@@ -88,3 +88,58 @@ Wire length, vias               379,858 um, 548,325
 ==============================  ==============================================
 
 The project's own checks in the same command: four-state simulation, allocator match, latency, Vt mix (9.94% SLVT), floorplan, scan shift simulation and M7 reservation (851 of 2,552 tracks, 33.3%) passed; the sign-off command and the macro clock check failed (``7 passed, 2 failed``).
+
+Repair stage and second pass (r06b)
+-----------------------------------
+
+The slew miss called for a repair on the routed block, which the flow did not have in a working form (the in-session repair of ``flow/eco_fix.tcl`` reroutes the whole block and writes its database after extraction).
+The new stage ``flow/eco_route.tcl`` (``make eco``, ``9_2_eco.odb``) reads the routed database and its extraction, and passes the database on unchanged when there is no setup, hold or slew miss.
+Otherwise it first swaps the drivers of slew misses to their SLVT twins, which changes no wire, and takes the swaps back if misses remain; then it locks every placed cell, repairs, legalizes only new and resized cells, takes out the wires of every net whose pins changed, and routes them with the incremental global route and the detailed router.
+A trial on a copy of the r06a database (six threads, an earlier version of the script) took 55 minutes of detailed routing for one buffer, since the router in a new session works over the whole block (185 violations after its first pass, 0 at the end), and its closing extraction stopped once with STA-0562 after the database had been written; the extraction was kept in the version that r06b ran, where it worked, and has since been left to the finish stage.
+
+``make signoff`` was then run again in the same clone after ``git pull`` to commit ``4252805`` (15:22 to 16:50): the content stamps kept every stage up to detailed routing, and the repair stage, finish, GDS, views, sign-off command and own checks ran.
+
+.. code-block:: text
+
+   eco_route: extracted setup 13.6 ps, hold 3.4 ps, 14 slew misses
+   eco_route: place3570 BUFx10_ASAP7_75t_L -> BUFx10_ASAP7_75t_SL
+   eco_route: after 1 Vt swaps, setup 13.6 ps, hold 3.4 ps, 14 slew misses
+   eco_route: misses remain, so the Vt swaps are taken back
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   eco_route: wires of 1 nets taken out
+   [INFO DRT-0267] cpu time = 04:55:24, elapsed time = 00:41:21, memory = 17481.41 (MB), peak = 19904.01 (MB)
+   eco_route: after repair, setup 13.7 ps, hold 3.5 ps, 0 slew misses
+
+The SLVT twin took only 2 ps off the 9 ps miss, because the 85-load net's wire sets the slew at its far loads.
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 222 s
+   PASS  drc          3 of 3 items passed, 952 s
+   SIGNOFF PASS msp: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
+
+==============================  ==============================================
+Figure (r06b)                   Value
+==============================  ==============================================
+Setup slack, func               +13.7 ps SS, +188.2 ps TT, +253.2 ps FF
+Setup slack, shift              +728.6 ps SS
+Hold slack, func and shift      +16.7 ps SS, +13.5 ps TT, +3.5 ps FF
+Clock latency / skew (SS)       406 ps / 78.6 ps; clock slew 24.8 ps
+Port skew                       39.1 ps
+Router violations, DRC          0, 0 (27,514 stock markers not judged)
+Static IR drop                  1.12% (7.85 mV)
+Power (workload)                80.3 mW, of which macros 60.1 mW
+Coverage, lines / branches      99.1% / 98.6%
+Mutants, all / control          100% / 95%
+Placed cells, utilization       45,382, 54.0%
+Wire length, vias               379,872 um, 548,387
+==============================  ==============================================
+
+The own checks of ``make signoff`` on the r06b block: four-state simulation, allocator match, latency, Vt mix (9.94% SLVT), floorplan, scan shift simulation and M7 reservation passed, and the macro clock check failed on ``u_pool1.u_hi`` alone (``8 passed, 1 failed``):
+
+.. code-block:: text
+
+   FAIL  u_pool1.u_hi.u_ram  rclk slow    -4.7  rclk fast    +1.3  wclk slow    -4.8  wclk fast    +1.2 ps  (late at fast)
+   PASS  u_pool1.u_lo.u_ram  rclk slow   -10.3  rclk fast    -3.9  wclk slow   -10.4  wclk fast    -3.9 ps
+
+``msp_routed.png`` is the finished database of r06b.
