@@ -143,3 +143,5 @@ The own checks of ``make signoff`` on the r06b block: four-state simulation, all
    PASS  u_pool1.u_lo.u_ram  rclk slow   -10.3  rclk fast    -3.9  wclk slow   -10.4  wclk fast    -3.9 ps
 
 ``msp_routed.png`` is the finished database of r06b.
+
+``signoff run signoff/msp.toml -j 8 --record --out build/signoff/rec`` was then run on the same r06b database and GDS (16:43 to 17:03): SIGNOFF PASS, 28 passed, with ``record`` not applicable since it wrote ``runs/signoff.csv`` rather than comparing it.

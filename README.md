@@ -50,7 +50,7 @@ Closed:
 - RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze").
 - Constraints for both modes, synthesis, floorplan, power grid, scan flop swap, placement, scan stitching (nine chains), port buffers, clock trees with the macros hung on the register tree and the pool bank gates moved up the tree, hold repair at SS and FF, global and detailed routing with no overflow and no marker, a repair stage on the routed block (`make eco`), finish, GDS and views, all from committed scripts.
 - `make signoff` from a clean checkout runs to the end in one command (run r06a, 2 h 43 min with eight threads).
-- The whole sign-off run on the r06b block: timing in func and shift at SS, TT and FF, slew, capacitance, fanout, port buffers, clocks, constraints and exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power and IR pass (SIGNOFF PASS).
+- The whole sign-off run on the r06b block: timing in func and shift at SS, TT and FF, slew, capacitance, fanout, port buffers, clocks, constraints and exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power and IR pass (SIGNOFF PASS); a second run of the command with `--record` on the same database also gave SIGNOFF PASS and wrote `runs/signoff.csv`.
 - The project's own checks on the finished block: four-state reset simulation, Vt mix, floorplan (utilization, outline, pin sides, macro orientation, keep-outs, layers, M7 bands, scan, room for the ECO), M7 reservation in the routed block and the LEF, scan shift simulation on all nine chains, allocator match and latency.
 - Hand-off views of the base revision: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and the pin order file (`doc/integration.rst`, "Views").
 
