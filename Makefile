@@ -116,7 +116,7 @@ $(FLOW_BUILD)/stamps/$(1).hash: FORCE
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
-$(eval $(call content_stamp,2_floorplan,flow/floorplan.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,2_floorplan,flow/floorplan.tcl flow/msp_pins.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,3_pdn,flow/pdn.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,4_scan,flow/scan_swap.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,5_1_global_place,flow/global_place.tcl $(STAGE_DEPS)))

@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
-# eco_fix.tcl: timing repair on the routed block
+# eco_fix.tcl: extraction and misses of the routed block
 # ------------------------------------------------------------------------------
 
-# Sourced by route.tcl right after detailed routing. The router then reroutes
-# only the nets that the repair changed, whereas a new session that reads the
-# routed database routes every net again over the old wires.
+# Sourced by route.tcl right after detailed routing. It extracts the routed
+# block and reports its misses, which the repair stage (eco_route.tcl) takes
+# up from 9_1_eco.spef.
 if {![info exists ::routed_in_session]} {
   error "eco_fix: source this from route.tcl after detailed_route"
 }
@@ -53,61 +53,12 @@ lassign [extracted_slack] setup hold
 report_stage $reports/9_route.rpt
 
 # ==============================================================================
-# Repair
+# Misses left for the repair stage
 # ==============================================================================
 
-# Only the cells that the repair adds or resizes move, and the router takes
-# up only the nets that changed.
 set slew_misses [sta::max_slew_violation_count]
 puts [format "eco_fix: setup %.1f ps, hold %.1f ps, %d slew misses" [expr {1e12 * $setup}] [expr {1e12 * $hold}] $slew_misses]
 report_checks -path_delay min -group_path_count 20 -endpoint_path_count 1 -format end \
   > $reports/9_route_hold_endpoints.rpt
-
-# The repair and reroute run only with ECO_REROUTE=1. In run r05 a repair of
-# eight cells (seven hold buffers) was followed by a detailed route that
-# worked over the whole block again and had not ended after 28 minutes, so by
-# default the routed database goes on as it is and its misses stand.
-set reroute [expr {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "1"}]
-if {!$reroute && ($setup < 0 || $hold < 0 || $slew_misses > 0)} {
-  puts "eco_fix: repair and reroute are off (ECO_REROUTE is not 1); the misses above stand"
-}
-if {$reroute && ($setup < 0 || $hold < 0 || $slew_misses > 0)} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [[$inst getMaster] getName]
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  }
-
-  global_route -start_incremental
-  unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 5 -cap_margin 5
-  set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 5
-  set changed {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-      $inst setPlacementStatus PLACED
-      lappend changed $inst
-    }
-  }
-  detailed_placement
-  foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-      $inst setPlacementStatus PLACED
-    }
-  }
-  puts "eco_fix: [llength $changed] cells added or resized"
-  global_connect
-  global_route -end_incremental -congestion_report_file $reports/9_1_congestion.rpt
-  detailed_route \
-    -output_drc $reports/9_1_route_drc.rpt -droute_end_iter 64 -verbose 1
-
-  lassign [extracted_slack] setup hold
-  report_stage $reports/9_1_eco.rpt
-}
 
 write_db $::env(FLOW_BUILD)/9_1_eco.odb

@@ -41,9 +41,12 @@ proc misses {} {
   return [list $setup $hold $slew]
 }
 
+# Hold under 6 ps counts as a miss, since the block is closed with that
+# margin at FF for use inside a top.
+set hold_floor 6.0
 lassign [misses] setup hold slew
 puts [format "eco_route: extracted setup %.1f ps, hold %.1f ps, %d slew misses" $setup $hold $slew]
-if {$setup >= 0 && $hold >= 0 && $slew == 0} {
+if {$setup >= 0 && $hold >= $hold_floor && $slew == 0} {
   puts "eco_route: nothing to repair; the routed database goes on unchanged"
   write_db $build/9_2_eco.odb
   exit
@@ -85,7 +88,7 @@ if {[llength $swapped]} {
   lassign [misses] setup hold slew
   puts [format "eco_route: after %d Vt swaps, setup %.1f ps, hold %.1f ps, %d slew misses" \
     [expr {[llength $swapped] / 2}] $setup $hold $slew]
-  if {$setup >= 0 && $hold >= 0 && $slew == 0} {
+  if {$setup >= 0 && $hold >= $hold_floor && $slew == 0} {
     puts "eco_route: the Vt swaps end every miss; no wire changes"
     write_db $build/9_2_eco.odb
     exit
@@ -129,7 +132,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 3 -repair_tns 100
-repair_timing -hold -hold_margin 3
+repair_timing -hold -hold_margin [expr {$hold_floor + 2}]
 
 set changed {}
 foreach inst [$block getInsts] {

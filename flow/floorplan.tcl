@@ -132,43 +132,123 @@ tapcell -distance 25 \
   -halo_width_x $halo -halo_width_y $halo
 
 # ==============================================================================
+# M7 bands
+# ==============================================================================
+
+# One third of the M7 tracks cross the block for the GPU's own buses. The bands
+# are routing blockages over the full height, placed where the block's own M7
+# demand is lowest. A global route of the placed design without them put the
+# block's M7 wires over the base-colour row and its channels and near
+# x = 80 um, with long empty stretches between. Five bands of a fifteenth of
+# the die width each take the emptiest stretches, which held 0.3% of that M7
+# wiring. Narrow bands keep every cell within about 6 um of an M7 supply strap:
+# two wide bands over the pool row gave an estimated static drop of 7.4%, five
+# gave 2.6% on the same grid. Each band is a start and a width as fractions of
+# the die width.
+set m7 [[ord::get_db_tech] findLayer M7]
+set bands {
+  {0.0706 0.0667}
+  {0.2425 0.0667}
+  {0.5095 0.0667}
+  {0.6568 0.0667}
+  {0.8685 0.0667}
+}
+set band_spans {}
+foreach band $bands {
+  lassign $band start width
+  set x1 [expr {round($start * $die_width * $dbu)}]
+  set x2 [expr {round(($start + $width) * $die_width * $dbu)}]
+  odb::dbObstruction_create $block $m7 $x1 0 $x2 [expr {round($die_height * $dbu)}]
+  lappend band_spans [list $x1 $x2]
+}
+
+# ==============================================================================
 # Pins
 # ==============================================================================
 
-proc port_names {patterns} {
-  set names {}
-  foreach bterm [[ord::get_db_block] getBTerms] {
-    foreach pattern $patterns {
-      if {[string match $pattern [$bterm getName]]} {
-        lappend names [$bterm getName]
-        break
+# Every signal pin is placed from the pin order, and place_pin fixes it, so
+# the pin placer of a later stage leaves it. Each edge has a stretch clear of
+# the macro rows (west below the north row, east above the pool row, north
+# east of the north row, south west of the pool row), and no north or south
+# pin may lie in an M7 band.
+source $::env(MSP_ROOT)/flow/msp_pins.tcl
+
+set pool_top     $core_bottom
+set north_bottom $core_top
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[string match u_pool* [$inst getName]]} {
+    set pool_top [expr {max($pool_top, [um [$box yMax]])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [um [$box yMin]])}]
+  }
+}
+set north_start [expr {$north_row_end + $north_channel}]
+set clear [dict create \
+  west  [list $core_bottom [expr {$north_bottom - $halo}]] \
+  east  [list [expr {$pool_top + $halo}] $core_top] \
+  north [list $north_start $core_right] \
+  south [list $core_left $pool_row_start]]
+
+# A pin is the layer's width across and long enough for its minimum area.
+set tech   [ord::get_db_tech]
+set placed [dict create]
+foreach run $pin_runs {
+  lassign $run edge layer start pitch ports
+  set tech_layer [$tech findLayer $layer]
+  set grid   [$block findTrackGrid $tech_layer]
+  set tracks [expr {$edge in {west east} ? [$grid getGridY] : [$grid getGridX]}]
+  set width  [um [$tech_layer getWidth]]
+  set depth  [expr {ceil([$tech_layer getArea] / $width * $dbu) / $dbu}]
+  lassign [dict get $clear $edge] low high
+
+  set index 0
+  foreach port $ports {
+    if {[$block findBTerm $port] eq "NULL"} {
+      error "floorplan: the pin order names $port, which is no port of msp_top"
+    }
+    if {[dict exists $placed $port]} {
+      error "floorplan: the pin order names $port twice"
+    }
+    set position [expr {round(($start + $index * $pitch) * $dbu)}]
+    set along    [expr {double($position) / $dbu}]
+    if {$position ni $tracks} {
+      error [format "floorplan: %s at %.3f um is off the %s tracks" $port $along $layer]
+    }
+    if {$along - $width / 2 < $low || $along + $width / 2 > $high} {
+      error [format "floorplan: %s at %.3f um is outside %.3f to %.3f um on the %s edge" \
+        $port $along $low $high $edge]
+    }
+    if {$edge in {north south}} {
+      foreach span $band_spans {
+        lassign $span x1 x2
+        if {$along - $width / 2 < [um $x2] && $along + $width / 2 > [um $x1]} {
+          error [format "floorplan: %s at %.3f um is in the M7 band from %.3f to %.3f um" \
+            $port $along [um $x1] [um $x2]]
+        }
       }
     }
+
+    switch $edge {
+      west  {set centre [list [expr {$depth / 2}] $along]}
+      east  {set centre [list [expr {$die_width - $depth / 2}] $along]}
+      south {set centre [list $along [expr {$depth / 2}]]}
+      north {set centre [list $along [expr {$die_height - $depth / 2}]]}
+    }
+    set size [expr {$edge in {west east} ? [list $depth $width] : [list $width $depth]}]
+    place_pin -pin_name $port -layer $layer -location $centre -pin_size $size
+    dict set placed $port [list $edge $layer {*}$centre]
+    incr index
   }
-  return $names
 }
 
-proc edge_span {start end} {
-  return [format "%.3f-%.3f" $start $end]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $placed [$bterm getName]]} {
+    error "floorplan: [$bterm getName] has no place in the pin order"
+  }
 }
-
-set north_start [expr {$north_row_end + $north_channel}]
-set north_span  [expr {$core_right - $north_start}]
-set north_clock [expr {$north_start + 0.15 * $north_span}]
-set north_ts    [expr {$north_start + 0.30 * $north_span}]
-
-set_io_pin_constraint -pin_names [port_names {st_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {rs_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
-  -region top:[edge_span $north_start $north_clock]
-set_io_pin_constraint -pin_names [port_names {ts_*}] \
-  -region top:[edge_span $north_clock $north_ts]
-set_io_pin_constraint -pin_names [port_names {apb_* pclk presetn}] \
-  -region top:[edge_span $north_ts $core_right]
-set_io_pin_constraint -pin_names [port_names {scan_*}] \
-  -region bottom:[edge_span $core_left $pool_row_start]
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+puts "floorplan: [dict size $placed] pins placed from the pin order"
 
 # The pin order file: every pin's edge, its place along the edge (west and
 # east from south to north, north and south from west to east), layer and
@@ -222,33 +302,33 @@ proc write_pin_order {block file} {
 file mkdir $::env(FLOW_BUILD)/views
 write_pin_order $block $::env(FLOW_BUILD)/views/msp_pin_order.csv
 
-# ==============================================================================
-# M7 bands
-# ==============================================================================
-
-# One third of the M7 tracks cross the block for the GPU's own buses. The bands
-# are routing blockages over the full height, placed where the block's own M7
-# demand is lowest. A global route of the placed design without them put the
-# block's M7 wires over the base-colour row and its channels and near
-# x = 80 um, with long empty stretches between. Five bands of a fifteenth of
-# the die width each take the emptiest stretches, which held 0.3% of that M7
-# wiring. Narrow bands keep every cell within about 6 um of an M7 supply strap:
-# two wide bands over the pool row gave an estimated static drop of 7.4%, five
-# gave 2.6% on the same grid. Each band is a start and a width as fractions of
-# the die width.
-set m7 [[ord::get_db_tech] findLayer M7]
-set bands {
-  {0.0706 0.0667}
-  {0.2425 0.0667}
-  {0.5095 0.0667}
-  {0.6568 0.0667}
-  {0.8685 0.0667}
+# The written file must give back the pin order exactly, row by row. A
+# throwaway copy of this script that put st_valid and st_ready in each other's
+# place stopped here on row west,296.
+set expected {}
+foreach edge {west east north south} {
+  set index 0
+  foreach run [lsort -real -index 2 [lsearch -all -inline -index 0 $pin_runs $edge]] {
+    foreach port [lindex $run 4] {
+      lassign [dict get $placed $port] side layer x y
+      lappend expected [format "%s,%d,%s,%s,%.3f,%.3f" $side $index $port $layer $x $y]
+      incr index
+    }
+  }
 }
-foreach band $bands {
-  lassign $band start width
-  set x1 [expr {round($start * $die_width * $dbu)}]
-  set x2 [expr {round(($start + $width) * $die_width * $dbu)}]
-  odb::dbObstruction_create $block $m7 $x1 0 $x2 [expr {round($die_height * $dbu)}]
+set channel [open $::env(FLOW_BUILD)/views/msp_pin_order.csv]
+set written {}
+foreach line [split [read $channel] "\n"] {
+  if {$line ne "" && ![string match "#*" $line]} {
+    lappend written $line
+  }
 }
+close $channel
+for {set row 0} {$row < max([llength $expected], [llength $written])} {incr row} {
+  if {[lindex $written $row] ne [lindex $expected $row]} {
+    error "floorplan: the pin order file has \"[lindex $written $row]\" where the pin order gives \"[lindex $expected $row]\""
+  }
+}
+puts "floorplan: pin order file agrees with the pin order, [llength $written] rows"
 
 write_db $::env(FLOW_BUILD)/2_floorplan.odb

@@ -68,9 +68,8 @@ foreach inst $eco_cells {
 # (the core starts at 48% with the macros, about 37% of the free area).
 set density 0.60
 
-# Pins are placed against the initial quadratic placement of the cells, which
-# shows where each port's logic gathers, then the cells are placed against the
-# pins. Timing-driven placement weights the nets of the worst paths, such as
+# The pins are fixed by the floorplan from the pin order. Timing-driven
+# placement weights the nets of the worst paths, such as
 # the allocator loop, and routability-driven placement spreads the cells of
 # congested bins, such as the crossbar's fan-out to the pool. The placer's own
 # congestion estimate reads about 1.13 on this design where the global router
@@ -78,10 +77,6 @@ set density 0.60
 # set just above that figure. With the stock target of 1.01 the placer spent
 # three quarters of its 14 minutes inflating cells for no gain in routed
 # congestion.
-global_placement -skip_io -skip_nesterov_place -density $density
-
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
-
 global_placement -density $density -timing_driven -routability_driven \
   -routability_target_rc_metric 1.15
 

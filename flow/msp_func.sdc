@@ -105,25 +105,20 @@ set_output_delay {*}$pclk_edge -min 0    $scan_pclk_out
 # Resets
 # ==============================================================================
 
-# rst_n is asynchronous to clk. Its only loads are the first stage of the reset
-# synchronizer and the gates that drop the handshake outputs at once, so every
-# path from it is bounded and none is held to a hold check.
-set_max_delay   1000 -ignore_clock_latency -from [get_ports rst_n] -to [get_cells {u_rst_sync.stage1_q*}]
-set_false_path  -hold -from [get_ports rst_n]
+# Each reset is asserted at any time but released on an edge of its own clock,
+# as a system reset controller does, so both are timed as inputs of their
+# clock's domain. The release then reaches the first stage of its synchronizer
+# and the gates that drop the handshake outputs within one cycle.
 
-# The raw rst_n gates st_ready, rs_valid and ts_flush_req, so that each falls
-# as soon as the reset is asserted, ahead of the synchronized reset.
-set_max_delay   1000 -from [get_ports rst_n] -to [get_ports {st_ready rs_valid ts_flush_req}]
+# rst_n: 200 ps after the clk edge. The gates on st_ready, rs_valid and
+# ts_flush_req are then left 266 to 376 ps against the output budgets.
+set_input_delay  {*}$clk_edge -max 200 [get_ports rst_n]
+set_input_delay  {*}$clk_edge -min 0   [get_ports rst_n]
 
-# presetn is asynchronous to pclk and reaches only the first stage of its
-# synchronizer and the gate on apb_pready.
-set_max_delay   1000 -ignore_clock_latency -from [get_ports presetn] -to [get_cells {u_apb.u_prst_sync.stage1_q*}]
-set_false_path  -hold -from [get_ports presetn]
-
-# The raw presetn also gates apb_pready, so that it falls as soon as the reset
-# is asserted. That path carries no bound: the timer takes the port's 2.5 ns
-# output budget off any set_max_delay, and a bound of at most 1 ns can't be
-# met. The path is one gate, and its timing is left to simulation.
+# presetn: 1.5 ns after the pclk edge, which leaves 0.965 ns for the gate on
+# apb_pready against its 2.5 ns output budget.
+set_input_delay  {*}$pclk_edge -max 1500 [get_ports presetn]
+set_input_delay  {*}$pclk_edge -min 0    [get_ports presetn]
 
 # ==============================================================================
 # Clock-domain crossings

@@ -16,10 +16,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
-# Every scan flop takes SI, and the clock gates' test enables hold every gate
-# open while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-
 # ==============================================================================
 # Port environment
 # ==============================================================================
@@ -49,6 +45,18 @@ set_input_delay  {*}$clk_edge -max 4000 $clk_in
 set_input_delay  {*}$clk_edge -min 0    $clk_in
 set_output_delay {*}$clk_edge -max 4000 $clk_out
 set_output_delay {*}$clk_edge -min 0    $clk_out
+
+# ==============================================================================
+# clk and pclk: scan enable
+# ==============================================================================
+
+# scan_en is timed rather than held, so that its buffer tree is checked for
+# slew and capacitance and bounded from the pin to every SE pin and every
+# clock gate's TE pin. The test protocol changes it only while both clocks
+# stand between the last shift edge and the capture edge, so it is taken as
+# asynchronous to both clocks, with a bound of 1 ns and no hold check.
+set_max_delay   1000 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path  -hold -from [get_ports scan_en]
 
 # ==============================================================================
 # pclk: ports and chain 8

@@ -12,17 +12,92 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set reports $::env(FLOW_BUILD)/reports
 
 # ==============================================================================
-# Electrical repair
+# Tie cells
 # ==============================================================================
 
 repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
+# ==============================================================================
+# Scan enable tree
+# ==============================================================================
+
+# scan_en reaches every SE pin and every clock gate's TE pin, some 7,700 in
+# all. Left to repair_design it was buffered as one chain of 30 buffers
+# (1.3 ns at SS), so it is built here as a tree by recursive bisection of the
+# sinks' locations: leaf buffers of at most 32 sinks, branch buffers of at
+# most 16 leaves and trunk buffers of at most 4 branches, each buffer at the
+# centre of its group. The port buffer added before the clock tree drives the
+# trunk.
+proc bisect {items limit} {
+  if {[llength $items] <= $limit} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+                 [bisect [lrange $sorted $half end] $limit]]
+}
+
+proc sink_items {net} {
+  set items {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set box [[$iterm getInst] getBBox]
+    lappend items [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] \
+                               [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return $items
+}
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set scan_net [$block findNet scan_en]
+set levels {
+  {32 BUFx4_ASAP7_75t_L  leaf}
+  {16 BUFx6f_ASAP7_75t_L branch}
+  {4  BUFx8_ASAP7_75t_L  trunk}
+}
+foreach level $levels {
+  lassign $level limit cell name
+  set items [sink_items $scan_net]
+  if {[llength $items] <= $limit} break
+  set index 0
+  foreach group [bisect $items $limit] {
+    set x 0
+    set y 0
+    foreach item $group {
+      set x [expr {$x + [lindex $item 1]}]
+      set y [expr {$y + [lindex $item 2]}]
+    }
+    set count [llength $group]
+    set location [list [expr {double($x) / $count / $dbu}] [expr {double($y) / $count / $dbu}]]
+    set pins [lmap item $group {
+      set iterm [lindex $item 0]
+      get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    insert_buffer -net scan_en -load_pins $pins -buffer_cell $cell -location $location \
+      -buffer_name scan_en_${name}_$index -net_name scan_en_$name
+    incr index
+  }
+  puts "place: scan_en $name level, $index buffers of $cell"
+}
+puts "place: scan_en port drives [llength [sink_items $scan_net]] buffers"
+
+# ==============================================================================
+# Electrical repair
+# ==============================================================================
+
 estimate_parasitics -placement
 
 # Slew and capacitance keep a 10% margin, which the derates and the later
 # parasitics of routed wires eat into. The resizer leaves a net under case
-# analysis alone, so scan_en is freed for the repair to buffer its tree.
+# analysis alone, so scan_en is freed for the repair to check its tree.
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports scan_en]

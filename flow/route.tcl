@@ -55,10 +55,11 @@ if {$step eq "global"} {
   repair_design -slew_margin 20 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  # Hold keeps 12 ps over the routed estimate: in run r05 the finished block
-  # read up to 5 ps less hold slack than this stage, and a block inside a top
-  # reads another 4 to 6 ps less than alone.
-  repair_timing -hold -hold_margin 12
+  # Hold keeps 18 ps over the routed estimate. The block is closed with at
+  # least 6 ps of hold at FF, because a block inside a top reads 4 to 6 ps
+  # less than alone, and routing took 8 to 9 ps off this stage's figure in
+  # run r06 (12 ps here, 3.5 ps on the finished block).
+  repair_timing -hold -hold_margin 18
   global_connect
   detailed_placement
   check_placement -verbose

@@ -2,13 +2,21 @@
 # check_floorplan.tcl: placed design against floorplan and scan targets
 # ------------------------------------------------------------------------------
 
-# Run as: CHECK_ODB=<placed.odb> FLOORPLAN_ODB=<floorplan.odb> openroad -no_init -exit scripts/check_floorplan.tcl
+# Run as: MSP_ROOT=<checkout> CHECK_ODB=<placed.odb> FLOORPLAN_ODB=<floorplan.odb> openroad -no_init -exit scripts/check_floorplan.tcl
 #
 # It was seen to fail on a scratch copy of a placed database, written by a
 # throwaway openroad session that set u_pool1.u_hi.u_ram to R180 (setOrient)
 # and moved the box of st_valid's pin to the north edge (dbBox_destroy and
 # dbBox_create): macro_orientation, macro_rows and pin_sides failed, the run
 # ended "8 passed, 3 failed, 1 skipped" and exited with 1.
+#
+# The pin order was seen to fail with tests/faults/pin_order_swapped_pair.patch,
+# which swaps st_valid and st_ready in flow/msp_pins.tcl, against a placed
+# database built from the unpatched order: pin_order failed on west 296 and 297,
+# the run ended "12 passed, 1 failed, 1 skipped" and exited with 1. On the
+# placed database of the earlier order, which place_pins chose, pin_tracks
+# failed on 40 north pins in M7 bands (ts_flush_req, ts_flush_ack and 38 APB
+# pins), as did pin_order.
 
 set passed  0
 set failed  0
@@ -256,6 +264,62 @@ result pin_sides [expr {$count > 0 && ![llength $bad]}] \
   "$count signal pins on their group's edge[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
 
 # ==============================================================================
+# Pin order
+# ==============================================================================
+
+# Along each edge the placed pins must follow the pin order that the floorplan
+# read, each on its layer (west and east from south to north, north and south
+# from west to east).
+source $::env(MSP_ROOT)/flow/msp_pins.tcl
+set wanted [dict create]
+foreach run [lsort -real -index 2 $pin_runs] {
+  lassign $run edge layer start pitch ports
+  foreach port $ports {
+    dict lappend wanted $edge [list $port $layer]
+  }
+}
+
+set found [dict create]
+set pin_boxes {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [box_um $box] x1 y1 x2 y2
+      set edge [expr {$x1 <= $die_x1 ? "west" : $x2 >= $die_x2 ? "east" : $y1 <= $die_y1 ? "south" : $y2 >= $die_y2 ? "north" : "inside"}]
+      set along [expr {$edge in {west east} ? ($y1 + $y2) / 2 : ($x1 + $x2) / 2}]
+      dict lappend found $edge [list $along [$bterm getName] [[$box getTechLayer] getName]]
+      lappend pin_boxes [list [$bterm getName] $edge $box]
+    }
+  }
+}
+
+set bad {}
+set count 0
+foreach edge {west east north south inside} {
+  set placed {}
+  if {[dict exists $found $edge]} {
+    foreach pin [lsort -real -index 0 [dict get $found $edge]] {
+      lappend placed [lrange $pin 1 2]
+    }
+  }
+  set order [expr {[dict exists $wanted $edge] ? [dict get $wanted $edge] : {}}]
+  for {set index 0} {$index < max([llength $placed], [llength $order])} {incr index} {
+    lassign [lindex $placed $index] name layer
+    lassign [lindex $order $index] want_name want_layer
+    if {$name ne $want_name || $layer ne $want_layer} {
+      lappend bad [format "%s %d: %s, wanted %s" $edge $index \
+        [expr {$name eq "" ? "no pin" : "$name on $layer"}] \
+        [expr {$want_name eq "" ? "no pin" : "$want_name on $want_layer"}]]
+    } else {
+      incr count
+    }
+  }
+}
+result pin_order [expr {$count > 0 && ![llength $bad]}] \
+  "$count pins in the pin order's place and layer[expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]"
+
+# ==============================================================================
 # Layers
 # ==============================================================================
 
@@ -387,6 +451,34 @@ result m7_bands [expr {[llength $bands] && $share >= $band_share - 0.002 && $sha
   [format "%d bands hold %d of %d M7 tracks (%.1f%%), none used by the block%s" \
     [llength $bands] $free $tracks [expr {100 * $share}] \
     [expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]]
+
+# Each pin is centred on a track of its layer, across the edge, and no north
+# or south pin may reach into an M7 band.
+set bad {}
+foreach pin $pin_boxes {
+  lassign $pin name edge box
+  set grid [$block findTrackGrid [$box getTechLayer]]
+  if {$edge in {west east}} {
+    set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set lines  [$grid getGridY]
+  } else {
+    set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set lines  [$grid getGridX]
+  }
+  if {$centre ni $lines} {
+    lappend bad [format "%s at %.3f um off the %s tracks" $name [um $centre] [[$box getTechLayer] getName]]
+  }
+  if {$edge in {north south}} {
+    foreach band $bands {
+      if {[$box xMin] < [lindex $band 1] && [lindex $band 0] < [$box xMax]} {
+        lappend bad [format "%s at %.3f um in an M7 band" $name [um $centre]]
+      }
+    }
+  }
+}
+result pin_tracks [expr {[llength $pin_boxes] && [llength $bands] && ![llength $bad]}] \
+  [format "%d pins, %d off a track of their layer or on the north or south edge in an M7 band%s" \
+    [llength $pin_boxes] [llength $bad] [expr {[llength $bad] ? ": [join [lrange $bad 0 4] {, }]" : ""}]]
 
 # ==============================================================================
 # Scan

@@ -31,8 +31,9 @@ sdc  = ["flow/msp_shift.sdc"]
 # Ports
 # ==============================================================================
 
-# The clock, reset and scan pins have no budget in functional mode, but the SDC
-# gives them the same driver and load as every other port.
+# The clock and scan pins have no budget in functional mode, but the SDC gives
+# them the same driver and load as every other port. Each reset is released
+# on an edge of its own clock, with the budget that the SDC states.
 [[timing.port]]
 name    = "clk"
 modes   = ["func"]
@@ -46,16 +47,18 @@ driver  = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 
 [[timing.port]]
-name    = "rst_n"
-modes   = ["func"]
-driver  = "BUFx2_ASAP7_75t_L"
-load_ff = 5
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.200]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5
 
 [[timing.port]]
-name    = "presetn"
-modes   = ["func"]
-driver  = "BUFx2_ASAP7_75t_L"
-load_ff = 5
+name     = "presetn"
+modes    = ["func"]
+input_ns = [0.0, 1.5]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5
 
 [[timing.port]]
 name      = "scan_*"
@@ -97,6 +100,13 @@ reason = "scan flops replace the plain flops after the floorplan and the chains 
 # Crossings
 # ==============================================================================
 
+# In shift mode scan_en is asynchronous to both clocks (flow/msp_shift.sdc).
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["shift"]
+reason = "the test protocol changes scan_en only while both clocks stand between the last shift edge and the capture edge"
+
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
@@ -113,6 +123,19 @@ reason = "request, acknowledge and resend toggles of the configuration and statu
 scheme = "qualified"
 from   = ["u_apb.u_cfg_cdc.held_q", "u_apb.u_status_cdc.snap_q"]
 reason = "configuration and status values held stable while their toggle is synchronized, and captured only on its change"
+
+# ==============================================================================
+# Extra bench
+# ==============================================================================
+
+# The design's bench already holds the twelve runs that a bench may have, so
+# the status age and counter wrap runs stand here, on the same bench. They
+# count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top       = "msp_tb"
+files     = ["tb/msp_ref_model.sv", "tb/msp_tb_source.sv", "tb/msp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=status_age", "+test=counter_wrap"]
 
 # ==============================================================================
 # Power
@@ -134,3 +157,12 @@ says    = "BENCH FAIL alloc_match"
 patch   = "tests/faults/skid_flags_no_reset.patch"
 command = "scripts/four_state_sim.sh"
 says    = "UNKNOWN"
+
+# The floorplan check holds the placed pins to the pin order. The command runs
+# the check itself, since make would rebuild the floorplan from the patched
+# order and the pins would follow it.
+[[fault]]
+patch   = "tests/faults/pin_order_swapped_pair.patch"
+command = "MSP_ROOT=$PWD CHECK_ODB=build/flow/5_2_place.odb FLOORPLAN_ODB=build/flow/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl"
+says    = "FAIL  pin_order"
+needs   = ["build/flow/5_2_place.odb", "build/flow/2_floorplan.odb"]
