@@ -27,7 +27,7 @@ bench:
 
 # Each step runs even when an earlier one failed, and the last line counts
 # them. A step that can't run fails.
-CI_STEPS := ci-signoff ci-alloc-match ci-latency ci-flow ci-early ci-floorplan
+CI_STEPS := ci-signoff ci-alloc-match ci-latency ci-flow ci-early ci-floorplan ci-eco-signoff ci-eco-early
 
 ci:
 	@passed=0; failed=0; \
@@ -58,6 +58,15 @@ ci-early: $(FLOW_BUILD)/5_2_place.odb
 	signoff run signoff/msp.toml --early $(FLOW_BUILD)/5_2_place.odb
 
 ci-floorplan: check_floorplan
+
+# The ECO revision: its lock, design and bench on the patched sources, and
+# the early checks on its synthesized netlist
+.PHONY: ci-eco-signoff ci-eco-early
+ci-eco-signoff: eco-src
+	signoff run signoff/msp_eco.toml --only lock,design,bench -j 4 --out build/signoff/ci_eco
+
+ci-eco-early: eco-synth
+	signoff run signoff/msp_eco.toml --early $(ECO_SYNTH_NETLIST) --out build/signoff/ci_eco_early
 
 # ==============================================================================
 # Synthesis
@@ -155,6 +164,11 @@ check_floorplan: $(FLOW_BUILD)/5_2_place.odb
 
 # Scan stitching, clock tree, routing and finishing, from the placed database
 -include flow/backend.mk
+
+# The watermark ECO revision: patched sources, synthesis and the physical ECO
+# on the finished base database
+-include eco/eco.mk
+-include eco/flow.mk
 
 # ==============================================================================
 # Sign-off

@@ -24,7 +24,6 @@ Findings
 The table below gives each finding with its failing case, its severity, the fix that the specification now holds, and what covers it.
 A cover is a run of the testbench, a protocol model with the plan variant that it catches and the length of the shortest trace, a check of the allocators, or a record of the flow.
 The *Spodumene-MSP Specification*, section Verification, describes each of them.
-Covers that do not exist yet are marked as still to come.
 
 ====  ==========================================================  ========  ==============================================  ==============================================
 ID    Failing case                                                Severity  Fix                                             Cover
@@ -47,19 +46,20 @@ R2    Tile T's last stamp (address 20, lane 0 partial) is taken   high      ``st
 R3    With the watermark at 4 (64 slots), a grant takes the       high      Every acknowledged request, whatever raised     ``exhaust`` run, flush handshake model with
       count to 63 while stamps flow. The acknowledge starts a               it, stops S3, drains S4 and S5, runs the pass   variants ``RAISE_OVER_ACK`` (9 edges),
       flush pass while stamps in S1 to S5 hold state read before            and replays S1 to S3. The allocator gives a     ``EXHAUST_LEVEL`` (10) and ``STALE_COUNT``
-      it and S5 competes for the base-colour write ports. After             pool-clear that reloads the count to 256.       (14). Still to come: ``watermark`` run of the
-      the pass the count still reads 63 with the pool empty.                                                                ECO revision
+      it and S5 competes for the base-colour write ports. After             pool-clear that reloads the count to 256.       (14); ``watermark`` run of the ECO
+      the pass the count still reads 63 with the pool empty.                                                                revision
 
-R4    The M7 bands are written into the LEF as obstructions. The  high      The bands are routing blockages in the flow.    Still to come: floorplan check on the routed
-      GPU top then finds the reserved third blocked and the rest            The LEF obstructs M7 only outside them,         database (no block wire in a band, a third of
-      used by the block, so no bus can cross, and supply pins on            written by script, and M7 straps in the         the tracks free) and on the written LEF (bands
-      M6 cannot be reached through M7.                                      block's own two thirds are the supply pins.     open)
+R4    The M7 bands are written into the LEF as obstructions. The  high      The bands are routing blockages in the flow.    M7 reservation check on the routed database
+      GPU top then finds the reserved third blocked and the rest            The LEF obstructs M7 only outside them,         and on the written LEF (no block wire in a
+      used by the block, so no bus can cross, and supply pins on            written by script, and M7 straps in the         band, bands open, 851 of 2,552 tracks free),
+      M6 cannot be reached through M7.                                      block's own two thirds are the supply pins.     runs r05 and r06; floorplan check on the
+                                                                                                                            routed database
 
-R5    When ``rst_n`` falls, the synchronizer and a synchronous    medium    The handshake outputs are gated by the raw      ``clk_reset`` and ``pclk_reset`` runs. Still
-      clear leave ``st_ready`` high for up to three edges, so up            reset pins, with ``set_max_delay`` on those     to come: four-state simulation of the control
-      to three stamps are taken and dropped. ``presetn`` does               paths, and clock-gate enables are forced on     outputs after reset
-      the same to ``apb_pready``. With the resolve clock gate               during reset.
-      closed during reset, the register of ``rs_valid`` sees no
+R5    When ``rst_n`` falls, the synchronizer and a synchronous    medium    The handshake outputs are gated by the raw      ``clk_reset`` and ``pclk_reset`` runs;
+      clear leave ``st_ready`` high for up to three edges, so up            reset pins, whose arcs are timed with the       four-state simulation of the control
+      to three stamps are taken and dropped. ``presetn`` does               reset as an input of its clock, and             outputs after reset, runs r05 and r06
+      the same to ``apb_pready``. With the resolve clock gate               clock-gate enables are forced on during
+      closed during reset, the register of ``rs_valid`` sees no             reset.
       edge and stays unknown.
 
 R6    After a ``clk``-only reset the configuration copy is        medium    The ``clk`` side asks for a resend over the     ``clk_reset`` run, with ``CLEAR_COLOR``
@@ -83,17 +83,17 @@ R9    The macros are clocked late. Each macro input needs 50 ps   medium    Macr
       fix, about 5,600 cells at 50 ps late, in the congested                buffer per macro input, 1,856 cells, is         u_pool1.u_hi is +1.3 ps late at FF, so R9
       channels and for no gain in setup.                                    counted in the estimate and the channels.       stays open. 1,739 hold buffers in r06.
 
-R10   The allocator loop budget of 950 ps leaves out the 5%       medium    The budget is about 880 ps, and the             Still to come: placed-timing record of the
-      derate and the loaded clock-to-QN of an SDFH flop, about              high-fanout flag and need registers are         allocator loop at the slow corner with scan
-      120 ps at the slow corner before the derate.                          duplicated.                                     flops
+R10   The allocator loop budget of 950 ps leaves out the 5%       medium    The budget is about 880 ps, and the             placed timing of the allocator loop at the
+      derate and the loaded clock-to-QN of an SDFH flop, about              high-fanout flag and need registers are         slow corner with scan flops, runs r02
+      120 ps at the slow corner before the derate.                          duplicated.                                     (+158 ps) and r07
 
 R11   The core is about 165 um wide. The eight pool macros are    medium    The pool row runs from about x = 55 um to the   floorplan script, floorplan check on the
       66.9 um wide and need about 100 um with their channels, so            east edge.                                      placed design in CI
       they do not fit east of the centre.
 
 C1    An open watermark request meets the tile end. With the      medium    The acknowledge and the early-flush pass come   flush handshake model with variant
-      watermark at 4, the last stamp's pass takes the count to              first, then the final pass. The case is         ``FINAL_ON_LAST`` (8 edges). Still to come:
-      63, and the request is open when the ``st_last`` stamp is             reached only in the ECO revision.               ``watermark`` run of the ECO revision
+      watermark at 4, the last stamp's pass takes the count to              first, then the final pass. The case is         ``FINAL_ON_LAST`` (8 edges); ``watermark`` run
+      63, and the request is open when the ``st_last`` stamp is             reached only in the ECO revision.               of the ECO revision
       applied. If the final pass ran first, the acknowledge
       would arrive for a tile already streamed out and start an
       early flush of the next one.
@@ -112,8 +112,8 @@ C3    A clear-colour change during the final pass.                medium    The 
 
 C4    The watermark request rises again after its acknowledge.    medium    The watermark sets the request only in          flush handshake model with variants
       With the watermark at 4 the count drops to 63 and the                 ACCUMULATE, and the count reloads to 256 on     ``ECO_UNMASKED`` (10 edges) and
-      request is acknowledged. The count reads 63 until the                 the pool-clear at the end of the flush pass.    ``STALE_COUNT`` (14). Still to come:
-      flush pass ends, so the request rises again in FLUSH and a                                                            ``watermark`` run of the ECO revision
+      request is acknowledged. The count reads 63 until the                 the pool-clear at the end of the flush pass.    ``STALE_COUNT`` (14); ``watermark`` run
+      flush pass ends, so the request rises again in FLUSH and a                                                            of the ECO revision
       second early flush follows one crossing.
 
 C5    A false load after a ``clk``-only reset. The ``clk``        medium    The previous-value and acknowledge registers    ``clk_reset`` run, with ``CLEAR_COLOR``
@@ -125,4 +125,4 @@ C5    A false load after a ``clk``-only reset. The ``clk``        medium    The 
 
 The table names the cover, not its result.
 The results of the protocol models and of the allocator checks stand in the specification, and those of the testbench in its output.
-Five covers are still to come: the ECO revision's ``watermark`` run, the four-state simulation, the first clock-tree run, the placed-timing record of the allocator loop, and the floorplan check on the routed database and on the LEF.
+The ``watermark`` run, which covers R3, C1 and C4, is a run of the ECO revision's bench on its RTL.

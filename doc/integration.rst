@@ -54,8 +54,12 @@ South    Scan               ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``    
 =======  =================  ====================================================================  =====  =====  ========
 
 The west pins lie below the north macro row and the east pins above the south macro row, and the north pins lie east of the north macro row.
-The pin order file gives the edge and position of every pin.
-Buses are grouped by lane in lane order, with the coverage and colour bits of a lane together.
+The order along each edge is designed and is an input of the floorplan (``flow/msp_pins.tcl``), so both revisions have the same pins.
+Buses are in bit order and grouped by lane, lane 0 at the north end, with the coverage and colour bits of a lane together.
+``st_addr``, ``st_last``, ``st_valid`` and ``st_ready`` lie north of lane 0, and ``rs_valid``, ``rs_ready``, ``rs_last`` and ``rs_early`` between lanes 3 and 4 of ``rs_data``.
+``clk`` is at the middle of the north edge with ``rst_n`` beside it, and the scheduler pair and the APB group, with ``pclk`` and ``presetn`` at its middle, each lie between two M7 bands.
+Pins stand 0.240 um (five tracks) apart, and no pin lies in an M7 band.
+The pin order file (``views/msp_pin_order.csv``) gives the edge, index, layer and centre of every pin, and the floorplan stops if it differs from the input.
 
 Every input of the stamp, resolve and scheduler groups is registered at the boundary, except ``rs_ready``, which drives the enable of the output register, and ``ts_flush_ack``, which reaches the request and tile-control registers through a few gates.
 Every output of these groups comes from a register.
@@ -86,11 +90,23 @@ Resets
 Each must stay low for at least four edges of a running clock of its domain.
 Either can be asserted alone, and the interface specification, section Resets, states what each does.
 
+Each reset is released on an edge of its own clock, as a system reset controller does, and is timed as an input of that clock's domain.
+``rst_n`` must rise at most 200 ps after the ``clk`` edge and ``presetn`` at most 1.5 ns after the ``pclk`` edge, both counted from the mean clock arrival at the registers, as every port budget is.
+
 ``st_ready``, ``rs_valid`` and ``ts_flush_req`` are gated by ``rst_n``, and ``apb_pready`` by ``presetn``, so that they fall as soon as the reset pin falls.
 These four arcs are combinational, and the Liberty views carry them.
-The three ``rst_n`` arcs are bounded inside the block by a ``set_max_delay`` of 1.0 ns in func.
-The ``presetn`` arc to ``apb_pready`` carries no bound: the timer takes the port's 2.5 ns output budget off any ``set_max_delay``, and the bound may be at most 1.0 ns.
-It is one gate, and only simulation covers it.
+Each is timed as a path of its clock from the reset's budget to the output's budget, so the block keeps the remainder of the cycle for them, as the table below shows.
+
+=============  ==================  ==============  ===============  ==================
+Reset          Output              Reset budget    Output budget    Left for the block
+=============  ==================  ==============  ===============  ==================
+``rst_n``      ``st_ready``        200 ps          445 ps           431 ps
+``rst_n``      ``rs_valid``        200 ps          500 ps           376 ps
+``rst_n``      ``ts_flush_req``    200 ps          610 ps           266 ps
+``presetn``    ``apb_pready``      1.5 ns          2.5 ns           0.965 ns
+=============  ==================  ==============  ===============  ==================
+
+The remainder counts the 35 ps setup uncertainty.
 The GPU top must not loop these outputs back into the reset pins.
 
 Scan
@@ -180,7 +196,7 @@ The table below gives the values of each mode.
 =====================================  ==========================  ==========================
 Item                                   func                        shift
 =====================================  ==========================  ==========================
-``scan_en``                            0 by case analysis          1 by case analysis
+``scan_en``                            0 by case analysis          ``set_max_delay`` 1000
 ``clk`` period                         1111                        10000
 ``pclk`` period                        5000                        10000
 Uncertainty, setup and hold            35 and 8                    35 and 8
@@ -191,7 +207,8 @@ Uncertainty, setup and hold            35 and 8                    35 and 8
 ``scan_*`` delay, in and out           0 to 500                    0 to 4000
 Driver and load at every port          ``BUFx2_ASAP7_75t_L``, 5    ``BUFx2_ASAP7_75t_L``, 5
 Crossings                              ``set_max_delay`` 1000      ``set_max_delay`` 1000
-``rst_n`` and ``presetn``              ``set_max_delay`` 1000      1 by case analysis
+``rst_n`` delay, in                    0 to 200                    1 by case analysis
+``presetn`` delay, in                  0 to 1500                   1 by case analysis
 Derate                                 5%, 10% on the macros       5%, 10% on the macros
 =====================================  ==========================  ==========================
 

@@ -11,6 +11,7 @@ Spodumene-MSP holds the colour samples of one 32x32 tile with 4x MSAA.
 Stamps of 2x4 pixels enter on the west edge at up to one per clock.
 The block keeps one base colour per pixel, splits a pixel into four samples in a common pool of 256 slots when a stamp covers it partly, and streams the resolved tile out on the east edge.
 This document states what is seen at the ports and registers.
+Two revisions share it: the ECO revision adds the early-flush watermark of section `Watermark`_, and with ``WATERMARK`` at zero it behaves exactly as the base revision.
 It is the contract that the testbench and the reference model are written from.
 
 The block has two clocks, ``clk`` (900 MHz) and ``pclk`` (200 MHz), which are asynchronous to each other.
@@ -179,30 +180,79 @@ Where two split pixels of one address share a bank, the pass takes longer, by an
 Flush handshake
 ===============
 
+Request and acknowledge
+-----------------------
+
 ``ts_flush_req`` comes from a register.
-It rises when the pool is exhausted (section on slot allocation) and stays high until ``ts_flush_ack`` is sampled high at a rising edge.
-It is low from that edge on.
+It rises when the pool is exhausted (section on slot allocation), and in the ECO revision also when the free slots fall below the watermark (section `Watermark`_).
+It stays high until ``ts_flush_ack`` is sampled high at a rising edge, and it is low from that edge on, whatever else happens at that edge.
 The acknowledge is a pulse of one ``clk`` cycle.
 
-Every acknowledged request is served the same way.
-The block finishes the writes of the stamps ahead of the waiting stamp, runs an early-flush pass, and then goes on with the waiting stamp and the stamps behind it.
-The lanes of the waiting stamp that were applied before the flush are not applied again.
+Every acknowledged request is served the same way, whatever raised it.
+The lanes applied by passes made at or before the edge that samples the acknowledge are written, and the block then runs an early-flush pass.
+It then goes on with the lanes and stamps that are left, as if they had been taken after the pass, and never applies a lane twice.
+After an exhaustion the stamp left waiting is the exhausted one, and after a watermark request it is the stamp whose pass was cut off, if any.
 Stamps that were still in the input buffer simply wait.
+Without stalls, a stamp taken at edge *t* makes its first pass at edge *t*\ +4 and is written at *t*\ +6, and the *Spodumene-MSP Specification* gives the holds that delay a pass (sections Stages and Passes).
 
-The table below states the outcome wherever an acknowledge meets another event.
+Watermark
+---------
 
-==============================================  ================================================================
-Case                                            Outcome
-==============================================  ================================================================
-Acknowledge with ``ts_flush_req`` low           ignored and counted in ``STRAY_ACK_COUNT``
-Acknowledge in the same cycle as exhaustion     the request has not risen yet, so the acknowledge is stray
-Request high when the stamp with ``st_last``    the acknowledge is awaited, the early-flush pass runs, and the
-has been applied                                final pass follows it
-Acknowledge during a pass                       only possible with the request low, so stray
-==============================================  ================================================================
+The ECO revision keeps a free-slot count, which is the number of pool slots that no split pixel holds, from 0 to 256.
+A pass changes it at the edge at which the pass is made: a pixel that the pass splits takes one slot, and a split pixel that a full-coverage lane unsplits returns one.
+The count is 256 after a reset of ``clk`` and at the end of every early-flush pass and final pass.
 
-In this revision the request rises only on exhaustion, and an exhausted stamp cannot complete the tile before its flush.
-The third row is therefore reached only in the revision that adds the early-flush watermark.
+The watermark raises the request at a rising edge when all of the conditions below hold in the cycle that ends at that edge.
+
+- Tile control is in ACCUMULATE (``STATUS.STATE`` 1).
+- The count is below 16 x ``WATERMARK``, with the value that the ``clk`` domain has taken (section `Configuration crossing`_).
+- The edge is not the one at which the stamp with ``st_last`` is applied in full.
+
+A pass made at edge *g* that takes the count below the threshold therefore raises the request at edge *g*\ +1.
+A ``WATERMARK`` write that the ``clk`` domain takes at edge *w*, with the count already below the new threshold, raises it at *w*\ +1.
+A ``WATERMARK`` of zero never raises the request.
+Because the request is raised only in ACCUMULATE and every early-flush pass and final pass ends with the count at 256, one crossing gives exactly one early flush.
+
+Where events meet
+-----------------
+
+The table below states the outcome wherever an acknowledge or a watermark crossing meets another event.
+Rows marked ECO are reached only in the ECO revision.
+
+=====================================================  ====  =============================================================
+Case                                                   Rev.  Outcome
+=====================================================  ====  =============================================================
+Acknowledge with ``ts_flush_req`` low                  both  ignored and counted in ``STRAY_ACK_COUNT``
+Acknowledge in the same cycle as exhaustion            both  the request has not risen yet, so the acknowledge is stray
+                                                             and the request rises at that edge
+Acknowledge during a pass                              both  only possible with the request low, so stray
+Request high when the stamp with ``st_last`` has       ECO   the acknowledge is awaited, the early-flush pass runs, and the
+been applied                                                 final pass follows it
+Crossing with the request already high                 ECO   no effect, and one early flush serves both
+Crossing and exhaustion in the same cycle              ECO   one request and one early flush
+Exhaustion after a crossing, before the acknowledge    ECO   the stamp waits with the request high, and the one early
+                                                             flush serves both
+Crossing in the cycle of an accepted acknowledge       ECO   the request falls, the crossing is dropped, and the pass's
+                                                             pool-clear resets the count to 256
+Crossing in the cycle of a stray acknowledge           ECO   the acknowledge is counted as stray and the request rises
+Crossing at the edge at which the stamp with           ECO   dropped, and that tile gets no early flush, because its final
+``st_last`` is applied in full                               pass starts and resets the count; only a ``WATERMARK`` write
+                                                             taken one edge before can meet that edge
+``WATERMARK`` write with the request high              ECO   the request stays high until the acknowledge, whatever the
+                                                             new value, zero included
+``WATERMARK`` write and a crossing                     ECO   the order is free within the bound of the configuration
+                                                             crossing, and the request rises one edge after both the
+                                                             write has been taken and the count is below the threshold
+``WATERMARK`` write taken during a pass or in STALL    ECO   no request until ACCUMULATE, and after a pass only once the
+                                                             count falls below the threshold again
+Reset of ``clk`` alone                                 ECO   the request falls at once and a later acknowledge is stray,
+                                                             the count restarts at 256, and the watermark in use is the
+                                                             one taken with the configuration before INIT
+Reset of ``pclk`` alone                                ECO   ``WATERMARK`` reads zero, the ``clk`` domain uses the old
+                                                             value until the reset value is taken, an open request stays
+=====================================================  ====  =============================================================
+
+In the base revision the request rises only on exhaustion, and an exhausted stamp cannot complete the tile before its flush, so the fourth row is reached only in the ECO revision.
 
 Registers
 =========
@@ -219,7 +269,7 @@ Reserved bits read as zero and ignore writes.
 Offset   Name                 Access  Reset         Fields
 =======  ===================  ======  ============  =====================================================
 0x000    ``ID``               RO      0x4D535000    block identifier
-0x004    ``CTRL``             RW      0x00000000    [3:0] ``WATERMARK``, reserved in this revision
+0x004    ``CTRL``             RW      0x00000000    [3:0] ``WATERMARK`` (ECO revision)
 0x008    ``CLEAR_COLOR``      RW      0x00000000    [31:0] clear colour of the next tile
 0x00C    ``STATUS``           RO      0x00000000    [2:0] ``STATE``, [4] ``FLUSH_REQ``, [5] ``CFG_LOADED``
 0x010    ``TILE_COUNT``       RO      0x00000000    [15:0] final passes ended since the last ``clk`` reset
@@ -227,11 +277,13 @@ Offset   Name                 Access  Reset         Fields
 0x018    ``STRAY_ACK_COUNT``  RO      0x00000000    [15:0] acknowledges without a request since the last ``clk`` reset
 =======  ===================  ======  ============  =====================================================
 
-``WATERMARK`` reads as zero and ignores writes in this revision.
-The revision with the early-flush watermark makes it writable (16 slots per step).
+``WATERMARK`` sets the early-flush threshold in units of 16 slots, and 0 turns it off (section `Watermark`_).
+In the base revision the field is reserved, so it reads as zero and ignores writes.
+In the ECO revision it reads back the value last written, and zero after a reset of ``pclk``.
 
 ``STATE`` encodes tile control: 0 INIT, 1 ACCUMULATE, 2 STALL, 3 FLUSH, 4 RESOLVE.
 STALL covers exhaustion and the wait for the acknowledge, FLUSH the drain and the early-flush pass, and RESOLVE the final pass.
+In the ECO revision ``FLUSH_REQ`` can also be high in ACCUMULATE while stamps keep flowing, and STALL also covers a request that is open when the stamp with ``st_last`` has been applied.
 ``FLUSH_REQ`` is the value of ``ts_flush_req``.
 ``CFG_LOADED`` is high once the ``clk`` domain has taken a configuration since its last reset.
 The counters wrap at 16 bits.
@@ -259,6 +311,7 @@ The clear colour is copied into a working register when INIT starts and when a f
 A pass and an INIT write that working value into every pixel, so each tile starts with one clear colour.
 A write to ``CLEAR_COLOR`` therefore applies to the tile that follows the next final pass to start after the write has been taken.
 A write during a tile's final pass applies to the tile after the next one.
+``WATERMARK`` is not held back in this way and applies from the edge at which the ``clk`` domain takes the write.
 
 Status crossing
 ---------------
@@ -286,12 +339,14 @@ A reset of ``clk`` alone does the following.
   INIT starts only when that copy has been taken, so a ``CLEAR_COLOR`` write in the first cycle after the reset is taken whole.
   INIT uses the value that ``CLEAR_COLOR`` holds when the ``pclk`` domain answers the request, which includes every write made in the first cycle after the reset.
 - INIT writes the clear colour into every pixel in 128 cycles, and ``st_ready`` rises after it.
+- In the ECO revision the free-slot count restarts at 256, and the watermark in use is the one taken with that configuration copy.
 
 A reset of ``pclk`` alone does the following.
 
 - The registers return to their reset values, and an APB transfer in progress is abandoned.
 - The ``clk`` domain keeps working on its current configuration copy.
   Once the reset ends, the reset values are sent across and taken like a write.
+  In the ECO revision the watermark is then off, and a request that is already open stays open.
 - Stamps and the resolve stream go on.
 
 An access in the first cycle after either reset ends is served as soon as the port is ready.

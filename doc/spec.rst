@@ -432,7 +432,7 @@ The rules below settle the cases in which a flush request, the tile end and a co
 - On exhaustion, passes continue until only lanes that need a new slot remain, and only then does tile control enter STALL and raise the request (section `Exhaustion`_).
 - The clear colour is copied into the working register only when INIT starts and when a final pass starts.
   A write that is taken later applies from the following clear, as the interface specification states under Registers, Configuration crossing.
-- In the ECO revision the watermark sets the request only in ACCUMULATE, and the free-slot count reloads on the pool-clear at the end of every early-flush pass and final pass, so that one crossing gives one flush.
+- In the ECO revision the watermark sets the request only in ACCUMULATE and never at the edge at which the ``st_last`` stamp commits, and the free-slot count reloads on the pool-clear at the end of every early-flush pass and final pass, so that one crossing gives one flush (section `Request rule`_).
 - After a reset of ``clk`` alone, INIT accepts its first configuration load only after the ``pclk`` domain has answered the resend request (section `Configuration and status crossings`_).
 
 Clocks, resets and modes
@@ -487,6 +487,7 @@ Configuration and status crossings
 ----------------------------------
 
 Configuration crosses from ``pclk`` to ``clk`` as held register values qualified by a toggle.
+In the ECO revision ``CTRL.WATERMARK`` is held and taken beside ``CLEAR_COLOR`` in every transfer.
 The ``clk`` side takes a load on a change of the synchronized toggle and acknowledges it by a toggle back, and the ``pclk`` side changes the held values only after that acknowledge, so a load is never half old.
 Writes that arrive while a transfer is open are merged into the next one.
 Status crosses back the same way, as a snapshot held in the ``clk`` domain.
@@ -619,7 +620,9 @@ Placement keeps spare density around the allocator and around ``flush_req_q`` fo
 Pins
 ----
 
-Each port group has one edge, as listed below, and the pin order file written by the floorplan script states the order along each edge.
+Each port group has one edge, as listed below.
+The order along each edge is an input of the floorplan, the pin order of the flow, and the floorplan places every pin from it, so a later netlist, such as the ECO revision's, keeps its pins.
+The floorplan check holds the placed pins to that order.
 
 =======  ==========================================================  =====  =====
 Edge     Ports                                                       Pins   Layer
@@ -631,8 +634,12 @@ North    ``ts_*``, ``apb_*``, ``clk``, ``rst_n``, ``pclk``,          87     M5
 South    ``scan_*``, west of the south macro row                     19     M5
 =======  ==========================================================  =====  =====
 
-On the estimated outline the west edge has 117.5 - 33.6 = 83.9 um below the macro row for 298 pins, which is 0.28 um a pin, or six M4 tracks.
-Lane *i*'s coverage and colour bits lie together, lanes in order, so that each lane's path into the skid buffer is short.
+On the estimated outline the west edge had 117.5 - 33.6 = 83.9 um below the macro row for 298 pins, which is 0.28 um a pin, or six M4 tracks.
+On the frozen outline it has 81.3 um, so the pins stand five tracks (0.240 um) apart on every edge, all on the track grid.
+Lane *i*'s coverage and colour bits lie together, lane 0 at the north end nearest ``u_base0``, so that each lane's path into the skid buffer is short.
+The address and the handshake lie north of lane 0, nearest the read-address pins of the north row, and ``rs_valid``, ``rs_ready``, ``rs_last`` and ``rs_early`` lie at the middle of ``rs_data``, between lanes 3 and 4.
+``clk`` enters at the middle of the die width, so that its tree reaches both halves equally, with ``rst_n`` beside it, and the scheduler pair and the APB group each lie between two M7 bands.
+No north or south pin lies in an M7 band.
 
 M7 bands and the abstract
 -------------------------
@@ -767,11 +774,36 @@ Run                Content
                    every state and stray acknowledges
 ``random``         twelve random tiles with random ready, acknowledge delays, stray acknowledges and
                    ``CLEAR_COLOR`` writes, run with seeds 1 and 2
+``status_age``     ``STRAY_ACK_COUNT`` read back to back while a stray acknowledge comes every other cycle,
+                   each read bounded by the counts held 9 ``pclk`` cycles before the end of the transfer
+                   and 2.5 cycles before the edge that registers the read data, so that a snapshot
+                   captured before its toggle is synchronized fails (extra bench)
+``counter_wrap``   ``STRAY_ACK_COUNT`` through its 16-bit wrap by a stray acknowledge every other cycle,
+                   read back to back from 200 below to 200 above the wrap with the same bounds and read
+                   exactly at the end (extra bench)
+``apb`` (ECO)      as ``apb`` in the ECO revision, where ``WATERMARK`` reads back bits 3:0 of each write and
+                   is set back to 0 before the first stamp
+``watermark``      ECO revision only, in place of ``random`` with seed 2. A cycle model of the stages and
+                   tile control holds ``ts_flush_req`` and ``st_ready`` to the edge and cuts each early flush
+                   at the acknowledge edge. The edge at which a pass ends, which this specification leaves
+                   open, is taken from the first final pass and held for every later pass. The run covers
+                   ``WATERMARK`` 0 down to 8 free slots and with exhaustion, every value from 1 to 15 reached
+                   one slot at a time in random banks, so that the request must rise at exactly 16 x
+                   ``WATERMARK`` - 1 free slots, a request open when the ``st_last`` stamp commits (finding
+                   C1 of the *Spodumene-MSP Design Review*) with the acknowledge two and one edges before the
+                   commit edge, at it, one edge after it and after a ``STATUS`` read in STALL, each with
+                   ``CLEAR_COLOR`` written during the early flush for the next tile, a write taken close to
+                   that commit at 21 offsets, one crossing giving one flush (finding C4) with acknowledge
+                   delays of 0 to 40 cycles, stray acknowledges in the drain and during the early-flush pass
+                   and acknowledges between the passes of one stamp, writes in mid-tile, over a count already
+                   below and in STALL, exhaustion behind an open request, ``rst_n`` alone and ``presetn``
+                   alone with the request open and an access in the first cycle after each, and ten random
+                   tiles with random writes
 =================  ==========================================================================================
 
 The workload must give ``stamp_rate_pct`` of 100, and ``unsplit_resolve_cycles`` must be 128.
 Every pass in which ``rs_ready`` stays high and no two split pixels of one address share a bank must also take 128 cycles.
-The ECO revision's bench adds one run, ``watermark``, in which the watermark is crossed in mid-traffic, at the tile end and again after an acknowledge, and which comes with the ECO.
+The ECO revision's bench is the base bench with the patch of the ECO applied: it runs ``watermark`` in place of ``random`` with seed 2, which moves to its extra bench with ``status_age`` and ``counter_wrap``.
 
 Allocator equivalence
 ---------------------
@@ -882,21 +914,95 @@ of the typical view                                                 them is an e
 ECO revision
 ============
 
-The ECO revision adds an early-flush watermark to the frozen base design.
-It keeps a free-slot count, makes ``CTRL.WATERMARK`` writable in units of 16 slots, and raises the flush request when the count drops below 16 x ``WATERMARK``.
-A watermark of zero never raises it.
-The base revision reserves the field, which reads as zero there.
+Function
+--------
 
-The count runs from 0 to 256.
-It is loaded with 256 by ``rst`` and by the allocator's pool-clear, and otherwise follows the grants and frees that the allocator gives at its boundary.
-The events of a pass in the cycle that ends at edge *e* are registered at *e* and counted at *e*\ +1, so no new logic hangs on the allocator loop.
-The request is set at an edge at which the count taken at that edge is below 16 x ``WATERMARK`` while tile control is in ACCUMULATE.
-A new ``WATERMARK`` applies from the cycle in which the ``clk`` domain takes it, unlike the clear colour.
-Once raised, the request takes the same acknowledge, drain and replay path as on exhaustion, so in tile control the ECO changes only the request flop's input.
-Outside ACCUMULATE the watermark does not set the request, and the pool-clear at the end of every early-flush pass and final pass reloads the count, so one crossing gives exactly one flush.
+The ECO revision adds an early-flush watermark to the frozen base design.
+It asks the tile scheduler for an early flush when the free slots of the pool fall below 16 x ``CTRL.WATERMARK``, so that a flush can be taken before a stamp stalls on an exhausted pool.
+Once raised, the request takes the acknowledge, drain and replay path of an exhaustion request (section `Flush request and acknowledge`_).
+With ``WATERMARK`` at zero the ECO revision behaves exactly as the base revision.
+
+Free-slot count
+---------------
+
+The free-slot count is the number of free slots in the pool, from 0 to 256.
+It is the sum of the four bank counts that S3 already keeps for its last-pass decision (section `Passes`_), which follow the grant and free events at the allocator's boundary in step with the maps.
+A pass changes the count at the edge that ends it, by one for each grant and each free.
+The count is 256 after ``rst`` and is reloaded to 256 at every pool-clear, that is, as INIT starts and at the end of every early-flush pass and final pass.
+The ECO therefore adds no count register of its own, and the adder and the comparison run from registers to the request flop without touching the allocator loop.
+
+Watermark field
+---------------
+
+``WATERMARK`` is bits 3:0 of ``CTRL``, in units of 16 slots, and its reset value is 0.
+The value 0 turns the watermark off, and the values 1 to 15 set a threshold of 16 to 240 slots.
+Every threshold lies below the 256 slots of an empty pool.
+The field behaves in the two revisions as the table below shows.
+
+========  ===============================================  ========================
+Revision  Read of ``CTRL[3:0]``                            Write
+========  ===============================================  ========================
+Base      zero                                             ignored
+ECO       the value last written, zero after ``presetn``   taken
+========  ===============================================  ========================
+
+The field crosses into the ``clk`` domain with ``CLEAR_COLOR``, in the same configuration transfer (section `Configuration and status crossings`_), so the two are never taken half old, and the resend after a reset of ``clk`` refreshes both.
+Unlike the clear colour, the watermark is not copied into a working register.
+It applies from the edge at which the ``clk`` domain takes the transfer.
+
+Request rule
+------------
+
+The watermark sets ``flush_req_q`` at an edge when all of the conditions below hold in the cycle that ends at that edge.
+
+- Tile control is in ACCUMULATE.
+- The count is below 16 x ``WATERMARK``, with the ``WATERMARK`` value that the ``clk`` domain holds.
+- The ``st_last`` stamp does not commit at that edge.
+
+A pass that takes the count below the threshold at edge *g* therefore raises the request at edge *g*\ +1, and a ``CTRL`` write that is taken at edge *w* with the count already below raises it at *w*\ +1.
+The request is then set, held and cleared exactly as on exhaustion, and a set at an edge at which the request is already high changes nothing.
+
+The watermark never sets the request outside ACCUMULATE, and every acknowledged request leads through FLUSH to a pool-clear, which reloads the count to 256 before tile control returns to ACCUMULATE.
+The count must therefore fall below the threshold again before the next request, so one crossing gives exactly one early flush.
+
+A request that is still open when the ``st_last`` stamp commits is served first.
+Tile control enters STALL, waits for the acknowledge, drains and runs the early-flush pass, and then runs the final pass in place of the replay, because S1 to S3 are empty.
+The request can be open at that edge because the tile's last pass is made two edges before the ``st_last`` stamp commits, so a crossing by that pass raises the request one edge before the commit.
+At the commit edge itself the watermark is ignored, because tile control starts the final pass at that edge and its pool-clear reloads the count.
+Only a ``CTRL`` write taken one edge before the commit can meet that edge, and it gives no flush for that tile.
+
+The interface specification states the outcome wherever a watermark crossing meets another event, in section Flush handshake.
+
+Implementation
+--------------
+
+The change is confined to the request flop's input, the ``CTRL`` field, its read path and the configuration crossing.
+The table below lists every register that the ECO adds or changes, by its name in the RTL.
+Every register of the base revision keeps its name, so the ECO can be placed into the finished base design register by register.
+
+==========================================  ======  =====  ==================================================
+Register                                    Clock   Bits   Change
+==========================================  ======  =====  ==================================================
+``u_apb.watermark_q``                       pclk    4      new, the ``CTRL.WATERMARK`` field, reset by
+                                                           ``prst``
+``u_apb.u_cfg_cdc.held_q[36:33]``           pclk    4      new, the field held for the crossing, above the
+                                                           resend tag in bit 32
+``u_apb.u_cfg_cdc.cfg_q[36:33]``            clk     4      new, the copy in use, taken with ``cfg_q[32:0]``
+``u_apb.prdata_q[3:0]``                     pclk    4      input changed, ``CTRL`` reads ``watermark_q``
+``u_apb.u_cfg_cdc.pending_q``               pclk    1      input changed, also set by a ``CTRL`` write
+``u_tile_ctrl.flush_req_q``                 clk     1      input changed, set also by the watermark
+==========================================  ======  =====  ==================================================
+
+The input of ``flush_req_q`` is ``ACCUMULATE & (exhausted | watermark_low & ~last_commit)``, where ``watermark_low`` compares bits 8:4 of the count with ``WATERMARK``.
+The ACCUMULATE decode is the one beside the request flop in the base design.
+The count is summed in ``msp_free_total`` by two carry-save layers of the kit's full-adder cell (``msp_full_adder``) and one add, because synthesis maps a plain four-operand add to more than twice the cells (52 against 111 to 131 cells for the sum, the comparison and the request input, each form synthesized alone with the flow's settings).
+A ``CTRL`` write sets ``pending_q``, so the field is sent one ``pclk`` cycle after the write, from ``watermark_q``.
+The launch of a transfer and the other bits of ``held_q`` therefore keep the logic of the base design.
+The extra cycle counts only when no transfer is outstanding, and a write that meets an outstanding transfer waits for its acknowledge exactly as a ``CLEAR_COLOR`` write does, so the bound of the interface specification still holds.
+The new bits of ``held_q`` and ``cfg_q`` fall under the crossing bound that the constraints set on ``cfg_q`` and under the crossing rule for ``held_q``.
+Like the clear colour, they have no reset, because tile control reads the watermark only in ACCUMULATE, which comes after a qualified load.
 
 The ECO is limited to 170 added cells and 2% of the instances moved, with the clock tree and the placement frozen.
-By count of its parts it needs about 33 flops (16 event bits, the 9-bit count, and the 4-bit field in each domain) and about 80 gates for two 8-bit population counts, the adder, the comparison and the register access, some 115 cells in all.
-Its new flops join existing clock leaves and existing scan chains, near the allocator and in the APB block.
-The frozen design's RTL and scripts stay as they are, and the ECO is a script on its database, with the RTL and test change as a patch applied to a copy.
+Its 12 new flops join existing clock leaves and scan chains, the eight ``pclk`` flops on chain 8 and the four ``clk`` flops on a ``clk`` chain.
+The frozen design's RTL and scripts stay as they are, and the ECO is a script on its database, with the RTL and testbench changes as patches that make applies to a copy.
 The ECO revision has its own sign-off configuration with the same limits, a table of what is frozen, and its own targets.

@@ -124,3 +124,10 @@ scan_sim: $(FLOW_BUILD)/10_final.odb
 check_m7: $(FLOW_BUILD)/10_final.odb
 	CHECK_ODB=$(FLOW_BUILD)/10_final.odb CHECK_LEF=$(FLOW_BUILD)/views/msp.lef \
 	  $(OPENROAD) scripts/check_m7.tcl
+
+# Slack and free room at the watermark ECO's taps on the finished design, a
+# report for planning the ECO that passes or fails nothing
+.PHONY: eco_room
+eco_room: $(FLOW_BUILD)/10_final.odb
+	CHECK_ODB=$(FLOW_BUILD)/10_final.odb CHECK_SPEF=$(FLOW_BUILD)/10_final.spef \
+	  $(OPENROAD) scripts/report_eco_room.tcl | tee $(FLOW_BUILD)/reports/10_eco_room.rpt

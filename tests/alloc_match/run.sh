@@ -9,6 +9,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 design=${DESIGN_JSON:-design.json}
+source_root=${SOURCE_ROOT:-.}
 threads=${THREADS:-4}
 run_timeout=${RUN_TIMEOUT:-600}
 here=tests/alloc_match
@@ -23,10 +24,10 @@ fi
 # ----------------------------------------------------------------------------
 # Sources and runs from the design file
 # ----------------------------------------------------------------------------
-settings=$(python3 - "$design" "$here" <<'EOF'
+settings=$(python3 - "$design" "$here" "$source_root" <<'EOF'
 import glob, json, os, re, shlex, sys
 
-design_path, here = sys.argv[1], sys.argv[2]
+design_path, here, source_root = sys.argv[1], sys.argv[2], sys.argv[3]
 with open(design_path) as handle:
     design = json.load(handle)
 bench = design.get("bench") or {}
@@ -48,7 +49,8 @@ for path in listed(design.get("files")) + listed(design.get("verilog")):
         files.append(path)
 
 # simulation models of the macros, then the kit cells that nothing defines
-for path in sorted(glob.glob("sim/*.v")) + sorted(glob.glob("sim/*.sv")):
+models = sorted(glob.glob(os.path.join(source_root, "sim/*.v"))) + sorted(glob.glob(os.path.join(source_root, "sim/*.sv")))
+for path in [os.path.normpath(model) for model in models]:
     if path not in files:
         files.append(path)
 for path in [here + "/msp_alloc_check.sv", here + "/msp_alloc_bind.sv"]:
@@ -65,9 +67,11 @@ for path in files:
     text += source
     defined.update(re.findall(r"^\s*module\s+(\w+)", source, re.M))
 if "msp_alloc_ref" not in defined:
-    files.insert(0, "rtl/msp_alloc_ref.sv")
+    files.insert(0, os.path.normpath(os.path.join(source_root, "rtl/msp_alloc_ref.sv")))
 if "ICGx1_ASAP7_75t_L" not in defined and re.search(r"\bICGx1_ASAP7_75t_L\b", text):
     files.insert(0, here + "/kit_icg_model.sv")
+if "FAx1_ASAP7_75t_L" not in defined and re.search(r"\bFAx1_ASAP7_75t_L\b", text):
+    files.insert(0, here + "/kit_fa_model.sv")
 
 incdirs = ["+incdir+" + path for path in listed(design.get("inc")) + listed(bench.get("inc"))]
 flags = incdirs + defines(design.get("defines")) + defines(bench.get("defines"))

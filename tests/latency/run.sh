@@ -9,6 +9,7 @@ root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
 
 design=${DESIGN_JSON:-design.json}
+source_root=${SOURCE_ROOT:-.}
 threads=${THREADS:-4}
 run_timeout=${RUN_TIMEOUT:-600}
 latency_max=${LATENCY_MAX:-6}
@@ -24,10 +25,10 @@ fi
 # ----------------------------------------------------------------------------
 # Sources and runs from the design file
 # ----------------------------------------------------------------------------
-settings=$(python3 - "$design" "$here" <<'EOF'
+settings=$(python3 - "$design" "$here" "$source_root" <<'EOF'
 import glob, json, os, re, shlex, sys
 
-design_path, here = sys.argv[1], sys.argv[2]
+design_path, here, source_root = sys.argv[1], sys.argv[2], sys.argv[3]
 with open(design_path) as handle:
     design = json.load(handle)
 bench = design.get("bench") or {}
@@ -49,7 +50,8 @@ for path in listed(design.get("files")) + listed(design.get("verilog")):
         files.append(path)
 
 # simulation models of the macros, then the kit cells that nothing defines
-for path in sorted(glob.glob("sim/*.v")) + sorted(glob.glob("sim/*.sv")):
+models = sorted(glob.glob(os.path.join(source_root, "sim/*.v"))) + sorted(glob.glob(os.path.join(source_root, "sim/*.sv")))
+for path in [os.path.normpath(model) for model in models]:
     if path not in files:
         files.append(path)
 for path in [here + "/msp_latency_monitor.sv", here + "/msp_latency_bind.sv"]:
@@ -67,6 +69,8 @@ for path in files:
     defined.update(re.findall(r"^\s*module\s+(\w+)", source, re.M))
 if "ICGx1_ASAP7_75t_L" not in defined and re.search(r"\bICGx1_ASAP7_75t_L\b", text):
     files.insert(0, "tests/alloc_match/kit_icg_model.sv")
+if "FAx1_ASAP7_75t_L" not in defined and re.search(r"\bFAx1_ASAP7_75t_L\b", text):
+    files.insert(0, "tests/alloc_match/kit_fa_model.sv")
 
 incdirs = ["+incdir+" + path for path in listed(design.get("inc")) + listed(bench.get("inc"))]
 flags = incdirs + defines(design.get("defines")) + defines(bench.get("defines"))

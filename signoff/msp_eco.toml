@@ -1,0 +1,146 @@
+# ------------------------------------------------------------------------------
+# msp_eco.toml: sign-off configuration of the watermark ECO revision
+# ------------------------------------------------------------------------------
+
+include = "signoff/msp_eco.limits.toml"
+design  = "eco/design.json"
+patience = 3
+
+# ==============================================================================
+# Views
+# ==============================================================================
+
+[files]
+synth = "build/eco/flow/orfs/results/asap7/msp/base/1_2_yosys.v"
+odb   = "build/eco/flow/10_final.odb"
+gds   = "build/eco/flow/6_final.gds"
+
+# ==============================================================================
+# Modes
+# ==============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["flow/msp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/msp_shift.sdc"]
+
+# ==============================================================================
+# Ports
+# ==============================================================================
+
+# The clock and scan pins have no budget in functional mode, but the SDC gives
+# them the same driver and load as every other port. Each reset is released
+# on an edge of its own clock, with the budget that the SDC states.
+[[timing.port]]
+name    = "clk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name    = "pclk"
+modes   = ["func"]
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name     = "rst_n"
+modes    = ["func"]
+input_ns = [0.0, 0.200]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5
+
+[[timing.port]]
+name     = "presetn"
+modes    = ["func"]
+input_ns = [0.0, 1.5]
+driver   = "BUFx2_ASAP7_75t_L"
+load_ff  = 5
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.5]                  # the chains do not shift in func
+output_ns = [0.0, 0.5]
+driver    = "BUFx2_ASAP7_75t_L"
+load_ff   = 5
+
+# ==============================================================================
+# Macros
+# ==============================================================================
+
+# The kit's fakeregfile views are typical only, and its simulation models have
+# other ports than the LEF, so the project's own models stand in.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_64x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
+model = ["sim/fakeregfile_64x64.v"]
+
+# ==============================================================================
+# Scan
+# ==============================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops after the floorplan and the chains are stitched in layout"
+
+# ==============================================================================
+# Crossings
+# ==============================================================================
+
+# In shift mode scan_en is asynchronous to both clocks (flow/msp_shift.sdc).
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["shift"]
+reason = "the test protocol changes scan_en only while both clocks stand between the last shift edge and the capture edge"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "presetn"]
+modes  = ["func"]
+reason = "outside reset pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_cfg_cdc.req_q", "u_apb.u_cfg_cdc.ack_q", "u_apb.u_cfg_cdc.resend_q",
+          "u_apb.u_status_cdc.toggle_q", "u_apb.u_status_cdc.ack_q"]
+reason = "request, acknowledge and resend toggles of the configuration and status handshakes"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_cfg_cdc.held_q", "u_apb.u_status_cdc.snap_q"]
+reason = "configuration and status values held stable while their toggle is synchronized, and captured only on its change"
+
+# ==============================================================================
+# Extra bench
+# ==============================================================================
+
+# The design's bench holds twelve runs, the most that a bench may have, with
+# the watermark run in place of the second random seed. The status age,
+# counter wrap and second random runs stand here, on the same patched bench.
+# They count for coverage and mutants, but not at a release.
+[[extra_bench]]
+top       = "msp_tb"
+files     = ["build/eco/src/tb/msp_ref_model.sv", "build/eco/src/tb/msp_tb_source.sv", "build/eco/src/tb/msp_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=status_age", "+test=counter_wrap", "+test=random +seed=2"]
+
+# ==============================================================================
+# Power
+# ==============================================================================
+
+[power]
+workload = "test=workload"
