@@ -143,13 +143,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_route: [llength $changed] cells added or resized"
-
-# A new cell legalized against an old one can take the access of its pins:
-# in run r07 the router stopped with DRT-1231 on the SE pin of a flop next to
-# a repair buffer. The changed cells keep a site free on each side.
-if {[llength $changed]} {
-  set_placement_padding -instances [lmap inst $changed {get_cells [$inst getName]}] -left 1 -right 1
-}
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -166,25 +159,6 @@ foreach inst $changed {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set nets [$net getName] $net
-  }
-}
-# The signal nets of the cells beside each changed cell are routed anew too,
-# so that their pins take fresh access points.
-set reach [expr {round(1.0 * [$block getDbUnitsPerMicron])}]
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x1 [expr {[$box xMin] - $reach}]
-  set y1 [expr {[$box yMin] - $reach}]
-  set x2 [expr {[$box xMax] + $reach}]
-  set y2 [expr {[$box yMax] + $reach}]
-  foreach neighbour [$block getInsts] {
-    set other [$neighbour getBBox]
-    if {[$other xMax] < $x1 || [$other xMin] > $x2 || [$other yMax] < $y1 || [$other yMin] > $y2} continue
-    foreach iterm [$neighbour getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
-      dict set nets [$net getName] $net
-    }
   }
 }
 dict for {name pins} [net_pins $block] {
