@@ -18,6 +18,9 @@ r05b  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0    
 r05c  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
 r06a  9f55ff5     sign-off        0         0    +3.4 (FF)      0          0         9,920     r06_clean_checkout.rst
 r06b  9f55ff5     sign-off        0         0    +3.5 (FF)      0          0         9,920     r06_clean_checkout.rst
+r07a  9f55ff5     repair stage    0         0    +6.9 (FF)      0          0 router  10,183    r07_closure.rst
+r07b  9f55ff5     repair stage    --        --   --             --         --        --        r07_closure.rst
+r07c  9f55ff5     sign-off        0         0    +6.9 (FF)      0          0         10,183    r07_closure.rst
 ====  ==========  ==============  ========  ===  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
@@ -27,7 +30,10 @@ Run r05 rebuilt the block on the frozen outline with the committed scripts; r05a
 ``r05_worst_paths.rst`` holds the worst setup path at SS and the worst hold paths at SS and FF of r05.
 Run r06 is ``make signoff`` from a clean checkout of commit ``1b87dc1`` (pool bank gates moved up the tree for design review R9, 12 ps hold margin at global route); r06a is its first pass, which ran to the end with the sign-off command failing on 14 slew pins (worst setup slack +13.6 ps at SS).
 r06b is its second pass from the new repair stage on the routed block, which met the slew miss with one buffer: SIGNOFF PASS (worst setup slack +13.7 ps at SS), with the project's macro clock check failing on one macro.
-``msp_routed.png`` is now the finished database of r06b (fill included), made by ``scripts/layout_picture.py``.
+Run r07 is ``make signoff`` from a clean checkout of commit ``c1293e5`` (designed pin order, reset pins and ``scan_en`` timed, ``scan_en`` tree, 18 ps hold margin at global route).
+Its first pass (r07a) and a second with a changed repair stage (r07b) stopped in the repair stage with DRT-1231; the third (r07c) finished the routed database without the repair, and the sign-off command failed on one net's slew and on the record file.
+r07a's slack is the extraction of the routing stage; r07c's is the sign-off command's.
+``msp_routed.png`` is now the finished database of r07c (fill included), made by ``scripts/layout_picture.py``.
 
 RTL freeze
 ----------

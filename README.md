@@ -6,12 +6,11 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Routed block](runs/msp_routed.png)
 
-*Finished block of run r06b (north up, fill included): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
+*Finished block of run r07c (north up, fill included): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
 
-**Status: SIGNOFF PASS from the sign-off command on the block that `make signoff` built from a clean checkout (run r06b); the project's own macro clock check is open on one macro.** The RTL is frozen at commit `9f55ff5` with the outline fixed: core 161.190 x 115.020 um, die 163.350 x 117.180 um (19,141 um2).
-`make signoff` ran from a clean checkout to the end (run r06a, commit `1b87dc1`, 2 h 43 min): the sign-off command failed only on 14 pins of one net 9 ps over the slew limit, and the project's macro clock check failed on one macro.
-The 14 slew pins were then met by the new repair stage on the routed block (`make eco`, one buffer), and `make signoff` in the same clone went on from that stage (run r06b, commit `4252805`): SIGNOFF PASS, with the macro clock check still failing on `u_pool1.u_hi` (+1.3 ps at FF); `make signoff` ended with 8 of its 9 steps passed.
-Figures below come from RTL commit `9f55ff5` and the flow scripts of commit `4252805` (run r06b, which took its stages up to detailed routing from r06a, whose scripts for them are the same), in the runs that each row names. The repair stage's script has since dropped its closing extraction, which the finish stage repeats, and is otherwise unchanged.
+**Status: not signed off.** The last SIGNOFF PASS was run r06b (commit `4252805`). The current flow (designed pin order, reset pins and `scan_en` timed, 18 ps hold margin) was run from a clean checkout of commit `c1293e5` as run r07: the sign-off command passed 27 of its checks and failed on the slew of one net (28 to 30 pins, up to 365 ps against 320 ps) and on the record file, because the repair stage that would have buffered that net stopped with a router error (DRT-1231) on a pin it did not touch. The figures below come from r07c, the routed database of r07 finished without that repair, unless a row names another run.
+The RTL is frozen at commit `9f55ff5` with the outline fixed: core 161.190 x 115.020 um, die 163.350 x 117.180 um (19,141 um2), which the sign-off command's die-area goal holds.
+Commits after `c1293e5` add the ECO revision's sources, documents and records, and change no file that the base build reads except the Makefile's new ECO and CI targets.
 
 ## Targets and results
 
@@ -19,59 +18,61 @@ The table lists every target of the requirements against the figure measured so 
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +13.7 ps at SS in func (+188 ps TT, +253 ps FF); shift +729 ps | r06b | met |
-| Hold at SS and FF | 8 ps uncertainty | +16.7 ps at SS, +3.5 ps at FF, in func and shift | r06b | met |
-| APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r06b | met |
-| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 39.1 ps; clock skew 78.6 ps, latency 406 ps at SS | r06b | met |
-| Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF | r06b | met |
-| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains (8 x 962-963 clk, 163 pclk); shift simulation passes on all nine | r06b | met |
-| Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um, 48.05% | r06b | met, frozen |
-| Edges | st west, rs east, ts and APB north | 664 signal pins on their edges (floorplan check); pin order file written | r06b | met |
-| Signal layers | M1 to M7, one third of M7 kept free | 851 of 2,552 M7 tracks free of block wiring (33.3%), open in the LEF | r06b | met |
-| Vt mix | SLVT at most 32% of cells | 9.94% of placed cells | r06b | met |
-| Static IR drop | at most 3% per rail | 1.12% (7.85 mV); power 80.3 mW on the workload, 60.1 mW of it in the macros | r06b | met |
-| Cells | about 50,000 placed (estimate) | 45,382 placed cells (42,446 synthesized) | r06b | estimate only |
+| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | +17.0 ps at SS in func (+100 ps TT, +146 ps FF); shift +578 ps | r07c | met |
+| Hold at SS and FF | 8 ps uncertainty; at least +6 ps at FF for use in a top | +28.2 ps at SS, +6.9 ps at FF, in func and shift | r07c | met |
+| APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r07c | met |
+| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 46.6 ps; clock skew 93.2 ps, latency 427 ps at SS | r07c | met |
+| Reset arcs | every arc bounded | `rst_n` and `presetn` timed as inputs of their clock (200 ps, 1.5 ns); the four reset-to-output arcs are paths of their clock | r07c | met |
+| Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF; `scan_en` bounded at 1 ns in shift, its tree reaching every SE and TE pin within 364 ps at SS | r07c | met |
+| Slew | Liberty's and the SDC's limits | one net over: 28 to 30 pins, up to 365 ps against 320 ps | r07c | open |
+| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains; `scan_en` built as a tree | r07c | met |
+| Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um (19,141 um2), 48.05% | r07c | met, frozen |
+| Edges and pin order | st west, rs east, ts and APB north | pins placed from the designed pin order (`flow/msp_pins.tcl`), held to it by the floorplan check; none in an M7 band | r07c | met |
+| Signal layers | M1 to M7, one third of M7 kept free | M7 bands as in r06 (851 of 2,552 tracks) | r06b | met |
+| Vt mix | SLVT at most 32% of cells | 9.20% of placed cells | r07c | met |
+| Static IR drop | at most 3% per rail | 1.13% (7.94 mV); power 80.8 mW on the workload, 60.1 mW of it in the macros | r07c | met |
+| Cells | about 50,000 placed (estimate) | 49,157 placed cells (42,446 synthesized), 4,966 of them hold buffers | r07c | estimate only |
 | Macros | 13 | 13 | r01 | met |
 | Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
 | Unsplit tile resolve | 128 to 256 cycles | 128 (`RESOLVE_LANES` = 8) | bench `unsplit` | met |
 | Stamp-to-commit latency | at most six cycles | six on every stamp of the 12 bench runs | `tests/latency` | met |
 | Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
-| Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean | 12 of 13 macros pass; `u_pool1.u_hi` +1.3 ps at FF (-4.7 ps at SS); the others -2.0 to -21.7 ps | r06b | open (third approach) |
-| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | GDS, netlist, LEF, Liberty at SS, TT and FF (each in a session of its own), SPEF, SDC and pin order file written from the finished database | r06b | base written; ECO open |
-| ECO revision | at most 170 cells, 2% moved | not started | | open |
+| Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean | 7 of 13 macros pass; up to -36.3 ps at SS and +6.3 ps at FF (12 of 13 in r06b) | r07c | open (three approaches done) |
+| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | base: all written by `make views` from the finished database | r07c | base written; ECO open |
+| ECO revision | at most 170 cells, 2% moved | RTL and bench patches, synthesis and sign-off configuration; about 122 to 127 cells by the fan-in cones; physical ECO not landed | | open |
 
 ## What is closed and what is open
 
 Closed:
-- Specification (`doc/spec.rst`), port and register contract (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`).
+- Specification (`doc/spec.rst`), port and register contract (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`), for the base and the ECO revision.
 - Murphi models of the flush handshake and of the stamp pipeline (`make model`): no error, and every plan variant that the review found is caught.
-- Full RTL at full size, the reference model and the self-checking testbench with twelve runs; the signoff command's design, bench, coverage and mutants checks pass, in CI.
+- Full RTL at full size, the reference model and the self-checking testbench with twelve runs and two more (`status_age`, `counter_wrap`) on an extra bench; the sign-off command's design, bench, coverage and mutants checks pass, in CI (mutants 30 of 30, control 20 of 20 with the extra bench).
 - Allocator match: the comparator on every bench run and a k-induction proof of the two allocators. Stamp-to-commit latency: six cycles on every stamp.
-- RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze").
-- Constraints for both modes, synthesis, floorplan, power grid, scan flop swap, placement, scan stitching (nine chains), port buffers, clock trees with the macros hung on the register tree and the pool bank gates moved up the tree, hold repair at SS and FF, global and detailed routing with no overflow and no marker, a repair stage on the routed block (`make eco`), finish, GDS and views, all from committed scripts.
-- `make signoff` from a clean checkout runs to the end in one command (run r06a, 2 h 43 min with eight threads).
-- The whole sign-off run on the r06b block: timing in func and shift at SS, TT and FF, slew, capacitance, fanout, port buffers, clocks, constraints and exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power and IR pass (SIGNOFF PASS); a second run of the command with `--record` on the same database also gave SIGNOFF PASS and wrote `runs/signoff.csv`.
-- The project's own checks on the finished block: four-state reset simulation, Vt mix, floorplan (utilization, outline, pin sides, macro orientation, keep-outs, layers, M7 bands, scan, room for the ECO), M7 reservation in the routed block and the LEF, scan shift simulation on all nine chains, allocator match and latency.
-- Hand-off views of the base revision: GDS, netlist, LEF, Liberty at SS, TT and FF, SPEF, SDC and the pin order file (`doc/integration.rst`, "Views").
+- RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze") and held by the die-area goal.
+- Constraints for both modes, with the reset pins timed as inputs of their clock and `scan_en` bounded in shift; synthesis, floorplan with the designed pin order, power grid, scan flop swap, placement with the `scan_en` tree, scan stitching (nine chains), port buffers, clock trees, hold repair at SS and FF with 18 ps margin at global route, global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts.
+- On the r07c block the sign-off command passed timing in func and shift at SS, TT and FF, clocks, constraints, exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power, IR, goals and faults; the project's four-state simulation, allocator match, latency, Vt mix and floorplan checks passed.
+- ECO revision sources: `eco/rtl.patch`, `eco/tb.patch` and `eco/design.json`, built into `build/eco/src` and synthesized by `make eco-synth`; its bench passes 12 of 12 runs on the ECO RTL with the watermark cases C1 and C4, coverage 99.8% of lines and 99.7% of branches; CI runs its lock, design, bench and early checks.
 
 Open (each stands in `signoff/pending` with its figure):
-- Design review R9 (`scripts/check_macro_clocks.tcl`): 12 of the 13 macros pass; `u_pool1.u_hi` is 1.3 ps after the registers' mean at FF (run r06b; 1.5 ps in r06a). This is the third approach (r04: macros hung on the register tree; r05: ICGx4 gates and a corrected feed model, nine macros late; r06: each pool gate moved up the tree behind one more buffer for its registers, BUFx16f macro buffers, feeds judged at both corners). That macro's two feeds are about 21 ps apart, and the later one came 8 ps later after routing than at placement.
-- The ECO revision.
+- Slew of one net on the r07 block (`msp:electrical`), and the record file that follows a passing run (`msp:record`). The repair stage's detailed route stopped twice with DRT-1231 on `u_xbar.s4_ptr[55]/SE`, a pin that no change touched.
+- Design review R9 (`macro_clocks`): 7 of 13 macros in the window on r07c (12 of 13 in r06b). Three approaches have been made (r04, r05, r06); the new pins and placement of r07 moved the macros' feeds, whose two choices lie about 40 ps apart at some macros.
+- A single `make signoff` pass from a fresh clone of the final commit to SIGNOFF PASS.
+- The ECO revision's physical stage on the base database, its sign-off as `msp_eco`, its views and release 1.0.
 
 ## Known weaknesses
 
 These were found by tests, probes or reasoning and are not fixed.
-- The reset path from `presetn` to `apb_pready` has no timing bound: with the 2.5 ns output budget, no `set_max_delay` of at most 1.0 ns can be met. It is one AND gate; the synchronized reset also drops `apb_pready` within three edges.
-- `scan_en` is constant in both modes, so it is untimed, and placement buffered it as long chains rather than a balanced tree.
-- Hold margin at FF is still thin: the global-route repair keeps 12 ps (5 ps in r05), and routing takes 8 to 9 ps of it, so the finished block has +3.5 ps at FF. A block inside a top reads 4 to 6 ps less hold than alone.
-- The repair stage on the routed block (`flow/eco_route.tcl`) works but is slow: one buffer on one net took a detailed route of 41 minutes with eight threads (55 with six in a trial), because the router in a new session works over the whole block (185 violations after its first pass, 0 at the end). The in-session repair of the routing stage (`ECO_REROUTE=1` in `flow/eco_fix.tcl`) is superseded by it and not used; it stays in that script until the routing stage changes again, since the script is one of that stage's inputs.
-- `make signoff` has run from a fresh clone in one pass on commit `1b87dc1` (r06a); the final figures (r06b, commit `4252805`) come from the same clone after `git pull`, where the content stamps kept every stage up to detailed routing. A single pass from a fresh clone of the final commit has not been run.
-- Synthesis merges the duplicated high-fanout registers of the stamp pipeline (`first_q`, the address-match flags, `rd_addr_q`); the flow does not yet keep them apart. Placed timing is met without them.
+- The allocator loop is the worst path of the block. Its high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet.
+- The 18 ps hold margin at global route costs 4,013 hold buffers there (881 at 12 ps in r06) and leaves +6.9 ps at FF on the finished block, just over the 6 ps that a top needs.
+- The repair stage on the routed block (`flow/eco_route.tcl`) is slow: the router in a new session works over the whole block, so a repair of a few cells costs a detailed route of about 40 minutes with eight threads. In r07 it stopped twice with DRT-1231 on the SE pin of a flop that no change touched; keeping a free site beside each new cell and rerouting the neighbours' nets did not help and was taken back.
+- The r07 figures come from its third pass in the same clone (r07c), which took the routed database past the repair stage after two passes stopped there; a single pass from a fresh clone of the final commit has not run to the end.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
 - A write that is still on the APB bus when `presetn` falls can be applied in the two or three edges before the synchronized reset, and its value can reach the `clk` domain briefly before the defaults follow.
-- Two mutants of the default draw survive: the capture condition of the status crossing inverted (only a half-old capture, which zero-delay simulation cannot show, tells it apart) and the reset value of the resolve engine's early flag (overwritten by every start before it is read). The bars are met.
-- The 16-bit counters' wrap is stated but not simulated, and tile-control branches that only the watermark revision reaches are not covered.
+- With the extra bench, every mutant of the default draw is caught (30 of 30, and 20 of 20 in control logic). The status crossing's inverted capture is caught only by the `status_age` run of the extra bench, which a release leaves out, so the design's own bench alone catches 19 of the 20 control mutants. The reset value of the resolve engine's early flag is proved equivalent by the sign-off command and redrawn, because every pass start loads the flag before a beat or a write-back reads it.
+- Only `STRAY_ACK_COUNT` is simulated through its 16-bit wrap (`counter_wrap`). `TILE_COUNT` and `FLUSH_COUNT` have the same form, but each event needs a pass of at least 128 cycles, over 8 million cycles for a wrap, and the bench may not preset them inside the design, so their wrap is not simulated. The age check of `status_age` reads only `STRAY_ACK_COUNT`.
+- `scan_en` is timed in shift mode as asynchronous to both clocks, with a 1 ns bound and no hold check, which rests on the test protocol changing it only while both clocks stand.
+- In the ECO revision's bench the edge at which a pass ends, which the specification leaves open, is learnt from the first final pass; a `CTRL` write is known to be taken only within a window of 4 `pclk` and 8 `clk` cycles, and the bench accepts either value in it; three meeting cases of the interface (a crossing with exhaustion, with an accepted acknowledge and with a stray acknowledge in the same cycle) are not aimed at and rest on the random tiles. The allocator-match and latency scripts share their build folder between the revisions.
 - The Murphi pipeline model checks deadlock with a bounded-progress assertion, not full liveness, and the handshake model has a pool of one slot.
 - The self-checking bench alone does not guard the six-cycle stamp-to-commit latency: with one extra register stage on the write ports its `unsplit` run still passes, and only the latency monitor of `tests/latency` fails. The monitor takes a stamp's held edges from the pipeline's own stall signals, so a fault that reports a false stall would be counted as waiting; its figure for stamps that were never held does not rest on them.
 
@@ -81,8 +82,8 @@ The test command, which CI runs, is:
 
     make ci
 
-It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, and ends with a line `N passed, N failed`.
-From an empty build folder it took 21 minutes on this machine's 15 cores.
+It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
+From an empty build folder the base steps took 21 minutes on this machine's 15 cores, and the ECO steps 4 to 5 minutes more in a trial.
 
 | Command | What it does |
 |---|---|
@@ -90,6 +91,8 @@ From an empty build folder it took 21 minutes on this machine's 15 cores.
 | `make synth`, `make place` | synthesis and the stages to placement, each saving a database under `build/flow/` |
 | `make stitch cts grt route eco final gds views` | scan stitching, clock trees, routing, the repair of the routed block, fill, GDS and hand-off views |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make eco-src`, `make eco-synth` | the ECO revision's patched copy under `build/eco/src` and its synthesis |
+| `make eco_room` | slack and free room at the ECO's taps on the finished base (a report) |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
 | `bash tests/latency/run.sh` | every bench run with the stamp-to-commit latency monitor bound in |
