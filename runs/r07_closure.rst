@@ -79,6 +79,29 @@ The allocator loop's worst path ends at ``alloc_free_ptr``, whose high-fanout ne
 No merged duplicate register lies on it, so no synthesis setting that keeps duplicates apart shortens it, and none was tried.
 The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in this run; the block's worst setup path at SS after routing is +17.0 ps (+13.7 ps in r06b).
 
+Room for the ECO
+----------------
+
+``make eco_room`` (``scripts/report_eco_room.tcl``) read the r07c block at both corners with its extraction.
+For each group of registers that the watermark ECO reads or rewires it gives the worst setup and hold slack of paths into and out of them, and the share of placement sites free in a window 10 um round the group.
+
+============  =====  =======  =======  ======  ======  ======
+Group         Regs   D setup  Q setup  D hold  Q hold  Free
+============  =====  =======  =======  ======  ======  ======
+request       1      +177.2   +267.7   +19.4   +20.5   43.5%
+phase         4      +139.2   +219.7   +18.6   +26.8   38.5%
+free_counts   28     +94.5    +661.6   +17.3   +17.3   44.2%
+bank_ready    4      +119.9   +323.6   +23.3   +17.3   43.5%
+grants        64     +78.8    +58.0    +17.5   +17.2   43.5%
+pool_clear    1      +678.3   +40.5    +23.9   +28.9   38.6%
+cfg_clk       33     +821.9   +763.2   +20.5   +19.3   52.9%
+cfg_pclk      33     +1923.1  +821.9   +17.9   +18.8   46.0%
+apb_read      32     +2043.1  +2325.4  +19.4   +19.7   50.0%
+============  =====  =======  =======  ======  ======  ======
+
+Slacks are in ps; ``grants`` are the allocator pointers (``alloc_free_ptr``) and ``pool_clear`` the register it comes from (``pass_active``).
+The ECO's planned taps (the bank free counts, the phase decode beside ``flush_req_q`` and the configuration crossing) keep at least 58 ps of setup and about 40% of free sites around them.
+
 Results
 -------
 
