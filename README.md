@@ -83,7 +83,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder the base steps took 21 minutes on this machine's 15 cores, and the ECO steps 4 to 5 minutes more in a trial.
+From an empty build folder in a clean clone of commit `472d320` it took 31 minutes on this machine's 15 cores, with other runs sharing them (8 passed, 0 failed); the base steps alone took 21 minutes on a quiet machine in earlier trials.
 
 | Command | What it does |
 |---|---|
