@@ -9,7 +9,9 @@
 # every placed cell is locked, the repair adds or resizes cells at extracted
 # parasitics, only those cells are legalized, the wires of every net that
 # touches them or whose pins changed are taken out, and the incremental
-# global route and the detailed router route those nets again. The finish
+# global route and the detailed router route those nets again, in a session
+# of their own (eco_droute.tcl) that is retried when the router stops on a
+# pin without access point. The finish
 # stage extracts and reports the repaired block. An extraction at the end of
 # this session stopped once with STA-0562 (a trial on the r06a database,
 # after the database had been written), so this stage no longer extracts.
@@ -177,7 +179,7 @@ dict for {name net} $nets {
 puts "eco_route: wires of $destroyed nets taken out"
 
 global_route -end_incremental -congestion_report_file $reports/9_2_congestion.rpt
-detailed_route \
-  -output_drc $reports/9_2_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $reports/9_2_antennas.rpt
-write_db $build/9_2_eco.odb
+# The detailed route runs in a session of its own (eco_droute.tcl, started
+# by eco_droute.sh), so that a router stop on a pin without access point can
+# be retried from this database.
+write_db $build/9_2_grt.odb
