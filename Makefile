@@ -174,10 +174,13 @@ check_floorplan: $(FLOW_BUILD)/5_2_place.odb
 # Sign-off
 # ==============================================================================
 
-# The whole sign-off: the command on the final database and GDS, then the
-# project's own checks of what the command does not measure. Every step runs,
-# and the last line counts them.
-SIGNOFF_STEPS := so-signoff so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-macro-clocks so-scan-sim so-m7
+# The whole sign-off of both revisions: for the base, the command on the
+# final database and GDS, then the project's own checks of what the command
+# does not measure; then the ECO applied to the finished base (eco-views,
+# eco/flow.mk) and the same for the ECO revision. Every step runs, and the
+# last line counts them.
+SIGNOFF_STEPS := so-signoff so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-macro-clocks so-scan-sim so-m7 \
+                 eco-views $(ECO_SIGNOFF_STEPS)
 
 .PHONY: signoff $(SIGNOFF_STEPS)
 signoff: views

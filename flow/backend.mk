@@ -16,8 +16,8 @@ $(eval $(call content_stamp,6_scan,flow/scan_stitch.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,7_cts,flow/cts.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,8_grt,flow/route.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,9_route,flow/route.tcl flow/eco_fix.tcl $(BACKEND_DEPS)))
-$(eval $(call content_stamp,9_2_eco,flow/eco_route.tcl flow/eco_droute.tcl flow/eco_droute.sh $(BACKEND_DEPS)))
-$(eval $(call content_stamp,10_final,flow/finish.tcl $(BACKEND_DEPS)))
+$(eval $(call content_stamp,9_2_eco,flow/eco_route.tcl flow/eco_droute.tcl flow/route_retry.sh $(BACKEND_DEPS)))
+$(eval $(call content_stamp,10_final,flow/finish.tcl flow/abstract.tcl $(BACKEND_DEPS)))
 
 # ==============================================================================
 # Stages
@@ -45,12 +45,14 @@ $(FLOW_BUILD)/9_1_eco.odb: $(FLOW_BUILD)/9_route.odb
 # The last misses of the routed block are repaired in a stage of its own
 # (eco_route.tcl), which passes the routed database on unchanged when the
 # extraction shows none. Where it repairs, it writes 9_2_grt.odb after the
-# incremental global route, and eco_droute.sh routes that in sessions of
-# its own, tried again when the router stops on a pin without access point.
+# incremental global route, and eco_droute.tcl routes that in sessions of
+# its own (route_retry.sh), tried again when the router stops on a pin
+# without access point.
 $(FLOW_BUILD)/9_2_eco.odb: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_1_eco.odb $(FLOW_BUILD)/stamps/9_2_eco.hash
 	@rm -f $@ $(FLOW_BUILD)/9_2_grt.odb
 	$(call stage,9_2_eco,eco_route)
-	@test -f $@ || bash flow/eco_droute.sh $(FLOW_BUILD) "$(OPENROAD)"
+	@test -f $@ || bash flow/route_retry.sh flow/eco_droute.tcl $@ $(FLOW_BUILD)/logs/9_2_droute \
+	  $(FLOW_BUILD)/9_2_access.txt "$(OPENROAD)"
 
 $(FLOW_BUILD)/10_final.odb: export FINISH_STEP = final
 $(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_2_eco.odb $(FLOW_BUILD)/stamps/10_final.hash

@@ -5,9 +5,10 @@
 # Reads 9_2_grt.odb, which eco_route.tcl writes after the incremental global
 # route, and writes 9_2_eco.odb. The router can stop with DRT-1231 on a pin
 # that the repair did not touch (run r07 stopped twice so, on a scan flop's
-# SE pin beside the repair). eco_droute.sh then lists that pin in
-# 9_2_access.txt and starts this script again: the wires of the net on each
-# listed pin are taken out, so that the router connects the pin anew.
+# SE pin beside the repair). route_retry.sh then lists that pin in the file
+# that ROUTE_ACCESS_LIST names and starts this script again: the wires of
+# the net on each listed pin are taken out, so that the router connects the
+# pin anew.
 source $::env(MSP_ROOT)/flow/corners.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/9_2_grt.odb
@@ -15,8 +16,8 @@ set block   [ord::get_db_block]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set listed $build/9_2_access.txt
-if {[file exists $listed]} {
+set listed [expr {[info exists ::env(ROUTE_ACCESS_LIST)] ? $::env(ROUTE_ACCESS_LIST) : ""}]
+if {$listed ne "" && [file exists $listed]} {
   set channel [open $listed]
   set pins [split [string trim [read $channel]] "\n"]
   close $channel

@@ -180,6 +180,6 @@ puts "eco_route: wires of $destroyed nets taken out"
 
 global_route -end_incremental -congestion_report_file $reports/9_2_congestion.rpt
 # The detailed route runs in a session of its own (eco_droute.tcl, started
-# by eco_droute.sh), so that a router stop on a pin without access point can
-# be retried from this database.
+# by route_retry.sh), so that a router stop on a pin without access point
+# can be retried from this database.
 write_db $build/9_2_grt.odb

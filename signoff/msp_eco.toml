@@ -10,10 +10,49 @@ patience = 3
 # Views
 # ==============================================================================
 
+# The netlist is the resynthesized ECO RTL (equivalence runs against it); the
+# layout is the physical ECO on the base's finished database (eco/flow.mk).
 [files]
 synth = "build/eco/flow/orfs/results/asap7/msp/base/1_2_yosys.v"
-odb   = "build/eco/flow/10_final.odb"
-gds   = "build/eco/flow/6_final.gds"
+odb   = "build/eco/layout/10_final.odb"
+gds   = "build/eco/layout/6_final.gds"
+
+# ==============================================================================
+# Frozen base
+# ==============================================================================
+
+# The ECO starts from the base's finished database. Ports, pins, pin order,
+# outline, clock tree and placement stay as they are; the exceptions are
+# the ECO's twelve new flops, which join existing clock leaves (a new sink
+# counts as a clock-tree change), and the gates of the changed registers'
+# old next-state logic that lost every load and were removed (a removed
+# cell counts as a placement change). Their names come from the base's
+# synthesized netlist, which the RTL freeze holds.
+[frozen]
+start  = "build/flow/10_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+except = ["u_apb.watermark_q*",
+          "u_apb.u_cfg_cdc.held_q[33*", "u_apb.u_cfg_cdc.held_q[34*",
+          "u_apb.u_cfg_cdc.held_q[35*", "u_apb.u_cfg_cdc.held_q[36*",
+          "u_apb.u_cfg_cdc.cfg_q[33*", "u_apb.u_cfg_cdc.cfg_q[34*",
+          "u_apb.u_cfg_cdc.cfg_q[35*", "u_apb.u_cfg_cdc.cfg_q[36*",
+          "_53993_", "_53994_", "_53995_", "_53996_", "_53997_", "_53998_", "_53999_",
+          "_54000_", "_54001_", "_54002_", "_54003_", "_54004_", "_71745_"]
+reason = "the ECO's twelve new flops join existing clock leaves, and the gates of the changed registers' old next-state logic that lost every load are removed"
+
+# ==============================================================================
+# Goals of the ECO
+# ==============================================================================
+
+# At most 170 cells added, and at most 2% of the start database's 49,170
+# instances (fill and tap cells aside, as the patch stage counts them) moved.
+[[goal]]
+figure = "cells_added"
+max    = 170
+
+[[goal]]
+figure = "cells_moved"
+max    = 983
 
 # ==============================================================================
 # Modes
