@@ -64,12 +64,12 @@ $(ECO_LAYOUT)/1_patch.odb: $(ECO_START) $(ECO_LAYOUT)/0_base_netlist.odb \
     $(ECO_LAYOUT)/0_eco_netlist.odb $(ECO_LAYOUT)/stamps/1_patch.hash
 	$(call eco_stage,1_patch,eco_patch)
 
-# Detailed routing of the changed nets, tried again where the router stops on
-# a pin without access point (flow/route_retry.sh).
+# Detailed routing of the changed nets among the base's wires, and of the
+# whole block inside its guides where the router stops on a pin without
+# access point (flow/route_retry.sh).
 $(ECO_LAYOUT)/2_route.odb: $(ECO_LAYOUT)/1_patch.odb $(ECO_LAYOUT)/stamps/2_route.hash
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
-	$(ECO_ENV) bash flow/route_retry.sh eco/eco_route.tcl $@ $(ECO_LAYOUT)/logs/2_route \
-	  $(ECO_LAYOUT)/2_access.txt "$(OPENROAD)"
+	$(ECO_ENV) bash flow/route_retry.sh eco/eco_route.tcl $@ $(ECO_LAYOUT)/logs/2_route "$(OPENROAD)"
 
 $(ECO_LAYOUT)/10_final.odb: $(ECO_LAYOUT)/2_route.odb $(ECO_LAYOUT)/0_base_timing.tcl \
     $(ECO_LAYOUT)/stamps/10_final.hash

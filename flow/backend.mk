@@ -46,13 +46,12 @@ $(FLOW_BUILD)/9_1_eco.odb: $(FLOW_BUILD)/9_route.odb
 # (eco_route.tcl), which passes the routed database on unchanged when the
 # extraction shows none. Where it repairs, it writes 9_2_grt.odb after the
 # incremental global route, and eco_droute.tcl routes that in sessions of
-# its own (route_retry.sh), tried again when the router stops on a pin
-# without access point.
+# its own (route_retry.sh), with the whole block routed again inside its
+# guides when the router stops on a pin without access point.
 $(FLOW_BUILD)/9_2_eco.odb: $(FLOW_BUILD)/9_route.odb $(FLOW_BUILD)/9_1_eco.odb $(FLOW_BUILD)/stamps/9_2_eco.hash
 	@rm -f $@ $(FLOW_BUILD)/9_2_grt.odb
 	$(call stage,9_2_eco,eco_route)
-	@test -f $@ || bash flow/route_retry.sh flow/eco_droute.tcl $@ $(FLOW_BUILD)/logs/9_2_droute \
-	  $(FLOW_BUILD)/9_2_access.txt "$(OPENROAD)"
+	@test -f $@ || bash flow/route_retry.sh flow/eco_droute.tcl $@ $(FLOW_BUILD)/logs/9_2_droute "$(OPENROAD)"
 
 $(FLOW_BUILD)/10_final.odb: export FINISH_STEP = final
 $(FLOW_BUILD)/10_final.odb: $(FLOW_BUILD)/9_2_eco.odb $(FLOW_BUILD)/stamps/10_final.hash

@@ -3,12 +3,14 @@
 # ------------------------------------------------------------------------------
 
 # Reads 9_2_grt.odb, which eco_route.tcl writes after the incremental global
-# route, and writes 9_2_eco.odb. The router can stop with DRT-1231 on a pin
-# that the repair did not touch (run r07 stopped twice so, on a scan flop's
-# SE pin beside the repair). route_retry.sh then lists that pin in the file
-# that ROUTE_ACCESS_LIST names and starts this script again: the wires of
-# the net on each listed pin are taken out, so that the router connects the
-# pin anew.
+# route, and writes 9_2_eco.odb. The changed nets are routed among the wires
+# of the routed block. With ROUTE_ALL at 1 the wires of every signal and
+# clock net are taken out, and the router routes the whole block again
+# inside its guides: route_retry.sh sets it after the router stops with
+# DRT-1231 (a pin without access point), as run r07 did twice on
+# u_xbar.s4_ptr[55]/SE, a pin that the repair did not touch. A new router
+# session does not always find again the access point by which an existing
+# wire reaches its pin.
 source $::env(MSP_ROOT)/flow/corners.tcl
 set build $::env(FLOW_BUILD)
 read_db $build/9_2_grt.odb
@@ -16,32 +18,16 @@ set block   [ord::get_db_block]
 set reports $build/reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-set listed [expr {[info exists ::env(ROUTE_ACCESS_LIST)] ? $::env(ROUTE_ACCESS_LIST) : ""}]
-if {$listed ne "" && [file exists $listed]} {
-  set channel [open $listed]
-  set pins [split [string trim [read $channel]] "\n"]
-  close $channel
-  foreach pin $pins {
-    if {![regexp {^(.+)/([^/]+)$} $pin -> inst_name term_name]} {
-      error "eco_droute: cannot read the pin '$pin' in $listed"
-    }
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      error "eco_droute: no instance '$inst_name' for the listed pin '$pin'"
-    }
-    set iterm [$inst findITerm $term_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "eco_droute: the listed pin '$pin' has no net"
-    }
-    set net [$iterm getNet]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      puts "eco_droute: wires of [$net getName] taken out for the pin $pin"
-    } else {
-      puts "eco_droute: [$net getName] on the pin $pin has no wire"
+if {[info exists ::env(ROUTE_ALL)] && $::env(ROUTE_ALL)} {
+  set taken 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
     }
   }
+  puts "eco_droute: wires of $taken nets taken out; the block is routed again inside its guides"
 }
 
 detailed_route \
