@@ -52,7 +52,13 @@ if {$step eq "global"} {
   # Timing repair on routed estimates, with the moved cells rerouted
   global_route -start_incremental
   unset_case_analysis [get_ports scan_en]
-  repair_design -slew_margin 20 -cap_margin 20
+  # The slew margin is 35%: in run r07 one net (64 loads, 20 um from its
+  # BUFx8) was estimated here at 241 ps and extracted at 365 ps after
+  # routing (limit 320 ps), a ratio of 1.51, and the post-route repair that
+  # it then needed stopped the router twice. 35% keeps an estimate at that
+  # ratio under the limit. On r07's repaired global-route database, 65 nets
+  # lie over 208 ps (the 35% mark) and none over 256 ps (the 20% mark).
+  repair_design -slew_margin 35 -cap_margin 20
   set_case_analysis 0 [get_ports scan_en]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   # Hold keeps 18 ps over the routed estimate. The block is closed with at
