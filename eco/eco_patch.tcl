@@ -107,11 +107,16 @@ evaluate_block $eco_block eco_value
 note "signatures: [array size base_value] base nets, [array size eco_value] ECO nets,\
   [llength $guided] counterexamples"
 
-# Base nets that ECO logic may reuse: driven signal nets off the clock tree
+# Base nets that ECO logic may reuse: driven signal nets off the clock tree,
+# and not a port's own net, so that every port keeps its buffer as its only
+# load or driver (the port buffer's other side carries the same value). In
+# the r07e trial eleven APB inputs fed new logic directly, which the
+# sign-off command's port_buffers item failed.
 set base_index [dict create]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "SIGNAL" || ![info exists base_value($net)]} continue
-  if {[driver_of $net] eq "" && ![llength [$net getBTerms]]} continue
+  if {[llength [$net getBTerms]]} continue
+  if {[driver_of $net] eq ""} continue
   set value $base_value($net)
   if {[strong $value]} {
     dict lappend base_index [key $value] $net
@@ -520,7 +525,7 @@ for {set round 0} {$round < 8} {incr round} {
     set inst [[sta::sta_to_db_pin $pin] getInst]
     $inst setDoNotTouch 0
     insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_L \
-      -buffer_name eco_hold -net_name eco_hold
+      -buffer_name eco_hold_cell -net_name eco_hold_net
     $inst setDoNotTouch [expr {[lsearch -exact $added $inst] < 0}]
     incr hold_cells
   }

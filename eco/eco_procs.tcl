@@ -525,12 +525,15 @@ proc leaf_value {key} {
 # Cone copy
 # ==============================================================================
 
+# A new name is free among both the nets and the instances, since the
+# written netlist puts both in one name space: a cell named as a net
+# stopped the sign-off command's netlist reader in the r07e trial.
 proc new_name {kind name} {
   global block name_count
-  set name eco_[string map {\\ {}} $name]
-  set find [expr {$kind eq "net" ? "findNet" : "findInst"}]
-  while {[$block $find $name] ne "NULL"} {
-    set name eco[incr name_count]_[string map {\\ {}} $name]
+  set base [string map {\\ {}} $name]
+  set name eco_$base
+  while {[$block findNet $name] ne "NULL" || [$block findInst $name] ne "NULL"} {
+    set name eco[incr name_count]_$base
   }
   return $name
 }
