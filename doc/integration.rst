@@ -170,10 +170,11 @@ Hand-off views
 ==============
 
 The views below are delivered for each revision.
-``make views`` writes those of the base revision from the finished design (run r06); the ECO revision has none yet.
+``make views`` writes those of the base revision under ``build/flow`` from the finished design, and ``make eco-views`` those of the ECO revision under ``build/eco/layout`` from the ECO applied to it; ``make signoff`` makes both.
+Each folder holds the same files, named alike.
 
 ==============  ============================================================================  ==========================
-View            Content                                                                       Base revision
+View            Content                                                                       File in each folder
 ==============  ============================================================================  ==========================
 GDS             the routed layout, with the macros as empty cells because the kit's           ``6_final.gds``
                 ``fakeregfile`` macros have no layout
@@ -182,11 +183,12 @@ LEF             outline, pins, M7 supply pins, obstructions as in section `M7 re
 Liberty         timing views at the SS, TT and FF corners, each written in a session of its   ``views/msp_slow.lib``,
                 own and without a port driver                                                 ``views/msp_typ.lib``,
                                                                                               ``views/msp_fast.lib``
-SDC             the block's constraints for the modes func and shift                          ``flow/msp_func.sdc``,
-                                                                                              ``flow/msp_shift.sdc``
+SDC             the block's constraints for the modes func and shift, the same for both       ``flow/msp_func.sdc``,
+                revisions                                                                     ``flow/msp_shift.sdc``
 SPEF            parasitics of the routed design, one extraction for every corner              ``10_final.spef``
 Pin order       the edge, place along the edge, layer and centre of every pin, written by     ``views/msp_pin_order.csv``
-                the floorplan script
+                the floorplan script; the ECO revision hands over the base's file, whose
+                order its sign-off holds unchanged
 ==============  ============================================================================  ==========================
 
 Every timing view rests on the ``fakeregfile`` models, which are typical only, so their macro arcs carry a 10% derate and are estimates.
@@ -225,5 +227,6 @@ Open items
 
 The items below are not delivered yet.
 
-- The ECO revision and its views, made only after netlist freeze.
+- The ECO revision's views on the final base block. ``make eco-views`` builds them; so far they were made only in a trial on the block of run r07c (run r07e), whose netlist the sign-off command could not read.
 - Sign-off of the base revision, whose open items stand in the project's pending list, and of the ECO revision.
+- The ECO revision's figures for this document (clock insertion and skew at the ports, port timing, power and IR): in the trial the ECO's twelve flops joined existing clock leaves without a new clock buffer, and its setup and hold stayed at the base's (+17.0 ps at SS, +7.6 ps of hold at FF, extracted).

@@ -21,6 +21,9 @@ r06b  9f55ff5     sign-off        0         0    +3.5 (FF)      0          0    
 r07a  9f55ff5     repair stage    0         0    +6.9 (FF)      0          0 router  10,183    r07_closure.rst
 r07b  9f55ff5     repair stage    --        --   --             --         --        --        r07_closure.rst
 r07c  9f55ff5     sign-off        0         0    +6.9 (FF)      0          0         10,183    r07_closure.rst
+r07e  9f55ff5     ECO trial       @R07E_WNS@  @R07E_TNS@  @R07E_HOLD@  --   @R07E_DRC@  --        r07e_eco_trial.rst
+r08   9f55ff5     detailed route  --        --   --             0          --        10,281    r09_clean_checkout.rst
+r09   9f55ff5     @R09_STAGE@  @R09_WNS@  @R09_TNS@  @R09_HOLD@  0   @R09_DRC@  10,299    r09_clean_checkout.rst
 ====  ==========  ==============  ========  ===  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
@@ -34,6 +37,9 @@ Run r07 is ``make signoff`` from a clean checkout of commit ``c1293e5`` (designe
 Its first pass (r07a) and a second with a changed repair stage (r07b) stopped in the repair stage with DRT-1231; the third (r07c) finished the routed database without the repair, and the sign-off command failed on one net's slew and on the record file.
 r07a's slack is the extraction of the routing stage; r07c's is the sign-off command's.
 ``msp_routed.png`` is now the finished database of r07c (fill included), made by ``scripts/layout_picture.py``.
+Run r07e is a trial of the ECO revision's physical stage on r07c's finished database, before the final base block exists.
+Run r08 is a clean checkout of commit ``0981f6b``, stopped in detailed routing; run r09 is a clean checkout of ``f897873``, whose global-route repair keeps a 35% slew margin and whose repair stage routes the whole block again after a DRT-1231 stop (``r09_clean_checkout.rst``).
+The areas of r08 and r09 are at global route.
 
 RTL freeze
 ----------

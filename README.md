@@ -8,9 +8,10 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 *Finished block of run r07c (north up, fill included): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
 
-**Status: not signed off.** The last SIGNOFF PASS was run r06b (commit `4252805`). The current flow (designed pin order, reset pins and `scan_en` timed, 18 ps hold margin) was run from a clean checkout of commit `c1293e5` as run r07: the sign-off command passed 27 of its checks and failed on the slew of one net (28 to 30 pins, up to 365 ps against 320 ps) and on the record file, because the repair stage that would have buffered that net stopped with a router error (DRT-1231) on a pin it did not touch. The figures below come from r07c, the routed database of r07 finished without that repair, unless a row names another run.
+**Status: not signed off.** The last SIGNOFF PASS was run r06b (commit `4252805`). The base figures below come from run r07c (a clean checkout of commit `c1293e5`, finished without its repair stage, on which the sign-off command passed 27 of its checks and failed on the slew of one net and on the record file), unless a row names another run.
+Commit `f897873` keeps a 35% slew margin at global route, so that the block needs no repair after routing for that net, and its repair stage routes the whole block again when the router stops on a pin without access point (DRT-1231), which stopped r07's repair stage. A clean checkout of it (run r09) @R09_README@
+The watermark ECO revision's physical stage now runs in `make` on the finished base; its trial on r07c (run r07e) reached the end of the flow: 164 cells added (12 flops), none moved, setup and hold at the base's figures after extraction, but a full detailed route after two router stops, a netlist that the sign-off command could not read (a cell named as a net) and eleven APB inputs without their buffer; the patch is corrected (155 cells, patch stage rerun only), and the ECO has not been signed off (`runs/r07e_eco_trial.rst`).
 The RTL is frozen at commit `9f55ff5` with the outline fixed: core 161.190 x 115.020 um, die 163.350 x 117.180 um (19,141 um2), which the sign-off command's die-area goal holds.
-Commits after `c1293e5` add the ECO revision's sources, documents and records, and change no file that the base build reads except the Makefile's new ECO and CI targets.
 
 ## Targets and results
 
@@ -38,8 +39,8 @@ The table lists every target of the requirements against the figure measured so 
 | Stamp-to-commit latency | at most six cycles | six on every stamp of the 12 bench runs | `tests/latency` | met |
 | Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
 | Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean | 7 of 13 macros pass; up to -36.3 ps at SS and +6.3 ps at FF (12 of 13 in r06b) | r07c | open (three approaches done) |
-| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | base: all written by `make views` from the finished database | r07c | base written; ECO open |
-| ECO revision | at most 170 cells, 2% moved | RTL and bench patches, synthesis and sign-off configuration; about 122 to 127 cells by the fan-in cones; physical ECO not landed | | open |
+| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | base: all written by `make views` from the finished database; ECO: `make eco-views` wrote them in the trial on r07c | r07c, r07e | base written; ECO open |
+| ECO revision | at most 170 cells, 2% moved | physical ECO on the finished base in `make`: 164 cells added (155 after the patch's correction), 0 of 49,170 instances moved, 12 new flops on existing clock leaves and chains; setup +17.0 ps at SS, hold +7.6 ps at FF extracted; not signed off | r07e | open |
 
 ## What is closed and what is open
 
@@ -52,20 +53,23 @@ Closed:
 - Constraints for both modes, with the reset pins timed as inputs of their clock and `scan_en` bounded in shift; synthesis, floorplan with the designed pin order, power grid, scan flop swap, placement with the `scan_en` tree, scan stitching (nine chains), port buffers, clock trees, hold repair at SS and FF with 18 ps margin at global route, global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts.
 - On the r07c block the sign-off command passed timing in func and shift at SS, TT and FF, clocks, constraints, exceptions, routing, DRC (stock markers aside), LVS, equivalence, crossings, gate-level simulation, power, IR, goals and faults; the project's four-state simulation, allocator match, latency, Vt mix and floorplan checks passed.
 - ECO revision sources: `eco/rtl.patch`, `eco/tb.patch` and `eco/design.json`, built into `build/eco/src` and synthesized by `make eco-synth`; its bench passes 12 of 12 runs on the ECO RTL with the watermark cases C1 and C4, coverage 99.8% of lines and 99.7% of branches; CI runs its lock, design, bench and early checks.
+- The ECO revision's physical stage in `make` (`eco/flow.mk`): register-matched cone copy with a next-state proof, dead-gate sweep, placement with every base cell locked, new flops on existing clock leaves and spliced into the chains of their clock, repair of the new logic only, incremental global route of the changed nets in the same session, detailed route, finish, GDS, Liberty at three corners, LEF and pin order; its sign-off steps follow the base's in `make signoff`. Tried on r07c as run r07e, which reached the end of the flow.
 
 Open (each stands in `signoff/pending` with its figure):
-- Slew of one net on the r07 block (`msp:electrical`), and the record file that follows a passing run (`msp:record`). The repair stage's detailed route stopped twice with DRT-1231 on `u_xbar.s4_ptr[55]/SE`, a pin that no change touched.
-- Design review R9 (`macro_clocks`): 7 of 13 macros in the window on r07c (12 of 13 in r06b). Three approaches have been made (r04, r05, r06); the new pins and placement of r07 moved the macros' feeds, whose two choices lie about 40 ps apart at some macros.
-- A single `make signoff` pass from a fresh clone of the final commit to SIGNOFF PASS.
-- The ECO revision's physical stage on the base database, its sign-off as `msp_eco`, its views and release 1.0.
+- Slew of one net on the r07 block (`msp:electrical`), and the record file that follows a passing run (`msp:record`). The repair stage's detailed route stopped twice with DRT-1231 on `u_xbar.s4_ptr[55]/SE`, a pin that no change touched; commit `f897873` keeps a 35% slew margin at global route for that net and routes the whole block again after such a stop.
+- Design review R9 (`macro_clocks`): 7 of 13 macros in the window on r07c (12 of 13 in r06b), and 7 of 13 on the ECO trial. Three approaches have been made (r04, r05, r06); the new pins and placement of r07 moved the macros' feeds, whose two choices lie about 40 ps apart at some macros.
+- A single `make signoff` pass from a fresh clone of the final commit to SIGNOFF PASS (run r09 of `f897873` @R09_OPEN@).
+- The ECO revision on the final base block: its sign-off as `msp_eco` (`msp_eco:parasitics` on the FAx1 pins and `msp_eco:record` stand from the trial), its views and release 1.0.
 
 ## Known weaknesses
 
 These were found by tests, probes or reasoning and are not fixed.
 - The allocator loop is the worst path of the block. Its high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet.
 - The 18 ps hold margin at global route costs 4,013 hold buffers there (881 at 12 ps in r06) and leaves +6.9 ps at FF on the finished block, just over the 6 ps that a top needs.
-- The repair stage on the routed block (`flow/eco_route.tcl`) is slow: the router in a new session works over the whole block, so a repair of a few cells costs a detailed route of about 40 minutes with eight threads. In r07 it stopped twice with DRT-1231 on the SE pin of a flop that no change touched; keeping a free site beside each new cell and rerouting the neighbours' nets did not help and was taken back.
-- The r07 figures come from its third pass in the same clone (r07c), which took the routed database past the repair stage after two passes stopped there; a single pass from a fresh clone of the final commit has not run to the end.
+- The repair stage on the routed block (`flow/eco_route.tcl`) and the ECO's route stage cannot rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trial r07e on the same pin and, with that pin's net unrouted, on `u_resolve.colour_q[96]/SI`). Both stages then route the whole block again inside its guides (`flow/route_retry.sh`), which costs a full detailed route (about 90 minutes with eight threads) and means that the ECO revision's wires are not those of the base outside the changed nets.
+- The 35% slew margin at global route (r09) inserted 136 buffers in 74 nets, and after it the routed estimate read +9.1 ps of hold at FF on the macros' write-data inputs, short of the 18 ps margin that the repair aims at (+13.6 ps in r07); the block's final hold at FF is therefore not known to meet +6 ps until r09's extraction.
+- In the ECO trial two of the four new `clk` flops sit 11 and 13 um from the nearest sink of the leaf that they joined, so their clock wire is longer than any base sink's.
+- The r07 figures come from its third pass in the same clone (r07c), which took the routed database past the repair stage after two passes stopped there; a single pass from a fresh clone of the final commit has not run to the end (r09 is that pass for `f897873`; see the status above).
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
 - A write that is still on the APB bus when `presetn` falls can be applied in the two or three edges before the synchronized reset, and its value can reach the `clk` domain briefly before the defaults follow.
@@ -83,15 +87,16 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder in a clean clone of commit `472d320` it took 31 minutes on this machine's 15 cores, with other runs sharing them (8 passed, 0 failed); the base steps alone took 21 minutes on a quiet machine in earlier trials.
+From an empty build folder in a clean clone of commit `f897873`, with `FLOW_THREADS=4` and two back-end runs sharing the 15 cores, it took 30 minutes (8 passed, 0 failed); later commits change only the ECO's patch scripts and documents, which CI does not run. The base steps alone took 21 minutes on a quiet machine in earlier trials.
 
 | Command | What it does |
 |---|---|
 | `make ci` | the checks of every landing |
 | `make synth`, `make place` | synthesis and the stages to placement, each saving a database under `build/flow/` |
 | `make stitch cts grt route eco final gds views` | scan stitching, clock trees, routing, the repair of the routed block, fill, GDS and hand-off views |
-| `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks, then the ECO revision built on the finished base, `signoff run signoff/msp_eco.toml` and the same checks on it (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-src`, `make eco-synth` | the ECO revision's patched copy under `build/eco/src` and its synthesis |
+| `make eco-patch eco-route eco-final eco-gds eco-views` | the physical ECO on the finished base database (`eco/flow.mk`): patch with incremental global route, detailed route, finish, GDS and hand-off views under `build/eco/layout` |
 | `make eco_room` | slack and free room at the ECO's taps on the finished base (a report) |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
