@@ -145,6 +145,37 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco_route: [llength $changed] cells added or resized"
+
+# Where the repair only swapped cells to their twin of another Vt, which has
+# the same outline and pins, no wire changes and the block needs no new
+# route (run r09's repair was one such swap, and it still routed the whole
+# block again in sessions of its own).
+proc vt_twin {a b} {
+  regsub {_ASAP7_75t_(L|SL)$} $a {} a_base
+  regsub {_ASAP7_75t_(L|SL)$} $b {} b_base
+  return [expr {$a ne $b && $a_base eq $b_base && [regexp {_ASAP7_75t_(L|SL)$} $a] &&
+                [regexp {_ASAP7_75t_(L|SL)$} $b]}]
+}
+set swaps_only [llength $changed]
+foreach inst $changed {
+  set name [$inst getName]
+  if {![dict exists $before $name] || ![vt_twin [dict get $before $name] [[$inst getMaster] getName]]} {
+    set swaps_only 0
+  }
+}
+if {$swaps_only} {
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  lassign [misses] setup hold slew
+  puts [format "eco_route: Vt swaps only; setup %.1f ps, hold %.1f ps, %d slew misses; no wire changes" \
+    $setup $hold $slew]
+  write_db $build/9_2_eco.odb
+  exit
+}
+
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
