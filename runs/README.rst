@@ -6,25 +6,25 @@ Each run below decided something, and each has a record in this folder.
 Slack is at the slow corner (SS, 0.63 V, 100 C) for setup and as stated for hold, in ps.
 A dash means that the stage did not produce the figure.
 
-====  ==========  ==============  ========  ===  =============  =========  ========  ========  ========================
-Run   RTL commit  Stage reached   WNS       TNS  Worst hold     Overflow   DRC       Area um2  Record
-====  ==========  ==============  ========  ===  =============  =========  ========  ========  ========================
-r01   9f55ff5     synthesis       --        --   --             --         --        8,908     r01_synthesis.rst
-r02   9f55ff5     placement       0         0    +26.7 (SS)     0 (trial)  --        9,577     r02_placement.rst
-r03   9f55ff5     detailed route  0         0    +4.9 (SS, FF)  0          0 router  9,930     r03_clock_tree_route.rst
-r04   9f55ff5     sign-off        0 (func)  0    -106 (SS)      0          0         9,832     r04_first_signoff.rst
-r05a  9f55ff5     sign-off        0         0    +1.3 (FF)      0          11,597    9,895     r05_frozen_back_end.rst
-r05b  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
-r05c  9f55ff5     sign-off        0         0    +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
-r06a  9f55ff5     sign-off        0         0    +3.4 (FF)      0          0         9,920     r06_clean_checkout.rst
-r06b  9f55ff5     sign-off        0         0    +3.5 (FF)      0          0         9,920     r06_clean_checkout.rst
-r07a  9f55ff5     repair stage    0         0    +6.9 (FF)      0          0 router  10,183    r07_closure.rst
-r07b  9f55ff5     repair stage    --        --   --             --         --        --        r07_closure.rst
-r07c  9f55ff5     sign-off        0         0    +6.9 (FF)      0          0         10,183    r07_closure.rst
-r07e  9f55ff5     ECO trial       @R07E_WNS@  @R07E_TNS@  @R07E_HOLD@  --   @R07E_DRC@  --        r07e_eco_trial.rst
-r08   9f55ff5     detailed route  --        --   --             0          --        10,281    r09_clean_checkout.rst
-r09   9f55ff5     @R09_STAGE@  @R09_WNS@  @R09_TNS@  @R09_HOLD@  0   @R09_DRC@  10,299    r09_clean_checkout.rst
-====  ==========  ==============  ========  ===  =============  =========  ========  ========  ========================
+====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
+Run   RTL commit  Stage reached   WNS       TNS    Worst hold     Overflow   DRC       Area um2  Record
+====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
+r01   9f55ff5     synthesis       --        --     --             --         --        8,908     r01_synthesis.rst
+r02   9f55ff5     placement       0         0      +26.7 (SS)     0 (trial)  --        9,577     r02_placement.rst
+r03   9f55ff5     detailed route  0         0      +4.9 (SS, FF)  0          0 router  9,930     r03_clock_tree_route.rst
+r04   9f55ff5     sign-off        0 (func)  0      -106 (SS)      0          0         9,832     r04_first_signoff.rst
+r05a  9f55ff5     sign-off        0         0      +1.3 (FF)      0          11,597    9,895     r05_frozen_back_end.rst
+r05b  9f55ff5     sign-off        0         0      +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
+r05c  9f55ff5     sign-off        0         0      +1.3 (FF)      0          0         9,895     r05_frozen_back_end.rst
+r06a  9f55ff5     sign-off        0         0      +3.4 (FF)      0          0         9,920     r06_clean_checkout.rst
+r06b  9f55ff5     sign-off        0         0      +3.5 (FF)      0          0         9,920     r06_clean_checkout.rst
+r07a  9f55ff5     repair stage    0         0      +6.9 (FF)      0          0 router  10,183    r07_closure.rst
+r07b  9f55ff5     repair stage    --        --     --             --         --        --        r07_closure.rst
+r07c  9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         10,183    r07_closure.rst
+r07e  9f55ff5     ECO trial       0         0      +6.5 (FF)      --         0         10,201    r07e_eco_trial.rst
+r08   9f55ff5     detailed route  --        --     --             0          --        10,281    r09_clean_checkout.rst
+r09   9f55ff5     repair stage    -3.7      -3.7   +8.4 (FF)      0          0 router  10,299    r09_clean_checkout.rst
+====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
 The picture ``msp_placed.png`` is the placed database of r02, made by ``scripts/layout_picture.py``.
@@ -39,7 +39,7 @@ r07a's slack is the extraction of the routing stage; r07c's is the sign-off comm
 ``msp_routed.png`` is now the finished database of r07c (fill included), made by ``scripts/layout_picture.py``.
 Run r07e is a trial of the ECO revision's physical stage on r07c's finished database, before the final base block exists.
 Run r08 is a clean checkout of commit ``0981f6b``, stopped in detailed routing; run r09 is a clean checkout of ``f897873``, whose global-route repair keeps a 35% slew margin and whose repair stage routes the whole block again after a DRT-1231 stop (``r09_clean_checkout.rst``).
-The areas of r08 and r09 are at global route.
+The areas of r08 and r09 are at global route, and r09's slack is the routing stage's extraction before the repair stage, whose one Vt swap read +3.9 ps.
 
 RTL freeze
 ----------

@@ -75,11 +75,11 @@ What failed:
   The patch now takes a name that is free among both nets and instances, and names the hold buffers and their nets apart.
 - ``electrical``, item ``port_buffers``: eleven APB inputs (``apb_paddr[2]`` to ``[4]``, ``apb_penable``, ``apb_psel`` and six more) fed new logic directly, because the patch reused a port's own net where its signature matched.
   The patch now reuses no net of a port, so new logic takes the port buffer's output.
-
-The patch stage with both changes was run again on r07c (not routed): 155 cells added, none for hold (the first patch's placed ECO paths had -27.4 ps of hold at FF before its nine hold buffers; this one's read the base's figures), 13 removed, none moved, 287 nets changed; no instance shares a name with a net, and no port's own net reaches a new cell (a query of its database, which on the first patch's database found 9 shared names and 29 such loads).
 - ``parasitics``: 64 nets, each on a pin of one of the ECO's full-adder cells (``FAx1``, from ``msp_full_adder``), have partial parasitics in the command's extraction, though LVS traced them and DRC passed.
   The cause is not found; the base design has no ``FAx1``.
 - ``record``: the copy had no row in ``runs/signoff.csv``.
+
+The patch stage with both changes was run again on r07c (not routed): 155 cells added, none for hold (the first patch's placed ECO paths had -27.4 ps of hold at FF before its nine hold buffers; this one's read the base's figures), 13 removed, none moved, 287 nets changed; no instance shares a name with a net, and no port's own net reaches a new cell (a query of its database, which on the first patch's database found 9 shared names and 29 such loads).
 
 The scan shift simulation could not compile the netlist for the same name clash.
 The project's Vt mix (9.19% SLVT), floorplan (14 of 14) and M7 (3 of 3) checks passed; the macro clock check passed 7 of 13 macros, as on r07c (-36.4 ps at SS, +6.2 ps at FF at worst).

@@ -9,7 +9,7 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 *Finished block of run r07c (north up, fill included): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east.*
 
 **Status: not signed off.** The last SIGNOFF PASS was run r06b (commit `4252805`). The base figures below come from run r07c (a clean checkout of commit `c1293e5`, finished without its repair stage, on which the sign-off command passed 27 of its checks and failed on the slew of one net and on the record file), unless a row names another run.
-Commit `f897873` keeps a 35% slew margin at global route, so that the block needs no repair after routing for that net, and its repair stage routes the whole block again when the router stops on a pin without access point (DRT-1231), which stopped r07's repair stage. A clean checkout of it (run r09) @R09_README@
+Commit `f897873` keeps a 35% slew margin at global route, so that the block needs no repair after routing for that net, and its repair stage routes the whole block again when the router stops on a pin without access point (DRT-1231), which stopped r07's repair stage. A clean checkout of it (run r09) met the slew limit after routing with no repair (setup -3.7 ps at one endpoint and hold +8.4 ps at FF on the routing stage's extraction), but its repair stage, whose only change was one swap to an SLVT twin (setup +3.9 ps), still began a detailed route of the whole block and was stopped; commit `380d999` passes the database on after such a swap. The block has not been signed off since r06b (`runs/r09_clean_checkout.rst`).
 The watermark ECO revision's physical stage now runs in `make` on the finished base; its trial on r07c (run r07e) reached the end of the flow: 164 cells added (12 flops), none moved, setup and hold at the base's figures after extraction, but a full detailed route after two router stops, a netlist that the sign-off command could not read (a cell named as a net) and eleven APB inputs without their buffer; the patch is corrected (155 cells, patch stage rerun only), and the ECO has not been signed off (`runs/r07e_eco_trial.rst`).
 The RTL is frozen at commit `9f55ff5` with the outline fixed: core 161.190 x 115.020 um, die 163.350 x 117.180 um (19,141 um2), which the sign-off command's die-area goal holds.
 
@@ -25,7 +25,7 @@ The table lists every target of the requirements against the figure measured so 
 | Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 46.6 ps; clock skew 93.2 ps, latency 427 ps at SS | r07c | met |
 | Reset arcs | every arc bounded | `rst_n` and `presetn` timed as inputs of their clock (200 ps, 1.5 ns); the four reset-to-output arcs are paths of their clock | r07c | met |
 | Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF; `scan_en` bounded at 1 ns in shift, its tree reaching every SE and TE pin within 364 ps at SS | r07c | met |
-| Slew | Liberty's and the SDC's limits | one net over: 28 to 30 pins, up to 365 ps against 320 ps | r07c | open |
+| Slew | Liberty's and the SDC's limits | one net over: 28 to 30 pins, up to 365 ps against 320 ps; with the 35% margin at global route no pin over after routing (the routing stage's extraction, not the sign-off command's) | r07c, r09 | open |
 | Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains; `scan_en` built as a tree | r07c | met |
 | Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um (19,141 um2), 48.05% | r07c | met, frozen |
 | Edges and pin order | st west, rs east, ts and APB north | pins placed from the designed pin order (`flow/msp_pins.tcl`), held to it by the floorplan check; none in an M7 band | r07c | met |
@@ -58,7 +58,7 @@ Closed:
 Open (each stands in `signoff/pending` with its figure):
 - Slew of one net on the r07 block (`msp:electrical`), and the record file that follows a passing run (`msp:record`). The repair stage's detailed route stopped twice with DRT-1231 on `u_xbar.s4_ptr[55]/SE`, a pin that no change touched; commit `f897873` keeps a 35% slew margin at global route for that net and routes the whole block again after such a stop.
 - Design review R9 (`macro_clocks`): 7 of 13 macros in the window on r07c (12 of 13 in r06b), and 7 of 13 on the ECO trial. Three approaches have been made (r04, r05, r06); the new pins and placement of r07 moved the macros' feeds, whose two choices lie about 40 ps apart at some macros.
-- A single `make signoff` pass from a fresh clone of the final commit to SIGNOFF PASS (run r09 of `f897873` @R09_OPEN@).
+- A single `make signoff` pass from a fresh clone of the final commit to SIGNOFF PASS (run r09 of `f897873` stopped in its repair stage; the next pass is of the final commit).
 - The ECO revision on the final base block: its sign-off as `msp_eco` (`msp_eco:parasitics` on the FAx1 pins and `msp_eco:record` stand from the trial), its views and release 1.0.
 
 ## Known weaknesses
@@ -67,7 +67,7 @@ These were found by tests, probes or reasoning and are not fixed.
 - The allocator loop is the worst path of the block. Its high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet.
 - The 18 ps hold margin at global route costs 4,013 hold buffers there (881 at 12 ps in r06) and leaves +6.9 ps at FF on the finished block, just over the 6 ps that a top needs.
 - The repair stage on the routed block (`flow/eco_route.tcl`) and the ECO's route stage cannot rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trial r07e on the same pin and, with that pin's net unrouted, on `u_resolve.colour_q[96]/SI`). Both stages then route the whole block again inside its guides (`flow/route_retry.sh`), which costs a full detailed route (about 90 minutes with eight threads) and means that the ECO revision's wires are not those of the base outside the changed nets.
-- The 35% slew margin at global route (r09) inserted 136 buffers in 74 nets, and after it the routed estimate read +9.1 ps of hold at FF on the macros' write-data inputs, short of the 18 ps margin that the repair aims at (+13.6 ps in r07); the block's final hold at FF is therefore not known to meet +6 ps until r09's extraction.
+- The 35% slew margin at global route (r09) inserted 136 buffers in 74 nets, and after it the routed estimate read +9.1 ps of hold at FF on the macros' write-data inputs, short of the 18 ps margin that the repair aims at (+13.6 ps in r07); r09's routing stage then extracted +8.4 ps of hold, above the 6 ps that a top needs but with less room than r07's estimate gave, and the sign-off command has not judged it.
 - In the ECO trial two of the four new `clk` flops sit 11 and 13 um from the nearest sink of the leaf that they joined, so their clock wire is longer than any base sink's.
 - The r07 figures come from its third pass in the same clone (r07c), which took the routed database past the repair stage after two passes stopped there; a single pass from a fresh clone of the final commit has not run to the end (r09 is that pass for `f897873`; see the status above).
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
