@@ -10,10 +10,11 @@ BACKEND_DEPS := flow/corners.tcl flow/msp_func.sdc
 # A stage that is stopped must not cost the databases already written:
 # make keeps every database of the flow.
 .PRECIOUS: $(addprefix $(FLOW_BUILD)/,$(addsuffix .odb,2_floorplan 3_pdn 4_scan \
-  5_1_global_place 5_2_place 6_scan 7_cts 8_grt 9_route 9_1_eco 9_2_eco 10_final))
+  5_1_global_place 5_2_place 6_scan 7_cts 7_1_leaf 8_grt 9_route 9_1_eco 9_2_eco 10_final))
 
 $(eval $(call content_stamp,6_scan,flow/scan_stitch.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,7_cts,flow/cts.tcl $(BACKEND_DEPS)))
+$(eval $(call content_stamp,7_1_leaf,flow/leaf_split.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,8_grt,flow/route.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,9_route,flow/route.tcl flow/eco_fix.tcl $(BACKEND_DEPS)))
 $(eval $(call content_stamp,9_2_eco,flow/eco_route.tcl flow/eco_swap.tcl flow/eco_droute.tcl flow/route_retry.sh $(BACKEND_DEPS)))
@@ -29,8 +30,13 @@ $(FLOW_BUILD)/6_scan.odb: $(FLOW_BUILD)/5_2_place.odb $(FLOW_BUILD)/stamps/6_sca
 $(FLOW_BUILD)/7_cts.odb: $(FLOW_BUILD)/6_scan.odb $(FLOW_BUILD)/stamps/7_cts.hash
 	$(call stage,7_cts,cts)
 
+# Late clock leaves get a driver of their own, judged on a global route
+# (leaf_split.tcl), before the global-route stage routes the block again.
+$(FLOW_BUILD)/7_1_leaf.odb: $(FLOW_BUILD)/7_cts.odb $(FLOW_BUILD)/stamps/7_1_leaf.hash
+	$(call stage,7_1_leaf,leaf_split)
+
 $(FLOW_BUILD)/8_grt.odb: export ROUTE_STEP = global
-$(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_cts.odb $(FLOW_BUILD)/stamps/8_grt.hash
+$(FLOW_BUILD)/8_grt.odb: $(FLOW_BUILD)/7_1_leaf.odb $(FLOW_BUILD)/stamps/8_grt.hash
 	$(call stage,8_grt,route)
 
 # Detailed routing writes 9_route.odb and then, after the extraction that

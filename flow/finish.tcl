@@ -22,7 +22,30 @@ if {$step eq "final"} {
   read_db $build/10_final.odb
 }
 set ::clock_tree_built 1
-read_sdc $::env(MSP_ROOT)/flow/msp_func.sdc
+if {$step eq "final"} {
+  read_sdc $::env(MSP_ROOT)/flow/msp_func.sdc
+} else {
+  # The view is written from a copy of the constraints without their
+  # set_driving_cell line. write_timing_model counts an input's driving cell
+  # into every arc that starts at it, the clock port's too, and set_drive 0
+  # does not take it out: on run r17's block the fast view written with the
+  # driving cell had clock-to-output arcs 2.5 ps slower and input hold
+  # constraints 4.2 ps larger than one written without it, and a slower
+  # clock-to-output hides hold misses at the top.
+  set channel [open $::env(MSP_ROOT)/flow/msp_func.sdc]
+  set text [read $channel]
+  close $channel
+  set removed [regsub -all -line {^set_driving_cell .*$} $text {} view_text]
+  if {$removed != 1} {
+    error "finish: expected one set_driving_cell line in msp_func.sdc, found $removed"
+  }
+  set view_sdc $build/views/msp_view_$::env(VIEW_CORNER).sdc
+  set channel [open $view_sdc w]
+  puts -nonewline $channel $view_text
+  close $channel
+  read_sdc $view_sdc
+  file delete $view_sdc
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block   [ord::get_db_block]
@@ -34,8 +57,8 @@ if {$step eq "view"} {
   # Liberty view of one corner
   # ============================================================================
 
-  # The view counts from the clock pin, and an ideal input drive keeps the
-  # driving cell out of every arc.
+  # The view counts from the clock pin, with ideal input drive (the
+  # constraints were read without their driving cell above).
   read_spef -corner $::env(VIEW_CORNER) $build/10_final.spef
   set_drive 0 [all_inputs]
   set_clock_latency -source 0 [all_clocks]

@@ -2,12 +2,12 @@
 # route.tcl: global route with repair, then detailed route
 # ------------------------------------------------------------------------------
 
-# ROUTE_STEP is "global" (7_cts.odb to 8_grt.odb) or "detailed" (8_grt.odb to
+# ROUTE_STEP is "global" (7_1_leaf.odb to 8_grt.odb) or "detailed" (8_grt.odb to
 # 9_route.odb and, after the repair of eco_fix.tcl, 9_1_eco.odb), so that the
 # global route is judged before detailed routing.
 source $::env(MSP_ROOT)/flow/corners.tcl
 set step $::env(ROUTE_STEP)
-set input [dict get {global 7_cts detailed 8_grt} $step]
+set input [dict get {global 7_1_leaf detailed 8_grt} $step]
 read_db $::env(FLOW_BUILD)/$input.odb
 
 set ::clock_tree_built 1
