@@ -1,10 +1,10 @@
 # ------------------------------------------------------------------------------
-# eco_route.tcl: detailed routing of the changed nets
+# eco_route.tcl: detailed routing of the ECO block, every clock wire kept
 # ------------------------------------------------------------------------------
 
 # The patch stage took out the wires of every net whose pins changed and gave
-# those nets new guides. Here the router routes the nets without a wire among
-# the base's wires, and every clock net keeps the base's metal.
+# those nets new guides. Here every clock net keeps the base's metal, and the
+# signal nets are routed again inside their guides.
 #
 # A clock leaf that new flops joined lost its wire in the patch stage, since
 # its pins changed. Its base wire is copied back from the start database, and
@@ -14,34 +14,39 @@
 # pin, the router reads the leaf's via on it as a short between two nets, so
 # the markers between a tap and its own leaf are left out of the count.
 #
-# With wires in the database the router's first pass is incremental: it
-# routes only the nets that have none. On r14's ECO two such passes left
-# markers that no incremental pass can mend, since they lie between the new
-# nets or cells and the base's wires:
-#   [INFO DRT-0199]   Number of violations = 363.
-# So repair passes follow, which rip up the nets beside a marker and route
-# them again in part, signal nets of the base among them (532 on r14's ECO).
-# A pass rips up only nets that have guides, so the clock nets' guides are
-# removed first and no pass can move a clock wire.
-#
-# The upper clock nets carry the clock tree's non-default rule. Its wider
-# spacing, checked on the base's clock wires beside the rails, gave markers
-# that only moving those wires would mend:
+# The router routes only the nets that have guides, so the clock nets'
+# guides are removed and no pass can move a clock wire. The upper clock nets
+# carry the clock tree's non-default rule. Its wider spacing, checked on the
+# base's clock wires beside the rails, gave markers that only moving those
+# wires would mend:
 #   violation type: Metal Spacing
 #     srcs: net:delaynet_27_clk net:VSS
 # 154 of them stood after four repair passes on r14's ECO. The base's wires
 # meet the kit's own spacing there (the full check reads none of them), so
 # the rule is lifted for this route and put back after it.
 #
-# A base net whose wire reaches a pin away from the access points that this
-# session finds stops the router in a pass whose tiles divide the two:
+# Why the signal nets are routed again: routing only the changed nets among
+# the base's signal wires (an incremental pass, then repair passes that rip
+# up the nets at markers, then the nets near markers) served on r14's ECO,
+# with 0 markers after 532 base nets had been ripped up. On r18's base it
+# stood at the same count through 14 passes of each rip-up mode, and again
+# after the wires of the 372 signal nets at the markers had been taken out
+# and routed afresh, twice (trial r18e, runs/r18_leaf_split.rst):
+#   [INFO DRT-0199]   Number of violations = 551.
+# 511 of them were not between a tap and its leaf, mostly M2 shorts beside
+# the new cells of u_stamp_assign. So every signal net's wire is taken out
+# here and the router routes them all inside their guides (44,822 nets with
+# the taps on r18's ECO).
+#
+# A net whose wire reaches a pin away from the access points that this
+# session finds stops the router:
 #   [ERROR DRT-1231] Pin u_resolve.colour_q\[96\]$_DFF_P_/SI does not have access point
-# (a trial on r14's ECO, 33 minutes in, in a repair pass whose tiles lie 5
-# gcells left of the first pass's; an incremental trial stopped on that pin
-# and on u_apb.u_cfg_cdc.held_q\[8\]$_DFFE_PP_/SI). Neither net changed.
-# The named nets' wires are taken out and the route starts again, three
-# times at most. A clock pin named there stops the stage, since a clock wire
-# is never taken out.
+# (r14's ECO trials). With every signal wire out, only a clock wire can still
+# do so, and a clock pin named there stops the stage, since a clock wire is
+# never taken out. A signal pin named there has its net's wire taken out and
+# the route starts again, in five tries at most; markers other than a tap's
+# own that stand after a route do the same for the signal nets that they
+# name.
 
 source $::env(MSP_ROOT)/flow/kit.tcl
 set build   $::env(ECO_LAYOUT)
@@ -176,20 +181,6 @@ puts "eco_route: [llength $leaves] clock leaves back on their base wires, [lleng
 # Detailed route
 # ==============================================================================
 
-# One incremental pass, then repair passes whose tiles move by one gcell each
-# time. A pass reads tile size in gcells, offset, maze iterations, the costs
-# of a violation, a marker and a fixed shape, marker decay, rip-up mode (3
-# for the nets without a wire, 0 for the nets at markers) and whether routes
-# keep to their guides. The passes end at no marker, or after a round of seven
-# that leaves as many markers as the round before.
-set first_pass {7 0 3 8 0 8 0.95 3 1}
-set repair_passes {}
-foreach cost {8 16 32} {
-  foreach offset {0 -1 -2 -3 -4 -5 -6} {
-    lappend repair_passes [list 7 $offset 8 $cost 32 16 0.95 0 0]
-  }
-}
-
 proc unrouted {} {
   global block
   set count 0
@@ -202,36 +193,86 @@ proc unrouted {} {
   return $count
 }
 
+# The signal nets named by the router's markers, less a marker that names
+# only a tap and its own leaf
+proc marker_signal_nets {router_report tap_nets} {
+  global block
+  set own {}
+  foreach item $tap_nets {
+    lassign $item tap leaf
+    dict set own [$tap getName] [$leaf getName]
+  }
+  set channel [open $router_report]
+  set text [read $channel]
+  close $channel
+  set names {}
+  foreach entry [lrange [split [string map {"violation type:" \x01} $text] \x01] 1 end] {
+    set nets {}
+    foreach source [regexp -all -inline {net:\S+} [lindex [regexp -inline -line {srcs:.*$} $entry] 0]] {
+      lappend nets [string range $source 4 end]
+    }
+    set nets [lsort -unique $nets]
+    if {[llength $nets] == 2} {
+      lassign $nets a b
+      if {([dict exists $own $a] && [dict get $own $a] eq $b) || ([dict exists $own $b] && [dict get $own $b] eq $a)} {
+        continue
+      }
+    }
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+        dict set names $name $net
+      }
+    }
+  }
+  return [dict values $names]
+}
+
+# Every signal net's wire out; the clock nets keep theirs
+set all_signal 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr all_signal
+  }
+}
+puts "eco_route: wires of $all_signal signal nets taken out, every clock net keeps its wire"
 set new_nets [unrouted]
 set taken_out {}
+set max_tries 5
 for {set try 1} {1} {incr try} {
   puts "eco_route: try $try, [unrouted] nets to route"
   utl::teeStringBegin
   set stopped [catch {
-    detailed_route -single_step_dr -output_drc $reports/2_route_drc_router.rpt -verbose 1
-    drt::step_dr {*}$first_pass
-    set round_start [detailed_route_num_drvs]
-    set passes 1
-    foreach pass $repair_passes {
-      if {[detailed_route_num_drvs] == 0} break
-      drt::step_dr {*}$pass
-      incr passes
-      if {($passes - 1) % 7 == 0} {
-        if {[detailed_route_num_drvs] >= $round_start} break
-        set round_start [detailed_route_num_drvs]
-      }
-    }
-    drt::step_end
+    detailed_route -output_drc $reports/2_route_drc_router.rpt -droute_end_iter 64 -verbose 1
   } message]
   set log [utl::teeStringEnd]
-  if {!$stopped} break
+  if {!$stopped} {
+    # Markers that stand after the route: the signal nets that they name
+    # lose their wires and the next try routes them again from their guides.
+    # A marker that names only a tap and its own leaf is left, as the count
+    # below leaves it.
+    set marker_nets [marker_signal_nets $reports/2_route_drc_router.rpt $tap_nets]
+    if {![llength $marker_nets] || $try == $max_tries} break
+    foreach net $marker_nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      if {![string match eco_clock_tap_* [$net getName]]} {
+        lappend taken_out [$net getName]
+      }
+    }
+    puts "eco_route: markers stand after try $try, wires of [llength $marker_nets] signal nets at them taken out"
+    continue
+  }
 
   set pins {}
   foreach {line pin} [regexp -all -inline -line \
       {^\[ERROR DRT-1231\] Pin (\S+) does not have access point} $log] {
     lappend pins $pin
   }
-  if {![llength $pins] || $try == 3} {
+  if {![llength $pins] || $try == $max_tries} {
     error "eco_route: the router stopped in try $try: $message"
   }
   foreach pin [lsort -unique $pins] {
@@ -363,8 +404,8 @@ foreach item $tap_nets {
 # The kit has no diode cell, so an antenna violation can only be met by
 # routing, and it stops the stage.
 set antennas [check_antennas -report_file $reports/2_antennas.rpt]
-puts "eco_route: $new_nets nets routed with the taps, [llength $taken_out] base nets taken out\
-  on DRT-1231 ([join $taken_out {, }]), $routed_seconds s"
+puts "eco_route: $new_nets nets routed with the taps, [llength [lsort -unique $taken_out]] base nets taken out\
+  on DRT-1231 or at standing markers ([join [lsort -unique $taken_out] {, }]), $routed_seconds s"
 puts "eco_route: $markers markers ($merged more between taps and their leaves),\
   $leaf_markers on the tapped leaves after the merge, $antennas antenna violations"
 if {$markers || $leaf_markers} {

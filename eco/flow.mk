@@ -65,7 +65,7 @@ $(ECO_LAYOUT)/1_patch.odb: $(ECO_START) $(ECO_LAYOUT)/0_base_netlist.odb \
     $(ECO_LAYOUT)/0_eco_netlist.odb $(ECO_LAYOUT)/stamps/1_patch.hash
 	$(call eco_stage,1_patch,eco_patch)
 
-# Detailed routing of the changed nets among the base's wires. The clock nets
+# Detailed routing of the signal nets inside their guides. The clock nets
 # keep the base's wires, which this stage reads from the start database. The
 # stage routes again after the router stops with DRT-1231, so those lines
 # alone in its log are no failure.

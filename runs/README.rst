@@ -40,6 +40,8 @@ r15   9f55ff5     global route    0         0      +11.3 (est.)   0          -- 
 r16   9f55ff5     global route    0         0      +12.0 (est.)   0          --        10,342    r15_clock_tree.rst
 r17   9f55ff5     sign-off        0         0      +7.0 (FF)      0          0         10,017    r15_clock_tree.rst
 r17e  9f55ff5     ECO sign-off    0         0      +7.2 (FF)      0          0         10,035    r15_clock_tree.rst
+r18a  9f55ff5     global route    0         0      +12.0 (est.)   0          --        9,994     r18_leaf_split.rst
+r18   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         9,994     r18_leaf_split.rst
 ====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).

@@ -44,16 +44,17 @@ reason = "the ECO's twelve new flops join existing clock leaves, and the gates o
 # Goals of the ECO
 # ==============================================================================
 
-# At most 170 cells added, and at most 2% of the start database's 45,221
+# At most 170 cells added, and at most 2% of the start database's 44,994
 # instances (fill and tap cells aside, as the patch stage counts them) moved:
-# the patch report of run r17 on the base with the rebuilt clock tree.
+# the patch report of run r18 on the base with the rebuilt clock tree and
+# its late leaves split.
 [[goal]]
 figure = "cells_added"
 max    = 170
 
 [[goal]]
 figure = "cells_moved"
-max    = 904
+max    = 899
 
 # ==============================================================================
 # Committed hand-off views
