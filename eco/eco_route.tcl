@@ -29,14 +29,16 @@
 # the base's signal wires (an incremental pass, then repair passes that rip
 # up the nets at markers, then the nets near markers) served on r14's ECO,
 # with 0 markers after 532 base nets had been ripped up. On r18's base it
-# stood at the same count through 14 passes of each rip-up mode, and again
-# after the wires of the 372 signal nets at the markers had been taken out
-# and routed afresh, twice (trial r18e, runs/r18_leaf_split.rst):
+# stood at 578 markers through 14 passes that ripped up the nets at markers
+# (511 of them not between a tap and its own leaf, mostly M2 shorts beside
+# the new cells of u_stamp_assign), at 551 through 14 more that ripped up
+# the nets near them, and at 551 again after the wires of the 372 signal
+# nets at the markers had been taken out and routed afresh (trial r18ea,
+# runs/r18_leaf_split.rst):
 #   [INFO DRT-0199]   Number of violations = 551.
-# 511 of them were not between a tap and its leaf, mostly M2 shorts beside
-# the new cells of u_stamp_assign. So every signal net's wire is taken out
-# here and the router routes them all inside their guides (44,822 nets with
-# the taps on r18's ECO).
+# So every signal net's wire is taken out here and the router routes them
+# all inside their guides (44,822 nets with the taps on r18's ECO, trial
+# r18ec: 0 markers in 1,996 s at eight threads).
 #
 # A net whose wire reaches a pin away from the access points that this
 # session finds stops the router:
