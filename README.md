@@ -8,18 +8,14 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 *Placed block of run r17, cells coloured by unit (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_clock_tree.png` shows its clock trees by arrival and `runs/msp_routed.png` the finished block.*
 
-**Status: release 1.0 is commit `0e5a6ef` (run r14): both revisions signed off, and `signoff run --release` passed on both. Release 1.1, with the clock tree rebuilt, is not declared yet.**
+**Status: release 1.0 is commit `0e5a6ef` (run r14): both revisions signed off, and `signoff run --release` passed on both. Release 1.1 is not declared: its release pass (run r19, commit `12e939a`) signed off the base and failed on the ECO revision.**
 Release 1.0 stays buildable from its commit; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
 
-The work toward release 1.1 changed the clock-tree and global-route stages only (`flow/cts.tcl`, `flow/route.tcl`), with the RTL still frozen at `9f55ff5` and the outline, pin order, port budgets, uncertainty, derates and modes unchanged.
-Run r17, `make signoff` in a fresh clone of commit `06d9faf` started from r14's databases up to scan stitching and from r16's clock-tree database, signed off the base revision: SIGNOFF PASS for `msp` with `--record`, and every own check passed, the macro clock check (design review R9) with all 13 macros in the window at both corners.
-The same run built the watermark ECO revision on that finished base and signed it off: SIGNOFF PASS for `msp_eco` with `--record`, every own check passing there too, and `make signoff` ended with `20 passed, 0 failed` (`runs/r15_clock_tree.rst`).
-The figures of this README are r17's unless a row names another run.
+Run r19 (`runs/r19_release_candidate.rst`) is one `make signoff` from a fresh clone of `12e939a` with an empty build folder at `FLOW_THREADS=8 ECO_THREADS=8`, then `signoff run --release` on both levels; `signoff lock` passed at `12e939a` in the working repository (LOCK PASS).
+- Base `msp`: SIGNOFF PASS with `--record`, `--release` PASS (30 passed), `rebuilt` passed (the committed views equal the fresh build's), every own check passed. `clk` skew 38.5 ps at SS (target 50; 93.1 in 1.0, 55.2 in r17), the late leaves now split at global route (`flow/leaf_split.tcl`); R9 13 of 13; 1,564 hold cells (4,972 in 1.0); setup +37.8 ps at SS; hold +6.9 ps at FF; 44,981 placed cells; 6,619.2 um2; 80.05 mW, 6.24 mW clock; IR 0.96%.
+- ECO `msp_eco`: SIGNOFF FAIL (routing, lvs, parasitics, faults). The ECO route of `e0765c9` takes out every signal wire and routes all again with the standard detailed route, which also reworked 43 clock nets' wires (the project's clock-wire check fails, 827 passed, 43 failed) and left the seven leaves that new flops joined open. Routing only the changed nets (`066c437`) stood at 551 markers on this base (trial r18ea, `runs/r18_leaf_split.rst`). So `make signoff` at main fails in the ECO steps, and the ECO revision's clock wires (issue item 5) are open; the last signed-off ECO revision is r17's.
 
-Open before release 1.1 is declared:
-- The `clk` skew among registers is 55.2 ps at SS (target 50 ps, 93.1 ps in 1.0). Eight leaf buffers of one net, in the channel between `u_base1` and `u_base2`, carry the latest 60 registers 35 ps after the mean (`runs/r15_clock_tree.rst`); it stands in `signoff/pending` after one attempt.
-- The ECO revision's clock wires: r17's ECO route took out every wire and routed the whole block again (22,759 nets), clock nets included. Since commit `066c437` the ECO route stage routes the changed nets among the base's wires, keeps every clock net's wire and extends the leaves that new flops join, and `scripts/check_clock_wires.tcl` compares the clock nets' wires between the two databases (it fails on r14's ECO block, 659 of 901 clock nets). Run by hand on r14's patch database it left 0 markers, changed no clock net's wire and rerouted 532 signal nets (hold +8.7 ps at FF); it has not yet run in a full `make signoff`, on r17's base or any other.
-- The release pass: one `make signoff` from a fresh clone of the release commit with an empty build folder, `signoff run --release` on both levels and `signoff lock` at that commit.
+The tables below still give r17's figures where they name r17; r18 and r19 give the base figures above.
 
 ## Targets and results
 
