@@ -44,7 +44,7 @@ r18a  9f55ff5     global route    0         0      +12.0 (est.)   0          -- 
 r18   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         9,994     r18_leaf_split.rst
 r18e  9f55ff5     ECO route       --        --     --             --         --        --        r18_leaf_split.rst
 r19   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         9,994     r19_release_candidate.rst
-r19e  9f55ff5     ECO sign-off    0         0      +6.8 (FF)      0          0         --        r19_release_candidate.rst
+r19e  9f55ff5     ECO sign-off    0         0      +6.8 (FF)      0          --        --        r19_release_candidate.rst
 ====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).

@@ -104,3 +104,6 @@ r18ec  every signal net's wire taken out and all routed    0 markers (27 from th
 
 The route of r18ec is now the ECO's route stage (``eco/eco_route.tcl``, commit ``e0765c9``): the clock nets keep their wires and the signal nets are routed again, because routing the changed nets alone left markers that no pass of the router mended.
 Its database was taken into r18's clone in place of the failed route's, with the stage's content stamp of ``e0765c9`` (the two scripts differ only in comments, one message and unused code), and ``make signoff`` was run there again.
+
+The second ``make signoff`` in r18's clone, with r18ec's route, gave SIGNOFF PASS for ``msp`` (29 passed, ``rebuilt`` now equal) and SIGNOFF FAIL for ``msp_eco`` on ``routing``, ``lvs``, ``parasitics``, ``rebuilt`` (the ECO views committed then were r17's) and ``faults``; the clock-wire check failed on 43 clock nets.
+The standard detailed route of r18ec reworked clock wires although their nets had no guides, and the seven leaves that new flops joined were left open; run r19 (``runs/r19_release_candidate.rst``) met the same.
