@@ -14,8 +14,17 @@
 # pin, the router reads the leaf's via on it as a short between two nets, so
 # the markers between a tap and its own leaf are left out of the count.
 #
-# The router routes only the nets that have guides, so the clock nets'
-# guides are removed and no pass can move a clock wire. The upper clock nets
+# The clock nets' guides are removed, but that alone does not keep their
+# wires: in trial r19 the full signal route reworked the wires of 43 clock
+# nets and cut the 7 tapped leaves open at their tapped sinks (the clock-wire
+# comparison failed on 43 nets), since the router loads a routed wire as its
+# own and rips it up at markers like any other. The router leaves a net alone
+# only when the first path of its wire is of type FIXED: it then reads the
+# wire as fixed metal, routes around it and writes nothing back to it. So
+# each clock wire gets a first path of one point, of type FIXED, that draws
+# no shape, ahead of its own paths; after the route every clock net takes
+# its base wire again, copied from the start database, which the router has
+# not touched, and the leaves then take their taps' wires. The upper clock nets
 # carry the clock tree's non-default rule. Its wider spacing, checked on the
 # base's clock wires beside the rails, gave markers that only moving those
 # wires would mend:
@@ -179,6 +188,50 @@ foreach net [concat $kept $leaves] {
 puts "eco_route: [llength $leaves] clock leaves back on their base wires, [llength $tap_nets] taps;\
   guides of [llength [concat $kept $leaves]] clock nets removed, rule of [dict size $rules] lifted"
 
+# A first path of one point and of type FIXED, ahead of the wire's own paths:
+# the router then keeps the whole net as fixed metal. The point is the
+# wire's first point, on the layer of its first path, so it draws nothing.
+proc fixed_wire {net} {
+  global block
+  set wire [$net getWire]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set layer ""
+  set point ""
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$code == $odb::dbWireDecoder_PATH && $layer eq ""} {
+      set layer [$decoder getLayer]
+    } elseif {$code == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      break
+    } elseif {$code == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+      break
+    }
+  }
+  if {$layer eq "" || $point eq ""} {
+    error "eco_route: the wire of clock net [$net getName] has no first path and point"
+  }
+  set fixed [odb::dbWire_create $block 0]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $fixed
+  $encoder newPath $layer FIXED
+  $encoder addPoint {*}$point
+  $encoder end
+  $fixed append $wire
+  $fixed attach $net
+  set decoder [odb::dbWireDecoder]
+  $decoder begin [$net getWire]
+  $decoder next
+  if {[$decoder getWireType] ne "FIXED"} {
+    error "eco_route: the wire of clock net [$net getName] did not take the FIXED type"
+  }
+}
+foreach net [concat $kept $leaves] {
+  fixed_wire $net
+}
+puts "eco_route: wires of [llength [concat $kept $leaves]] clock nets set FIXED for the router"
+
 # ==============================================================================
 # Detailed route
 # ==============================================================================
@@ -302,6 +355,13 @@ set routed_seconds [expr {[clock seconds] - $started}]
 
 dict for {net rule} $rules {
   $net setNonDefaultRule $rule
+}
+
+# Every clock net takes its base wire again, without the FIXED path.
+foreach net [concat $kept $leaves] {
+  set wire [odb::dbWire_create $block 0]
+  $wire append [[$base_block findNet [$net getName]] getWire]
+  $wire attach $net
 }
 
 set tap_pins {}
