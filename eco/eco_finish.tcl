@@ -5,7 +5,7 @@
 source $::env(MSP_ROOT)/flow/corners.tcl
 set build   $::env(ECO_LAYOUT)
 set reports $build/reports
-read_db $build/2_route.odb
+read_db $build/2_1_route.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(MSP_ROOT)/flow/msp_func.sdc

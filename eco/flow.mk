@@ -39,11 +39,12 @@ $(eval $(call eco_stamp,0_netlist,eco/eco_netlist.tcl eco/eco_lefs.tcl flow/kit.
 $(eval $(call eco_stamp,0_base_timing,eco/eco_base_timing.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,1_patch,eco/eco_patch.tcl eco/eco_procs.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,2_route,eco/eco_route.tcl flow/kit.tcl))
+$(eval $(call eco_stamp,2_1_clock_drc,eco/eco_clock_drc.tcl flow/kit.tcl))
 $(eval $(call eco_stamp,10_final,eco/eco_finish.tcl flow/abstract.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,10_view,flow/finish.tcl $(ECO_DEPS)))
 
 .PRECIOUS: $(addprefix $(ECO_LAYOUT)/,0_base_netlist.odb 0_eco_netlist.odb 1_patch.odb \
-  2_route.odb 10_final.odb)
+  2_route.odb 2_1_route.odb 10_final.odb)
 
 # ==============================================================================
 # Stages
@@ -75,13 +76,18 @@ $(ECO_LAYOUT)/2_route.odb: $(ECO_START) $(ECO_LAYOUT)/1_patch.odb $(ECO_LAYOUT)/
 	  || { tail -5 $(ECO_LAYOUT)/logs/2_route.out; exit 1; }
 	@! grep -E "^\[ERROR|^Error" $(ECO_LAYOUT)/logs/2_route.log | grep -v "^\[ERROR DRT-1231\]"
 
-$(ECO_LAYOUT)/10_final.odb: $(ECO_LAYOUT)/2_route.odb $(ECO_LAYOUT)/0_base_timing.tcl \
+# The rule check beside the clock wires, which the route stage's router reads
+# as fixed metal, and the repair of what it finds (eco_clock_drc.tcl).
+$(ECO_LAYOUT)/2_1_route.odb: $(ECO_START) $(ECO_LAYOUT)/2_route.odb $(ECO_LAYOUT)/stamps/2_1_clock_drc.hash
+	$(call eco_stage,2_1_clock_drc,eco_clock_drc)
+
+$(ECO_LAYOUT)/10_final.odb: $(ECO_LAYOUT)/2_1_route.odb $(ECO_LAYOUT)/0_base_timing.tcl \
     $(ECO_LAYOUT)/stamps/10_final.hash
 	$(call eco_stage,3_finish,eco_finish)
 
 .PHONY: eco-patch eco-route eco-final
 eco-patch: $(ECO_LAYOUT)/1_patch.odb
-eco-route: $(ECO_LAYOUT)/2_route.odb
+eco-route: $(ECO_LAYOUT)/2_1_route.odb
 eco-final: $(ECO_LAYOUT)/10_final.odb
 
 # ==============================================================================
