@@ -78,14 +78,18 @@ R8    With ``rs_ready`` registered at the boundary, the sink      medium    ``rs
       drops ready while beat 5 is on the port. The flop still               enable directly, and reaches its data flops     single cycles, held low for 300 and 97 cycles
       shows high, the block moves to beat 6 and beat 5 is lost.             through the enable of their clock gate.         and toggled
 
-R9    The macros are clocked late. Each macro input needs 50 ps   medium    Macro clock pins arrive at the register tree's  Runs r04 to r06 (three approaches): 12 of 13 in
-      of hold, and every picosecond of lateness adds to the hold            latency or up to 30 ps before it. One hold      r06b; 8 of 13 in r13 (7 of 13 in its ECO
+R9    The macros are clocked late. Each macro input needs 50 ps   medium    Macro clock pins arrive at the register tree's  Runs r04 to r06 (three approaches): 12 of 13
+      of hold, and every picosecond of lateness adds to the hold            latency or up to 30 ps before it. One hold      in r06b; 8 of 13 in r13 (7 of 13 in its ECO
       fix, about 5,600 cells at 50 ps late, in the congested                buffer per macro input, 1,856 cells, is         revision), with the macros hung on a finished
-      channels and for no gain in setup.                                    counted in the estimate and the channels.       tree. Run r17 plans them into the tree's
-                                                                                                                            construction at the window's centre: 13 of 13
-                                                                                                                            pass on the base and on the ECO revision (-1.2
-                                                                                                                            to -27.9 ps); 1,789 hold cells against 4,972 in
-                                                                                                                            r13.
+      channels and for no gain in setup.                                    counted in the estimate and the channels.       tree. Since r17 they are planned into the
+                                                                                                                            tree's construction at the window's centre.
+                                                                                                                            Release 1.1 (run r21): 13 of 13 on the base
+                                                                                                                            (-1.0 to -27.7 ps at SS and FF); 1,564 hold
+                                                                                                                            cells against 4,972 in r13. On the ECO
+                                                                                                                            revision 12 of 13: u_pool2.u_lo.u_ram is 2.4
+                                                                                                                            ps late at FF, where the ECO's clock arrives 6
+                                                                                                                            to 11 ps later than the base's on the same
+                                                                                                                            wires.
 
 R10   The allocator loop budget of 950 ps leaves out the 5%       medium    The budget is about 880 ps, and the             placed timing of the allocator loop at the
       derate and the loaded clock-to-QN of an SDFH flop, about              high-fanout flag and need registers are         slow corner with scan flops, runs r02

@@ -81,8 +81,8 @@ Clock      Functional           Scan shift       Use
 =========  ===================  ===============  ===========================================
 
 The clock insertion delay of each clock is given in the Liberty views.
-On the signed-off base block of run r17 the mean arrival at the registers is 269 ps at SS, 195 ps at TT and 154 ps at FF for ``clk``, and 102 ps, 73 ps and 57 ps for ``pclk``, with a ``clk`` skew of 55.2 ps at SS; the port registers of ``clk`` lie within 22.8 ps of the mean at SS (the budgets allow 55.6 ps).
-Every macro's clock pins arrive between 1.3 and 27.7 ps before that mean at SS and at FF.
+On the signed-off base block of release 1.1 (run r21) the mean arrival at the registers is 269.5 ps at SS and 154.0 ps at FF for ``clk``, and 101.9 ps and 57.0 ps for ``pclk``, with a ``clk`` skew of 38.5 ps at SS and 35.9 ps at FF; the port registers of ``clk`` lie within 21.7 ps of the mean at SS (the budgets allow 55.6 ps).
+Every macro's clock pins arrive between 1.0 and 27.7 ps before that mean at SS and at FF on the base; on the ECO revision 12 of 13 macros lie in that window, and ``u_pool2.u_lo.u_ram`` arrives 2.4 ps after the mean at FF (9.7 ps before it at SS).
 
 Resets
 ------
@@ -165,7 +165,7 @@ No strap lies in a band.
 The block's static IR drop is at most 3% per rail, 21 mV at the 0.7 V of the typical corner, measured from these M7 pins.
 The GPU top's own drop down to the pins comes on top of it and belongs to the top's budget.
 For the drop analysis each 128x64 macro counts 1.5 mW and each 64x64 macro 1.0 mW, 15.5 mW for the 13 macros.
-On the workload of the testbench the base block draws 80.1 mW at TT, 6.3 mW of it in the clock, and its static drop is 0.98% (run r17).
+On the workload of the testbench the base block draws 80.05 mW at TT, 6.24 mW of it in the clock, and its static drop is 0.96% (run r21).
 
 Hand-off views
 ==============
@@ -227,38 +227,38 @@ The block carries no multicycle path and no false path inside a clock.
 Figures of both revisions
 =========================
 
-Both revisions were signed off (SIGNOFF PASS) in run r17, with the rebuilt clock tree; release 1.0 (run r14) has the figures of its own record.
-The ECO revision is built on the base's finished database; its twelve new flops joined existing clock leaves with no new clock buffer, and its detailed route is new for the whole block inside the base's guides, so its figures differ slightly from the base's.
-The table below gives the figures of r17.
+Both revisions were signed off (SIGNOFF PASS) in run r21, the release pass of release 1.1; release 1.0 (run r14) has the figures of its own record.
+The ECO revision is built on the base's finished database; its twelve new flops joined existing clock leaves with no new clock buffer, every clock net keeps the base's wires (the leaves that new flops joined are extended), and its signal nets are routed again inside the base's guides, so its figures differ slightly from the base's.
+The table below gives the figures of r21.
 
-===============================  ============================  ========================
+===============================  ============================  ==============================
 Figure                           ``msp``                       ``msp_eco``
-===============================  ============================  ========================
-Setup slack at SS, func          +35.5 ps                      +35.3 ps
-Hold slack at FF, func, shift    +7.0 ps                       +7.2 ps
-``clk`` mean register arrival    269 ps SS, 154 ps FF          269 ps SS, 154 ps FF
-``pclk`` mean register arrival   102 ps SS, 57 ps FF           103 ps SS
-``clk`` skew at SS               55.2 ps                       57.1 ps
-Port register skew at SS         22.8 ps (limit 55.6)          22.3 ps
-Macro clock pins before the      1.3 to 27.7 ps                1.2 to 27.9 ps
+===============================  ============================  ==============================
+Setup slack at SS, func          +37.8 ps                      +48.8 ps
+Hold slack at FF, func, shift    +6.9 ps                       +6.8 ps
+``clk`` mean register arrival    269.5 ps SS, 154.0 ps FF      280.3 ps SS, 160.0 ps FF
+``pclk`` mean register arrival   101.9 ps SS, 57.0 ps FF       103.1 ps SS, 57.7 ps FF
+``clk`` skew at SS               38.5 ps                       40.2 ps
+Port register skew at SS         21.7 ps (limit 55.6)          23.4 ps
+Macro clock pins against the     -27.7 to -1.0 ps                -27.0 to +2.4 ps (one late)
 mean, SS and FF
-Power on the workload, TT        80.1 mW                       80.1 mW
-Static IR drop                   0.98%                         0.98%
+Power on the workload, TT        80.05 mW                      80.05 mW
+Static IR drop                   0.96%                         0.96%
 Scan chain lengths               8 x 962-963, 163 (``pclk``)   962-965, 171 (``pclk``)
-===============================  ============================  ========================
+===============================  ============================  ==============================
 
-Hold inside a top reads 4 to 6 ps worse than in the block alone; both revisions keep at least +7.0 ps at FF.
+Hold inside a top reads 4 to 6 ps worse than in the block alone; the base keeps +6.9 ps at FF and the ECO revision +6.8 ps.
 
 Building the layout views
 -------------------------
 
 The GDS, the netlist and the SPEF are not committed.
-``make views`` writes them for the base revision (``build/flow/6_final.gds``, ``build/flow/10_final.v``, ``build/flow/10_final.spef``) and ``make eco-views`` for the ECO revision under ``build/eco/layout``; in run r17 they took 86.8 MB, 5.7 MB and 93.7 MB for the base and 87.1 MB, 5.7 MB and 94.2 MB for the ECO revision.
+``make views`` writes them for the base revision (``build/flow/6_final.gds``, ``build/flow/10_final.v``, ``build/flow/10_final.spef``) and ``make eco-views`` for the ECO revision under ``build/eco/layout``; in run r21 they took 86.8 MB, 5.7 MB and 93.4 MB for the base and 84.9 MB, 5.7 MB and 90.2 MB for the ECO revision.
 
 Open items
 ==========
 
 The items below are not delivered.
 
-- The ``clk`` skew among registers is 55.2 ps at SS on the base (57.1 ps on the ECO revision), over the 50 ps that release 1.1 aims at; the timing views include the real clock arrivals.
-- The ECO revision's wires are new for the whole block, clock nets included, though its clock tree's cells and connections are the base's.
+- On the ECO revision one macro, ``u_pool2.u_lo.u_ram``, is clocked 2.4 ps after the register mean at FF, outside design review R9's window; its write-data inputs have that much less hold margin than on the base. The timing views include the real clock arrivals, and the ECO revision's hold at FF is +6.8 ps.
+

@@ -45,10 +45,14 @@ r18   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0  
 r18e  9f55ff5     ECO route       --        --     --             --         --        --        r18_leaf_split.rst
 r19   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         9,994     r19_release_candidate.rst
 r19e  9f55ff5     ECO sign-off    0         0      +6.8 (FF)      0          --        --        r19_release_candidate.rst
+r20   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         9,994     r20_release_candidate.rst
+r20e  9f55ff5     ECO sign-off    0         0      +6.8 (FF)      0          1         --        r20_release_candidate.rst
+r21   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         9,994     r21_release.rst
+r21e  9f55ff5     ECO sign-off    0         0      +6.8 (FF)      0          0         10,012    r21_release.rst
 ====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
-The pictures ``msp_placed.png`` (cells by unit, on the placed database), ``msp_clock_tree.png`` (the clock trees by arrival at SS) and ``msp_routed.png`` are now made by ``make pictures`` (``flow/pictures.mk``) and come from run r17.
+The pictures ``msp_placed.png`` (cells by unit, on the placed database), ``msp_clock_tree.png`` (the clock trees by arrival at SS) and ``msp_routed.png`` are now made by ``make pictures`` (``flow/pictures.mk``) and come from run r21.
 The slack of r03 is at global-route parasitics; r04 is the sign-off command's extracted timing of the same routed database, whose functional setup is met and whose worst hold is on six scan inputs.
 Run r05 rebuilt the block on the frozen outline with the committed scripts; r05a, r05b and r05c are its three sign-off runs (worst setup slack +18.9 ps at SS), as its record explains: r05a was finished from a database that had lost the router's patches, r05b from the right one, and r05c after the GDS stream was corrected.
 ``r05_worst_paths.rst`` holds the worst setup path at SS and the worst hold paths at SS and FF of r05.
@@ -69,6 +73,8 @@ Run r13 is ``make signoff`` from a fresh clone of ``996f444`` (moved to ``26bfcb
 Run r14 is ``make signoff`` from a fresh clone of ``0e5a6ef``, the release 1.0 commit, with no change during the run: SIGNOFF PASS for ``msp`` (r14) and ``msp_eco`` (r14e), with the same figures as r13, and ``signoff run --release`` passed on both (``r14_release.rst``).
 Runs r15a to r15e are trials of the rebuilt clock tree at the clock-tree stage on r14's scanned placement, without timing repair; runs r15 and r16 went on to global route and were stopped there, and r17 is ``make signoff`` from a fresh clone of ``06d9faf`` that started from r14's databases up to scan stitching and r16's clock-tree database (``r14_clock_tree.rst``, ``r15_clock_tree.rst``).
 The slack of r15 and r16 is the global route's estimate after repair.
+Run r19 is ``make signoff`` from a fresh clone of ``12e939a``; its ECO revision (r19e) failed, since its route moved clock wires. Run r20 is a fresh clone of ``9fa3033`` whose ECO route was that of ``25a47c5`` (clock wires fixed for the router); its ECO sign-off (r20e) failed on one routing marker beside a clock wire, which the stage of ``eb3ffae`` mends; the DRC column of r20e counts that marker of the routing check (``r20_release_candidate.rst``).
+Run r21 is ``make signoff`` from a fresh clone of ``eb3ffae``, the release 1.1 commit, with no change during the run: SIGNOFF PASS for ``msp`` (r21) and ``msp_eco`` (r21e), and ``signoff run --release`` passed on both (``r21_release.rst``).
 Row r13e is the ECO revision that the same ``make signoff`` built on r13's finished block and signed off as ``msp_eco`` (``r13_eco.rst``); ``msp_eco_routed.png`` is its finished database.
 
 RTL freeze

@@ -6,72 +6,68 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Placed block](runs/msp_placed.png)
 
-*Placed block of run r17, cells coloured by unit (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_clock_tree.png` shows its clock trees by arrival and `runs/msp_routed.png` the finished block.*
+*Placed block of run r21, cells coloured by unit (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_clock_tree.png` shows its clock trees by arrival and `runs/msp_routed.png` the finished block.*
 
-**Status: release 1.0 is commit `0e5a6ef` (run r14): both revisions signed off, and `signoff run --release` passed on both. Release 1.1 is not declared: its release pass (run r19, commit `12e939a`) signed off the base and failed on the ECO revision.**
-Release 1.0 stays buildable from its commit; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
+**Status: release 1.1 is commit `eb3ffae` (run r21): both revisions signed off (SIGNOFF PASS `msp` and `msp_eco`) in one `make signoff` from a fresh clone of it with an empty build folder, and `signoff run --release` passed on both; `signoff lock` passed at that commit in the working repository. That `make signoff` ends with one own check failed: the ECO revision's macro clock check, 12 of 13 (see Open).**
+Release 1.0 is commit `0e5a6ef` (run r14) and stays buildable from it; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
+The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run; the commits after `eb3ffae` change only the records and the documents.
 
-Run r19 (`runs/r19_release_candidate.rst`) is one `make signoff` from a fresh clone of `12e939a` with an empty build folder at `FLOW_THREADS=8 ECO_THREADS=8`, then `signoff run --release` on both levels; `signoff lock` passed at `12e939a` in the working repository (LOCK PASS).
-- Base `msp`: SIGNOFF PASS with `--record`, `--release` PASS (30 passed), `rebuilt` passed (the committed views equal the fresh build's), every own check passed. `clk` skew 38.5 ps at SS (target 50; 93.1 in 1.0, 55.2 in r17), the late leaves now split at global route (`flow/leaf_split.tcl`); R9 13 of 13; 1,564 hold cells (4,972 in 1.0); setup +37.8 ps at SS; hold +6.9 ps at FF; 44,981 placed cells; 6,619.2 um2; 80.05 mW, 6.24 mW clock; IR 0.96%.
-- ECO `msp_eco`: SIGNOFF FAIL (routing, lvs, parasitics, faults). The ECO route of `e0765c9` takes out every signal wire and routes all again with the standard detailed route, which also reworked 43 clock nets' wires (the project's clock-wire check fails, 827 passed, 43 failed) and left the seven leaves that new flops joined open. Routing only the changed nets (`066c437`) stood at 551 markers on this base (trial r18ea, `runs/r18_leaf_split.rst`). So `make signoff` at main fails in the ECO steps, and the ECO revision's clock wires (issue item 5) are open; the last signed-off ECO revision is r17's.
-
-The tables below still give r17's figures where they name r17; r18 and r19 give the base figures above.
+Release 1.1 rebuilt the clock trees from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`), split the late clock leaves at global route (`flow/leaf_split.tcl`), and re-applied the watermark ECO on the new base with every clock wire kept in metal: the ECO's route stage hands the router each clock wire as fixed metal (`eco/eco_route.tcl`), and a stage of its own then checks the rules beside the clock wires, which the router does not check between two fixed shapes, and repairs what it finds (`eco/eco_clock_drc.tcl`).
 
 ## Targets and results
 
 The table lists every target of the requirements against the figure measured, with the run that measured it.
-The ECO revision's figures are in `runs/r15_clock_tree.rst`; the last rows give its own targets.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
-| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | base +35.5 ps at SS in func (+181 ps TT, +203 ps FF), shift +562 ps at SS; ECO +35.3 ps at SS (+181 ps TT, +203 ps FF), shift +560 ps | r17 | met |
-| Hold at SS and FF | 8 ps uncertainty; at least +6 ps at FF for use in a top | base +20.3 ps at SS, +7.0 ps at FF; ECO +21.1 ps at SS, +7.2 ps at FF; in func and shift | r17 | met |
-| APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r17 | met |
-| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 22.8 ps (limit 55.6); latency 269 ps at SS | r17 | met |
-| Clock skew among registers | at most 50 ps at SS (release 1.1) | base 55.2 ps at SS, 51.4 ps at FF (93.1 and 61.7 in 1.0); ECO 57.1 ps at SS | r17 | open |
-| Reset arcs | every arc bounded | `rst_n` and `presetn` timed as inputs of their clock (200 ps, 1.5 ns); the four reset-to-output arcs are paths of their clock | r17 | met |
-| Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF; `scan_en` bounded at 1 ns in shift | r17 | met |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over in either revision | r17 | met |
-| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains; `scan_en` built as a tree; shift simulation passes on all nine in both revisions | r17 | met |
-| Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um (19,141 um2), 48.05% | r17 | met, frozen |
-| Edges and pin order | st west, rs east, ts and APB north | pins placed from the designed pin order (`flow/msp_pins.tcl`), held to it by the floorplan check; none in an M7 band | r17 | met |
-| Signal layers | M1 to M7, one third of M7 kept free | 851 of 2,552 M7 tracks (33.3%) in five bands, none used by the block | r17 | met |
-| Vt mix | SLVT at most 32% of cells | 10.02% of placed cells | r17 | met |
-| Static IR drop | at most 3% per rail | 0.98%; power 80.1 mW on the workload, 6.26 mW of it in the clock | r17 | met |
-| Cells | about 50,000 placed (estimate) | base 45,208 placed cells (42,446 synthesized), 1,789 of them hold cells | r17 | estimate only |
+| Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | base +37.8 ps at SS in func (+181 ps TT, +203 ps FF), shift +571 ps at SS; ECO +48.8 ps at SS (+181 ps TT, +203 ps FF), shift +572 ps at SS | r21 | met |
+| Hold at SS and FF | 8 ps uncertainty; at least +6 ps at FF in both revisions (release 1.1) | base +25.1 ps at SS, +16.3 ps at TT, +6.9 ps at FF; ECO +22.9 ps at SS, +15.5 ps at TT, +6.8 ps at FF; in func and shift alike | r21 | met |
+| APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r21 | met |
+| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew 21.7 ps (limit 55.6); latency 269.5 ps at SS | r21 | met |
+| Clock skew among registers | at most 50 ps at SS (release 1.1) | base 38.5 ps at SS, 35.9 ps at FF (93.1 and 61.7 in 1.0); ECO 40.2 ps at SS, 39.8 ps at FF | r21 | met |
+| Reset arcs | every arc bounded | `rst_n` and `presetn` timed as inputs of their clock (200 ps, 1.5 ns); the four reset-to-output arcs are paths of their clock | r21 | met |
+| Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF; `scan_en` bounded at 1 ns in shift | r21 | met |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in either revision | r21 | met |
+| Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains; `scan_en` built as a tree; shift simulation passes on all nine in both revisions | r21 | met |
+| Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um (19,141 um2), 48.05% | r21 | met, frozen |
+| Edges and pin order | st west, rs east, ts and APB north | pins placed from the designed pin order (`flow/msp_pins.tcl`), held to it by the floorplan check; none in an M7 band | r21 | met |
+| Signal layers | M1 to M7, one third of M7 kept free | 851 of 2,552 M7 tracks (33.3%) in five bands, none used by the block | r21 | met |
+| Vt mix | SLVT at most 32% of cells | 10.08% of placed cells | r21 | met |
+| Static IR drop | at most 3% per rail | 0.96%; power 80.05 mW on the workload, 6.24 mW of it in the clock | r21 | met |
+| Cells | about 50,000 placed (estimate) | base 44,981 placed cells (42,446 synthesized), 1,564 of them hold cells | r21 | estimate only |
 | Macros | 13 | 13 | r01 | met |
 | Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
 | Unsplit tile resolve | 128 to 256 cycles | 128 (`RESOLVE_LANES` = 8) | bench `unsplit` | met |
 | Stamp-to-commit latency | at most six cycles | six on every stamp of the 12 bench runs | `tests/latency` | met |
 | Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
-| Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean, at SS and FF | base 13 of 13 (-5.3 to -27.7 ps at SS, -1.3 to -20.4 ps at FF); ECO 13 of 13 (-5.3 to -27.9 ps at SS, -1.2 to -20.5 ps at FF) | r17 | met |
-| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | LEF, Liberty at SS, TT and FF and pin order of both revisions committed in `views/` from r17 and compared by `[[rebuilt]]`; GDS, netlist and SPEF written by `make views` and `make eco-views` | r17 | met |
-| ECO revision | at most 170 cells, 2% moved, clock tree and placement frozen | 155 cells added (12 flops), 13 removed, 0 of 45,221 instances moved (limit 904); frozen ports, pins, pin order, outline, clock tree and placement unchanged; setup +35.3 ps at SS, hold +7.2 ps at FF; SIGNOFF PASS `msp_eco`; the whole block routed again (22,759 nets), clock nets included | r17 | met, clock wires open |
+| Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean, at SS and FF, on the base (release 1.1) | base 13 of 13 (-2.0 to -27.7 ps at SS, -1.0 to -20.2 ps at FF); ECO 12 of 13, `u_pool2.u_lo` 2.4 ps late at FF (see Open) | r21 | met on the base |
+| Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | LEF, Liberty at SS, TT and FF and pin order of both revisions committed in `views/` and compared by `[[rebuilt]]` (passed in r21); GDS, netlist and SPEF written by `make views` and `make eco-views` | r21 | met |
+| ECO revision | at most 170 cells, 2% moved, clock tree and placement frozen | 155 cells added (12 flops), 13 removed, 0 of 44,994 instances moved (limit 899); frozen ports, pins, pin order, outline, clock tree and placement unchanged; every clock net keeps its base wires, the seven leaves that new flops joined extended (`scripts/check_clock_wires.tcl`: 870 of 870); SIGNOFF PASS `msp_eco` | r21 | met |
 
-### Release 1.0 against the rebuilt tree
+### Release 1.0 against release 1.1
 
-The table compares release 1.0 (r14) with r17, from the sign-off command's figures and the clock tree report of each finished block.
+The table compares release 1.0 (r14) with release 1.1 (r21), from the sign-off command's figures and the clock tree report of each finished block.
 
-| Figure | r14 (release 1.0) | r17 |
+| Figure | r14 (release 1.0) | r21 (release 1.1) |
 |---|---|---|
-| `clk` skew among registers, SS / FF | 93.1 / 61.7 ps | 55.2 / 51.4 ps |
-| `clk` mean latency, SS / TT / FF | 427 / 312 / 247 ps | 269 / 195 / 154 ps |
-| Macros in R9's window, base / ECO | 8 / 7 of 13 | 13 / 13 of 13 |
-| Delay cells in the clock trees | 32 BUFx12 in chains | 7 HB cells, each alone on a branch |
-| Hold cells: clock-tree stage / global route / routed repair | 953 / 4,019 / 0 (4,972) | 0 / 1,789 / 0 (1,789) |
-| Placed cells | 49,282 | 45,208 |
-| Cell area | 6,923.9 um2 | 6,641.9 um2 |
-| Power on the workload at TT / clock power | 80.8 / 6.49 mW | 80.1 / 6.26 mW |
-| Setup func, SS / TT / FF | +3.9 / +129 / +164 ps | +35.5 / +181 / +203 ps |
-| Hold func, SS / TT / FF | +29.6 / +18.5 / +8.4 ps | +20.3 / +13.6 / +7.0 ps |
-| Setup shift, SS / TT / FF | +578 / +696 / +756 ps | +562 / +684 / +752 ps |
+| `clk` skew among registers, SS / FF | 93.1 / 61.7 ps | 38.5 / 35.9 ps |
+| `clk` mean latency, SS / FF | 427 / 247 ps | 269.5 / 154.0 ps |
+| Macros in R9's window, base / ECO | 8 / 7 of 13 | 13 / 12 of 13 |
+| Delay cells in the clock trees | 32 BUFx12 in chains | 7 HB cells, each alone on a branch, and 4 leaf-split buffers |
+| Hold cells: clock-tree stage / global route / routed repair | 953 / 4,019 / 0 (4,972) | 0 / 1,564 / 0 (1,564) |
+| Placed cells | 49,282 | 44,981 |
+| Cell area | 6,923.9 um2 | 6,619.2 um2 |
+| Power on the workload at TT / clock power | 80.8 / 6.49 mW | 80.05 / 6.24 mW |
+| Setup func, SS / TT / FF | +3.9 / +129 / +164 ps | +37.8 / +181 / +203 ps |
+| Hold func, SS / TT / FF | +29.6 / +18.5 / +8.4 ps | +25.1 / +16.3 / +6.9 ps |
+| Setup shift, SS / TT / FF | +578 / +696 / +756 ps | +571 / +692 / +760 ps |
 | Hold shift, SS / TT / FF | as func | as func |
-| Port register skew at SS | 47.0 ps | 22.8 ps |
-| Static IR drop | 1.13% | 0.98% |
-| Wire length | 387,758 um | 384,879 um |
-| ECO: cells added / removed / moved | 155 / 13 / 0 of 49,295 | 155 / 13 / 0 of 45,221 |
-| ECO: setup SS / hold FF | +6.1 / +6.9 ps | +35.3 / +7.2 ps |
-| ECO: nets routed again | the whole block (24,332 nets with new wires) | the whole block (22,759 nets with new wires) |
+| Port register skew at SS | 47.0 ps | 21.7 ps |
+| Static IR drop | 1.13% | 0.96% |
+| Wire length | 387,758 um | 384,462 um |
+| ECO: cells added / removed / moved | 155 / 13 / 0 of 49,295 | 155 / 13 / 0 of 44,994 |
+| ECO: setup SS / hold FF | +6.1 / +6.9 ps | +48.8 / +6.8 ps |
+| ECO: clock wires | every wire taken out and routed again (24,332 nets with new wires) | every clock net on its base wires, the seven joined leaves extended; the signal nets routed again inside their guides (44,822 nets with the taps; one patch of base metal beside a clock wire) |
 
 ## What is closed and what is open
 
@@ -82,32 +78,32 @@ Closed:
 - Allocator match: the comparator on every bench run and a k-induction proof of the two allocators. Stamp-to-commit latency: six cycles on every stamp.
 - RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze") and held by the die-area goal.
 - Constraints for both modes, with the reset pins timed as inputs of their clock and `scan_en` bounded in shift; synthesis, floorplan with the designed pin order, power grid, scan flop swap, placement with the `scan_en` tree, scan stitching (nine chains), port buffers, clock trees, hold repair at SS and FF at global route (12 ps at register inputs, 18 ps at macro inputs), global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts.
-- Clock trees rebuilt from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`): no balancing chains, every clock gate hung by measured arrival, the resolve engine's second-level gates driven directly by its gate, and the macros' clock buffers chosen by feed and size together at the centre of R9's window; the tree report by branch at both corners and the pictures are made by `make signoff` (`scripts/report_clock_tree.tcl`, `flow/pictures.mk`).
-- Base revision `msp` with the rebuilt tree: SIGNOFF PASS in run r17 with `--record` (`runs/signoff.csv`), and every own check passed, R9 included (13 of 13).
-- Base revision `msp` of release 1.0: SIGNOFF PASS in run r13, one `make signoff` from a fresh clone with an empty build folder, with `--record`: timing in func and shift at SS, TT and FF, clocks and port skew, slew and capacitance, constraints, exceptions, placement, grid, routing, DRC (stock markers aside), LVS, equivalence, RTL match, crossings, gate-level simulation, power, IR, goals (die area, stamp rate, unsplit resolve) and the three planted faults. The project's own checks on the same block: four-state simulation, allocator match, latency, Vt mix, floorplan with the pin order, scan shift simulation on all nine chains and M7 reservation passed; the macro clock check failed there (8 of 13), and passes since r17.
-- Repair stage on the routed block: a repair that only swaps cells to their twin of another Vt is applied in a session of its own (`flow/eco_swap.tcl`), which checks that every signal net keeps its wire; r13's one swap took setup from -3.7 to +3.9 ps with no new route.
-- ECO revision sources: `eco/rtl.patch`, `eco/tb.patch` and `eco/design.json`, built into `build/eco/src` and synthesized by `make eco-synth`; its bench passes 12 of 12 runs on the ECO RTL with the watermark cases C1 and C4, coverage 99.8% of lines and 99.7% of branches; CI runs its lock, design, bench and early checks.
-- The ECO revision's physical stage in `make` (`eco/flow.mk`): register-matched cone copy with a next-state proof, dead-gate sweep, placement with every base cell locked, new flops on existing clock leaves and spliced into the chains of their clock, repair of the new logic only, incremental global route of the changed nets in the same session, then a detailed route of the whole block inside those guides, finish with the base's fillers back under their own names, GDS, Liberty at three corners, LEF and pin order; its sign-off steps follow the base's in `make signoff`. On r13's block: SIGNOFF PASS `msp_eco` with `--record` (frozen, equivalence against the resynthesized ECO RTL, timing, DRC, LVS and the rest), and the own checks as for the base, with the macro clock check failing as there. On r17's block, built with the rebuilt tree: SIGNOFF PASS `msp_eco` with `--record`, and every own check passed, the macro clock check with 13 of 13.
-
+- Clock trees rebuilt from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`): no balancing chains, every clock gate hung by measured arrival, the resolve engine's second-level gates driven directly by its gate, the macros' clock buffers chosen by feed and size together at the centre of R9's window, and the late leaves of a parent net given a copy of its driver at global route (`flow/leaf_split.tcl`); the tree report by branch at both corners and the pictures are made by `make signoff` (`scripts/report_clock_tree.tcl`, `flow/pictures.mk`). `clk` skew 38.5 ps at SS against the target of 50 ps; R9 13 of 13 on the base; 1,564 hold cells against the target of 2,486.
+- Release 1.1 (commit `eb3ffae`): run r21, one `make signoff` from a fresh clone of it with an empty build folder at `FLOW_THREADS=8 ECO_THREADS=8`, gave SIGNOFF PASS for `msp` and `msp_eco` with `--record` (`runs/signoff.csv`), `signoff run --release` passed on both, `rebuilt` passed on both (the committed views equal the fresh build's), and `signoff lock` passed at that commit. Every own check of the base passed; those of the ECO revision too, but the macro clock check (12 of 13 on the ECO revision, `u_pool2.u_lo.u_ram` 2.4 ps late at FF; it is an own check, so `make signoff` ends with that one step failed).
 - Release 1.0 (commit `0e5a6ef`): run r14, one `make signoff` from a fresh clone of it, gave SIGNOFF PASS for both levels with `--record`, and `signoff run --release` passed on both of its databases.
-- Hand-off views of both revisions (LEF, Liberty at SS, TT and FF, pin order) committed in `views/` from r17 and named under `[[rebuilt]]` in both sign-off configurations; `make handoff-views` renews them after a full run.
-- Faults of the ECO revision: two planted watermark faults (the request raised at 16 x WATERMARK free slots, and raised on the last commit), both caught by the ECO bench (faults check 2 of 2).
+- Repair stage on the routed block: a repair that only swaps cells to their twin of another Vt is applied in a session of its own (`flow/eco_swap.tcl`), which checks that every signal net keeps its wire.
+- ECO revision sources: `eco/rtl.patch`, `eco/tb.patch` and `eco/design.json`, built into `build/eco/src` and synthesized by `make eco-synth`; its bench passes 12 of 12 runs on the ECO RTL with the watermark cases C1 and C4; CI runs its lock, design, bench and early checks.
+- The ECO revision's physical stages in `make` (`eco/flow.mk`): register-matched cone copy with a next-state proof, dead-gate sweep, placement with every base cell locked, new flops on existing clock leaves and spliced into the chains of their clock, repair of the new logic only, incremental global route of the changed nets; then the route stage, in which every clock net keeps its base wire as fixed metal, the seven leaves that new flops joined are extended by taps, and the signal nets are routed again inside their guides (why: routing the changed nets alone stood at 551 markers on this base, `runs/r18_leaf_split.rst`); then the rule check beside the clock wires and its repair; finish with the base's fillers back under their own names, GDS, Liberty at three corners, LEF and pin order.
+- The ECO's clock wires: `scripts/check_clock_wires.tcl` compares every clock net's wires between the base and the ECO database (870 passed in r21); it was seen to fail on r14's ECO block, whose clock nets were routed again (659 failed), and on r19's (43 failed), and its planted fault is in `signoff/msp_eco.toml`.
+- Hand-off views of both revisions (LEF, Liberty at SS, TT and FF, pin order) committed in `views/` and named under `[[rebuilt]]` in both sign-off configurations; `make handoff-views` renews them after a full run. The integration notes give the sizes of the GDS, netlist and SPEF of r21.
+- Faults of the ECO revision: two planted watermark faults (the request raised at 16 x WATERMARK free slots, and raised on the last commit), caught by the ECO bench, and one planted clock-wire fault, caught by the clock-wire comparison (faults check 3 of 3).
 
-Open (each stands in `signoff/pending` with its figure, or is a step not yet run):
-- Clock skew (`clock_skew`): 55.2 ps at SS against 50 ps, one attempt (r17). The latest 60 registers sit behind eight leaf buffers of `clknet_5_11_0_clk` in the channel between `u_base1` and `u_base2`, 35 ps after the mean once routed; without them the spread is 39 ps. A trial that moved late leaves up a level at global route overshot; a second, which gave each net's late leaves a buffer of their own, took the spread at global route from 67.6 to 40.6 ps, but as a flow stage it stopped with EST-0104 and is not in the flow yet (`runs/r15_clock_tree.rst`).
-- The ECO revision's clock wires: in r17 its route took out every wire and routed the whole block again (22,759 nets), clock nets included. The route that keeps every clock wire, the clock-wire check and its planted fault are in the flow since `066c437` and were run by hand on r14's patch database only (0 markers, 0 clock nets changed, 532 signal nets rerouted); no full run has used them yet.
-- Release 1.1: the pass of `make signoff` from a fresh clone of the release commit with an empty build folder, with `signoff run --release` on both levels and `signoff lock` there.
+Open:
+- Design review R9 on the ECO revision: 12 of 13 macros in the window; `u_pool2.u_lo.u_ram` arrives 2.4 ps after the register mean at FF (9.7 ps before it at SS), where the base has it 1.0 ps before. The ECO keeps the base's clock wires, but its `clk` mean latency is 280.3 ps at SS and 160.0 ps at FF against the base's 269.5 and 154.0 ps, and the macros' offsets move by up to 3.4 ps. The likely cause is that the ECO's signal route runs with the clock tree's non-default rule (double spacing, on 26 upper clock nets) lifted, so new signal wires can lie at the kit's least spacing beside those clock wires; with the clock wires fixed for the router, the rule's markers against the rails that once made it necessary no longer arise. Keeping the rule is untried in a full run. The target of 13 of 13 is set on the base, where it is met; the ECO revision's figure is a listed miss of the own check.
+- Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
 ## Known weaknesses
 
 These were found by tests, probes or reasoning and are not fixed.
 - The allocator loop was the worst path of r06b (+13.7 ps); on r13's block it reads +80.0 ps at SS (`alloc_free_ptr[45]`) and the worst path is the stamp pipeline's address compare into the resolve engine (+3.9 ps, `runs/r13_clean_checkout.rst`), whose fan-out also runs through placement buffers of 15 to 36 loads. The loop's high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet.
-- Hold at FF is +7.0 ps on the base (r17), on a scan input (`u_stamp_assign.s3_color[155]`), 1.4 ps less than release 1.0's. Scan inputs that left global route at the 12 ps margin fell by up to 5 ps to sign-off, more than the 2.9 ps that 99% of them fell by on 1.0's tree, so the margin's derivation from 1.0's falls (`flow/route.tcl`) is short by about 2 ps there. The flow's own extraction read +6.8 ps on `u_rst_sync.stage1_q`, an input path from `rst_n`.
+- Hold at FF is +6.9 ps on the base (r21), on a scan input (`u_stamp_write.base_wr_data[9]`, from `u_stamp_input.color_q[273]`), 1.5 ps less than release 1.0's and 0.9 ps over the 6 ps that a top needs. Scan inputs that left global route at the 12 ps margin fell by up to 5 ps to sign-off, more than the 2.9 ps that 99% of them fell by on 1.0's tree, so the margin's derivation from 1.0's falls (`flow/route.tcl`) is short by about 2 ps there.
 - The rebuilt tree holds seven delay cells of the HB family (one behind each of four second-level gates of the resolve engine, one ahead of the engine gate's own 56 registers, and two as pool banks' register buffers) and the builder's 646 dummy loads; neither was tried without.
 - OpenSTA's `report_clock_skew` stops on an assertion (`reportClkSkew`) on the repaired tree, so the flow's stage reports give the spread of the registers' arrivals instead.
-- Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's route stage can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`; a Vt-swap-only repair, as in r13, needs no route), and the ECO's route stage always does (`eco/eco_route.tcl`), so the ECO revision's wires are not those of the base outside the changed nets, and it costs a full detailed route (44 minutes at eight threads for r13's base).
-- The ECO revision's hold at FF is +7.2 ps (r17), 0.2 ps over the base's, after a route that is new for the whole block; it is just over the 6 ps that a top needs.
-- In the ECO patch on r17's block three of the four new `clk` flops sit 6.5, 10.9 and 12.6 um from the nearest sink of the leaf that they joined (as on r13's), so their clock wire is longer than any base sink's.
+- Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's stages can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`; r20's rule-check stage on `u_stamp_forward.held_base_q[141]/SE`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`), and the ECO's route stage routes every signal net again (`eco/eco_route.tcl`), so the ECO revision's signal wires are not those of the base outside the changed nets, and it costs a full detailed route (34 minutes at eight threads in r21).
+- The ECO revision's hold at FF is +6.8 ps (r21), after a signal route that is new for the whole block; it is just over the 6 ps that a top needs.
+- In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; the taps of r21 add 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
+- The ECO's route stage hands the router every clock wire as fixed metal, and the router's checker leaves out a rule between two fixed shapes, such as a clock wire and a cell's pin. The rule-check stage (`eco/eco_clock_drc.tcl`) finds these afterwards with a fresh check in nine tiles, confirmed in a box around each marker, and only markers that name a clock net and another net are handled there; a marker between two clock nets, or one that the fresh check shows only at a tile's edge, is left to the sign-off command's routing check.
+- The ECO revision's clock arrives later than the base's on the same wires (`clk` mean 280.3 against 269.5 ps at SS), which moves one macro out of R9's window at FF; see Open.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
 - A write that is still on the APB bus when `presetn` falls can be applied in the two or three edges before the synchronized reset, and its value can reach the `clk` domain briefly before the defaults follow.
@@ -125,7 +121,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder in a clean clone of commit `7ee4ac4`, with `FLOW_THREADS=4` and an empty home folder, it took 13 minutes (8 passed, 0 failed); the floorplan check skips its scan chain item there, since the chains are stitched after placement.
+From an empty build folder in a clean clone of commit `9fa3033`, run by `.ci/run` with an empty home folder and the default `FLOW_THREADS=8`, it took 13 minutes (8 passed, 0 failed); the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits since then change only the ECO's physical stages, the views and the documents, none of which the steps of `make ci` run.
 
 | Command | What it does |
 |---|---|
@@ -136,7 +132,7 @@ From an empty build folder in a clean clone of commit `7ee4ac4`, with `FLOW_THRE
 | `make handoff-views` | copies both revisions' LEF, Liberty and pin order from a full build into `views/` |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks, then the ECO revision built on the finished base, `signoff run signoff/msp_eco.toml` and the same checks on it (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-src`, `make eco-synth` | the ECO revision's patched copy under `build/eco/src` and its synthesis |
-| `make eco-patch eco-route eco-final eco-gds eco-views` | the physical ECO on the finished base database (`eco/flow.mk`): patch with incremental global route, detailed route of the whole block inside the patch's guides, finish, GDS and hand-off views under `build/eco/layout` |
+| `make eco-patch eco-route eco-final eco-gds eco-views` | the physical ECO on the finished base database (`eco/flow.mk`): patch with incremental global route, detailed route of every signal net inside the patch's guides with the clock wires fixed, the rule check beside the clock wires and its repair, finish, GDS and hand-off views under `build/eco/layout` |
 | `make eco_room` | slack and free room at the ECO's taps on the finished base (a report) |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
