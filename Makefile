@@ -130,7 +130,7 @@ $(eval $(call content_stamp,2_floorplan,flow/floorplan.tcl flow/msp_pins.tcl $(S
 $(eval $(call content_stamp,3_pdn,flow/pdn.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,4_scan,flow/scan_swap.tcl $(STAGE_DEPS)))
 $(eval $(call content_stamp,5_1_global_place,flow/global_place.tcl $(STAGE_DEPS)))
-$(eval $(call content_stamp,5_2_place,flow/place.tcl $(STAGE_DEPS)))
+$(eval $(call content_stamp,5_2_place,flow/place.tcl flow/spares.tcl flow/spare_plan.tcl $(STAGE_DEPS)))
 
 $(FLOW_BUILD)/2_floorplan.odb: $(SYNTH_NETLIST) $(FLOW_BUILD)/stamps/2_floorplan.hash
 	$(call stage,2_floorplan,floorplan)

@@ -122,6 +122,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# The spare flops (flow/spares.tcl) are taken off too, and each is hung on
+# the leaf of its nearest register of the same ungated tree once the tree is
+# built. As sinks of the builder, the 49 spare flops (36 of them on clk,
+# spread over a grid) made the clk tree a level deeper (path depth 5 to 6
+# against 4 to 5, trial r22a), which put the free registers 11.7 ps later at
+# SS and left no feed for the resolve engine's gate within 15 ps of them.
+set spare_clock {}
+foreach inst [$block getInsts] {
+  if {![string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set iterm [$inst findITerm CLK]
+  dict set spare_clock $inst [[$iterm getNet] getName]
+  $iterm disconnect
+}
+puts "cts: [dict size $spare_clock] spare flops off the tree until it is built"
+
 # The builder also takes a clock gate's input for a sink with the latency of
 # the tree behind it, and balances the two kinds at the root by chains of
 # BUFx12: in release 1.0 the free registers sat behind 7 of them and the
@@ -155,10 +170,16 @@ if {[llength $top_gates] != 5} {
 # The platform's clock wire estimate (51 ohm/um) is far above M5, where the
 # trunks run (19 ohm/um), and BUFx12 keeps the levels few. Every tree is
 # named, since a gate's output net gets a tree only when listed.
+#
+# The builder's dummy loads are left out. With them (646 in release 1.1 and
+# again on the base with spares), trial r22b read a clk register spread of
+# 40.9 ps at SS after this stage and 44.9 ps at global route after the leaf
+# split; without them, trial r22c read 32.8 and 36.9 ps (FF: 36.7 and 40.9
+# against 35.3 and 39.9 ps), on the same placed block.
 set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -clk_nets [concat clk pclk $gated_nets] -sink_clustering_enable -repair_clock_nets
+  -clk_nets [concat clk pclk $gated_nets] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
 # ==============================================================================
 # Constraints on the built tree
@@ -167,6 +188,60 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
 foreach inst $inner_gates {
   [$inst findITerm CLK] connect $resolve_clock
 }
+
+# Each spare flop joins the clock net of the nearest register whose clock
+# net reaches the spare's clock port through buffers alone (no clock gate):
+# a leaf of the ungated tree of its clock.
+proc ungated_port {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+set leaf_port [dict create]
+set leaf_sinks {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} continue
+  if {![dict exists $leaf_port $net]} {
+    dict set leaf_port $net [ungated_port $net]
+  }
+  set port [dict get $leaf_port $net]
+  if {$port ne ""} {
+    lappend leaf_sinks [list $port $net {*}[$inst getLocation]]
+  }
+}
+dict for {inst clock} $spare_clock {
+  lassign [$inst getLocation] x y
+  set best ""
+  foreach sink $leaf_sinks {
+    lassign $sink port net sx sy
+    if {$port ne $clock} continue
+    set gap [expr {abs($sx - $x) + abs($sy - $y)}]
+    if {$best eq "" || $gap < $best_gap} {
+      set best $net
+      set best_gap $gap
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf of the ungated $clock tree for spare flop [$inst getName]"
+  }
+  [$inst findITerm CLK] connect $best
+}
+puts "cts: [dict size $spare_clock] spare flops on leaves of their ungated trees"
 
 # Port budgets count from the mean register arrival, which exists only now.
 set ::clock_tree_built 1

@@ -19,6 +19,14 @@ repair_tie_fanout TIELOx1_ASAP7_75t_L/L
 repair_tie_fanout TIEHIx1_ASAP7_75t_L/H
 
 # ==============================================================================
+# Spare cells
+# ==============================================================================
+
+# After the tie repair, so that each cluster keeps its own tie cells, and
+# ahead of the scan_en tree, which then reaches the spare flops' SE pins.
+source $::env(MSP_ROOT)/flow/spares.tcl
+
+# ==============================================================================
 # Scan enable tree
 # ==============================================================================
 

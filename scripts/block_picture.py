@@ -202,6 +202,7 @@ UNIT_COLOURS = [
 OTHER_GROUPS = [
     (("buffer", "name"), "#c8c8c8", "buffers"),
     (("logic", "none"),  "#707070", "other logic"),
+    (("spare", "name"),  "#ff00ff", "spare cells"),
 ]
 
 
@@ -285,7 +286,9 @@ def placement_picture(dump_path, png_path, width_px):
                  "the nearest register or macro",
                  "that they feed. Buffers are",
                  "the ones that the flow added.",
-                 "Macros are tinted by unit."):
+                 "Macros are tinted by unit.",
+                 "Spare cells are drawn last,",
+                 "in clusters, with their ties."):
         canvas.text(text_layer, x, y, line)
         y -= canvas.px(LINE_PX)
 

@@ -63,7 +63,10 @@ foreach inst [$block getInsts] {
     }
   }
   if {$physical} continue
-  if {[regexp {^(u_[a-z_]+[0-9]*)\.} $name -> unit]} {
+  if {[string match spare_* $name]} {
+    # Spare cells and their tie cells (flow/spares.tcl)
+    dict set unit_of $inst {spare name}
+  } elseif {[regexp {^(u_[a-z_]+[0-9]*)\.} $name -> unit]} {
     dict set unit_of $inst [list $unit name]
   } elseif {[regexp {^_[0-9]+_$} $name]} {
     lappend logic $inst
