@@ -250,7 +250,9 @@ puts $channel "Physical ECO of $start_database with the netlist $eco_netlist"
 puts $channel ""
 puts $channel [format "%-34s %10s" "Figure" "Value"]
 puts $channel [format "%-34s %10d" "start instances (fill, taps aside)" $start_count]
-puts $channel [format "%-34s %10d" "cells added" [llength $eco_cells]]
+puts $channel [format "%-34s %10d" "cells added" $cells_added]
+puts $channel [format "%-34s %10d" "spares used" $spares_used]
+puts $channel [format "%-34s %10d" "base gates left unloaded" [llength $unloaded_cells]]
 puts $channel [format "%-34s %10d" "cells removed" [llength $removed_cells]]
 puts $channel [format "%-34s %10d" "base cells moved" $moved_count]
 puts $channel [format "%-34s %10d" "moved limit (2%)" [expr {$start_count * 2 / 100}]]

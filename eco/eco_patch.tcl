@@ -28,6 +28,17 @@ global_route -start_incremental
 set summary {}
 source [file join [file dirname [info script]] eco_procs.tcl]
 
+# With ECO_SPARES set, the patch is metal-only: the copied logic is mapped
+# onto the base's spare cells (eco_spares.tcl), a base gate that loses its
+# loads stays in place, and no cell is added, moved or removed.
+set ::spare_mode [expr {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES)}]
+set unloaded {}
+set spare_used {}
+set spare_renamed [dict create]
+if {$::spare_mode} {
+  source [file join [file dirname [info script]] eco_spares.tcl]
+}
+
 # ==============================================================================
 # Start database
 # ==============================================================================
@@ -291,6 +302,20 @@ dict for {inst point} $guess {
 }
 
 # ==============================================================================
+# Spares
+# ==============================================================================
+
+if {$::spare_mode} {
+  map_to_spares
+  lassign [open_endpoints $block $eco_block spares] endpoint_count open
+  if {[dict size $open]} {
+    error "eco_patch: on the spares, endpoints differ: [join [dict keys $open] {, }]"
+  }
+  note "spares: the next state of all $endpoint_count endpoints equals the ECO netlist's\
+    with the copied logic on [llength $spare_used] spares"
+}
+
+# ==============================================================================
 # Clock leaves
 # ==============================================================================
 
@@ -304,10 +329,11 @@ dict for {name inst} $start_registers {
     [concat [lindex [dict get $clock_leaves $net] 1] [list [centre $inst]]]]
 }
 
-# A leaf takes at most four new sinks, to keep its load and skew.
+# A leaf takes at most four new sinks, to keep its load and skew. A spare
+# flop is on its leaf already.
 set leaf_added [dict create]
 set clock_domain [dict create]
-foreach item $new_flops {
+foreach item [expr {$::spare_mode ? {} : $new_flops}] {
   lassign $item inst eco_inst
   set root [clock_root [[$eco_inst findITerm CLK] getNet]]
   if {$root eq ""} {
@@ -353,8 +379,14 @@ foreach line [split [read $chain_report] "\n"] {
     lappend flops $flop
     set net [[$flop findITerm QN] getNet]
   }
-  if {[llength $flops] != $length || [[lindex $flops 0] getName] ne $first
-      || [[lindex $flops end] getName] ne $last} {
+  set first_name [[lindex $flops 0] getName]
+  set last_name [[lindex $flops end] getName]
+  foreach var {first_name last_name} {
+    if {[dict exists $spare_renamed [set $var]]} {
+      set $var [dict get $spare_renamed [set $var]]
+    }
+  }
+  if {[llength $flops] != $length || $first_name ne $first || $last_name ne $last} {
     error "eco_patch: chain $index traces to [llength $flops] flops, not as its report says"
   }
   lappend chains [list $index $clock $flops]
@@ -362,8 +394,9 @@ foreach line [split [read $chain_report] "\n"] {
 close $chain_report
 
 # A new flop goes into the chain of its clock just ahead of the nearest flop
-# on the same leaf, so that the hop sees no skew between branches.
-foreach item $new_flops {
+# on the same leaf, so that the hop sees no skew between branches. A spare
+# flop is in its chain already.
+foreach item [expr {$::spare_mode ? {} : $new_flops}] {
   set inst [lindex $item 0]
   set leaf [[$inst findITerm CLK] getNet]
   set point [dict get $guess $inst]
@@ -425,7 +458,9 @@ foreach inst [$block getInsts] {
   }
 }
 remove_fillers
-legalize $added
+if {!$::spare_mode} {
+  legalize $added
+}
 
 # ==============================================================================
 # Timing of the new logic
@@ -510,15 +545,19 @@ set before_repair [dict create]
 foreach inst [$block getInsts] {
   dict set before_repair $inst [[$inst getMaster] getName]
 }
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports scan_en]
-if {[lindex [eco_slacks] 0] < 5} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100
+# A metal-only patch adds no cell, so it has no repair: its timing is judged
+# after the route.
+if {!$::spare_mode} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design -slew_margin 10 -cap_margin 10
+  set_case_analysis 0 [get_ports scan_en]
+  if {[lindex [eco_slacks] 0] < 5} {
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+  }
 }
 
 set hold_cells 0
-for {set round 0} {$round < 8} {incr round} {
+for {set round 0} {!$::spare_mode && $round < 8} {incr round} {
   set short [short_endpoints 8]
   if {![llength $short]} break
   foreach pin $short {
@@ -637,9 +676,15 @@ foreach line $summary {
 puts $channel ""
 puts $channel [format "%-28s %8s" "Figure" "Value"]
 puts $channel [format "%-28s %8d" "start instances" $start_count]
-puts $channel [format "%-28s %8d" "cells added" [llength $added]]
-puts $channel [format "%-28s %8d" "  of them flops" $flops]
+set cells_added [expr {$::spare_mode ? 0 : [llength $added]}]
+puts $channel [format "%-28s %8d" "cells added" $cells_added]
+if {$::spare_mode} {
+  puts $channel [format "%-28s %8d" "spares used" [llength $spare_used]]
+} else {
+  puts $channel [format "%-28s %8d" "  of them flops" $flops]
+}
 puts $channel [format "%-28s %8d" "cells removed" [llength $removed]]
+puts $channel [format "%-28s %8d" "base gates left unloaded" [llength $unloaded]]
 puts $channel [format "%-28s %8d" "base cells moved" [llength $moved]]
 puts $channel [format "%-28s %8d" "moved limit (2%)" $moved_limit]
 puts $channel [format "%-28s %8d" "changed nets" [llength $rerouted]]
@@ -650,9 +695,24 @@ foreach label {"placed, estimated" "repaired, estimated"} \
   puts $channel [format "%-24s %10.1f %10.1f %10.1f %10.1f" $label {*}$slacks]
 }
 puts $channel ""
-puts $channel "Cells added:"
-foreach inst $added {
-  puts $channel "  [$inst getName] [[$inst getMaster] getName]"
+if {$::spare_mode} {
+  puts $channel "Spares used (spare, master, x, y in um, distance from the cell's first guess in um, cell or register served):"
+  foreach item $spare_used {
+    puts $channel "  [join $item { }]"
+  }
+  puts $channel "Base gates left unloaded, in place as spares:"
+  foreach name $unloaded {
+    puts $channel "  $name"
+  }
+  puts $channel "Spares left (function or clock, cluster, count):"
+  dict for {key count} [spares_left $block] {
+    puts $channel "  $key $count"
+  }
+} else {
+  puts $channel "Cells added:"
+  foreach inst $added {
+    puts $channel "  [$inst getName] [[$inst getMaster] getName]"
+  }
 }
 puts $channel "Cells removed:"
 foreach name $removed {
@@ -670,6 +730,9 @@ puts $channel [list set start_database $::env(ECO_START)]
 puts $channel [list set eco_netlist $::env(ECO_NETLIST_ODB)]
 puts $channel [list set start_count $start_count]
 puts $channel [list set eco_cells [lmap inst $added {$inst getName}]]
+puts $channel [list set cells_added $cells_added]
+puts $channel [list set spares_used [llength $spare_used]]
+puts $channel [list set unloaded_cells $unloaded]
 puts $channel [list set eco_registers [lmap name $changed_registers {[dict get $start_registers $name] getName}]]
 puts $channel [list set removed_cells $removed]
 puts $channel [list set moved_count [llength $moved]]

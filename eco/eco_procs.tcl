@@ -489,6 +489,13 @@ proc leaf_value {key} {
   if {[info exists leaves($key)]} {
     return $leaves($key)
   }
+  # A spare flop of the base (flow/spares.tcl) holds its tied-low D and
+  # feeds only the scan chain. It reads 0 and draws no random pattern, so
+  # that the spares leave every other leaf's patterns as they were.
+  if {[string match reg:spare_* $key]} {
+    set leaves($key) 0
+    return 0
+  }
   set example_key $key
   set polarity 1
   if {[regexp {^reg:(.*)$} $key -> register]} {
@@ -860,6 +867,24 @@ proc sweep {nets} {
         }
       }
       if {$live} continue
+      if {$inst ni $added && $::spare_mode} {
+        # With spares, a base gate that lost its loads stays in place as a
+        # spare: its outputs leave their nets, and its inputs keep theirs.
+        global unloaded
+        lappend unloaded [$inst getName]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            $iterm disconnect
+          }
+        }
+        foreach out $outputs {
+          if {![dict exists $destroyed $out] && ![llength [$out getBTerms]] && ![llength [$out getITerms]]} {
+            dict set destroyed $out 1
+            odb::dbNet_destroy $out
+          }
+        }
+        continue
+      }
       if {$inst in $added} {
         set added [lsearch -all -inline -not -exact $added $inst]
       } else {

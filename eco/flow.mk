@@ -12,8 +12,13 @@ ECO_START        := $(ECO_START)
 ECO_START_SPEF   := $(basename $(ECO_START)).spef
 ECO_START_CHAINS := $(dir $(ECO_START))reports/6_scan_chains.rpt
 ECO_THREADS      ?= $(FLOW_THREADS)
+# 1: the metal-only ECO on the base's spare cells (eco/eco_spares.tcl and
+# eco/eco_route_spare.tcl); 0: the ECO of release 1.1, which adds cells and
+# routes every signal net again (eco/eco_route.tcl).
+ECO_SPARES       ?= 1
+ECO_ROUTE_SCRIPT := $(if $(filter 1,$(ECO_SPARES)),eco_route_spare,eco_route)
 
-ECO_ENV := MSP_ROOT=$(CURDIR) FLOW_THREADS=$(ECO_THREADS) ECO_LAYOUT=$(ECO_LAYOUT) \
+ECO_ENV := MSP_ROOT=$(CURDIR) FLOW_THREADS=$(ECO_THREADS) ECO_LAYOUT=$(ECO_LAYOUT) ECO_SPARES=$(ECO_SPARES) \
            ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
            ECO_START_CHAINS=$(ECO_START_CHAINS) \
            BASE_NETLIST_ODB=$(ECO_LAYOUT)/0_base_netlist.odb \
@@ -30,15 +35,15 @@ endef
 define eco_stamp
 $(ECO_LAYOUT)/stamps/$(1).hash: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(ECO_THREADS)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2); echo '$(ECO_THREADS) $(ECO_SPARES)'; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
 ECO_DEPS := flow/kit.tcl flow/corners.tcl flow/msp_func.sdc
 $(eval $(call eco_stamp,0_netlist,eco/eco_netlist.tcl eco/eco_lefs.tcl flow/kit.tcl))
 $(eval $(call eco_stamp,0_base_timing,eco/eco_base_timing.tcl $(ECO_DEPS)))
-$(eval $(call eco_stamp,1_patch,eco/eco_patch.tcl eco/eco_procs.tcl $(ECO_DEPS)))
-$(eval $(call eco_stamp,2_route,eco/eco_route.tcl flow/kit.tcl))
+$(eval $(call eco_stamp,1_patch,eco/eco_patch.tcl eco/eco_procs.tcl eco/eco_spares.tcl $(ECO_DEPS)))
+$(eval $(call eco_stamp,2_route,eco/$(ECO_ROUTE_SCRIPT).tcl flow/kit.tcl))
 $(eval $(call eco_stamp,2_1_clock_drc,eco/eco_clock_drc.tcl flow/kit.tcl))
 $(eval $(call eco_stamp,10_final,eco/eco_finish.tcl flow/abstract.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,10_view,flow/finish.tcl $(ECO_DEPS)))
@@ -59,20 +64,23 @@ $(ECO_LAYOUT)/0_eco_netlist.odb: $(ECO_SYNTH_NETLIST) $(ECO_LAYOUT)/stamps/0_net
 $(ECO_LAYOUT)/0_base_timing.tcl: $(ECO_START) $(ECO_LAYOUT)/stamps/0_base_timing.hash
 	$(call eco_stage,0_base_timing,eco_base_timing)
 
-# The patch: cone copy, dead-gate sweep, placement of the new cells with every
-# base cell locked, clock leaves, scan splice, repair of the new logic, and
-# the incremental global route of the changed nets.
+# The patch: cone copy and dead-gate sweep; then on spares, the copy mapped
+# onto the base's spare cells, or else placement of the new cells with every
+# base cell locked, clock leaves, scan splice and repair of the new logic;
+# and the incremental global route of the changed nets.
 $(ECO_LAYOUT)/1_patch.odb: $(ECO_START) $(ECO_LAYOUT)/0_base_netlist.odb \
     $(ECO_LAYOUT)/0_eco_netlist.odb $(ECO_LAYOUT)/stamps/1_patch.hash
 	$(call eco_stage,1_patch,eco_patch)
 
-# Detailed routing of the signal nets inside their guides. The clock nets
-# keep the base's wires, which this stage reads from the start database. The
-# stage routes again after the router stops with DRT-1231, so those lines
-# alone in its log are no failure.
+# Detailed routing. On spares (eco_route_spare.tcl) only the nets whose pins
+# changed are routed, and every other wire is held as fixed metal. Otherwise
+# (eco_route.tcl) the signal nets are routed again inside their guides, the
+# clock nets keep the base's wires, which this stage reads from the start
+# database, and the stage routes again after the router stops with
+# DRT-1231, so those lines alone in its log are no failure.
 $(ECO_LAYOUT)/2_route.odb: $(ECO_START) $(ECO_LAYOUT)/1_patch.odb $(ECO_LAYOUT)/stamps/2_route.hash
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
-	$(ECO_ENV) $(OPENROAD) -log $(ECO_LAYOUT)/logs/2_route.log eco/eco_route.tcl > $(ECO_LAYOUT)/logs/2_route.out 2>&1 \
+	$(ECO_ENV) $(OPENROAD) -log $(ECO_LAYOUT)/logs/2_route.log eco/$(ECO_ROUTE_SCRIPT).tcl > $(ECO_LAYOUT)/logs/2_route.out 2>&1 \
 	  || { tail -5 $(ECO_LAYOUT)/logs/2_route.out; exit 1; }
 	@! grep -E "^\[ERROR|^Error" $(ECO_LAYOUT)/logs/2_route.log | grep -v "^\[ERROR DRT-1231\]"
 
@@ -128,6 +136,31 @@ eco-views: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/views/msp_slow.lib \
            $(ECO_LAYOUT)/views/msp_pin_order.csv
 
 # ==============================================================================
+# Pictures
+# ==============================================================================
+
+# The ECO's used spares and changed nets over the placement, and its routed
+# wiring in the window around u_apb and its crossing, where most of them lie.
+ECO_PICTURE_DIR := $(ECO_LAYOUT)/pictures
+
+$(ECO_PICTURE_DIR)/eco_spares.txt: $(ECO_LAYOUT)/10_final.odb scripts/eco_picture_dump.tcl
+	@mkdir -p $(@D)
+	PICTURE_ODB=$(ECO_LAYOUT)/10_final.odb PICTURE_REPORT=$(ECO_LAYOUT)/reports/1_patch.rpt \
+	  PICTURE_NETS=$(ECO_LAYOUT)/1_patch_nets.txt PICTURE_DUMP=$@ \
+	  $(OPENROAD) scripts/eco_picture_dump.tcl > $(ECO_PICTURE_DIR)/eco_spares_dump.log 2>&1 \
+	  || { rm -f $@; tail -5 $(ECO_PICTURE_DIR)/eco_spares_dump.log; exit 1; }
+
+$(ECO_PICTURE_DIR)/msp_eco_spares.png: $(ECO_PICTURE_DIR)/eco_spares.txt scripts/block_picture.py
+	$(PYTHON_EXE) scripts/block_picture.py eco $< $@ $(PICTURE_WIDTH)
+
+$(ECO_PICTURE_DIR)/msp_eco_routed.png: $(ECO_LAYOUT)/10_final.odb scripts/routed_picture.py
+	@mkdir -p $(@D)
+	$(PYTHON_EXE) scripts/routed_picture.py $(ECO_LAYOUT)/10_final.def $@ 1200 118 98 136 116
+
+.PHONY: eco-pictures
+eco-pictures: $(ECO_PICTURE_DIR)/msp_eco_spares.png $(ECO_PICTURE_DIR)/msp_eco_routed.png
+
+# ==============================================================================
 # Sign-off of the ECO revision
 # ==============================================================================
 
@@ -135,7 +168,7 @@ eco-views: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/views/msp_slow.lib \
 # database, netlist and patched sources.
 ECO_SIGNOFF_STEPS := eco-so-signoff eco-so-four-state eco-so-alloc-match eco-so-latency \
   eco-so-vt-mix eco-so-floorplan eco-so-macro-clocks eco-so-scan-sim eco-so-m7 \
-  check_clock_wires
+  check_clock_wires eco-so-pictures
 
 .PHONY: $(ECO_SIGNOFF_STEPS)
 eco-so-signoff:
@@ -176,3 +209,6 @@ eco-so-m7: $(ECO_LAYOUT)/10_final.odb
 check_clock_wires: $(ECO_LAYOUT)/10_final.odb
 	CHECK_BASE_ODB=$(ECO_START) CHECK_ODB=$(ECO_LAYOUT)/10_final.odb \
 	  $(OPENROAD) scripts/check_clock_wires.tcl
+
+# Not a check: the ECO revision's pictures
+eco-so-pictures: eco-pictures

@@ -52,9 +52,9 @@ $(PICTURE_DIR)/msp_clock_tree.png: $(PICTURE_DIR)/clock_tree.txt scripts/block_p
 
 # The finish stage writes 10_final.def beside the database. The picture
 # keeps the width of the one in the README.
-$(PICTURE_DIR)/msp_routed.png: $(FLOW_BUILD)/10_final.odb scripts/layout_picture.py
+$(PICTURE_DIR)/msp_routed.png: $(FLOW_BUILD)/10_final.odb scripts/routed_picture.py
 	@mkdir -p $(@D)
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_BUILD)/10_final.def $@ 900
+	$(PYTHON_EXE) scripts/routed_picture.py $(FLOW_BUILD)/10_final.def $@ $(PICTURE_WIDTH)
 
 # ==============================================================================
 # Clock tree reports

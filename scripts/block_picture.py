@@ -4,7 +4,9 @@
 #
 # Usage: $PYTHON_EXE scripts/block_picture.py placement DUMP PNG [WIDTH_PX]
 #        $PYTHON_EXE scripts/block_picture.py clock DUMP PNG [WIDTH_PX]
-# DUMP is written by scripts/placement_dump.tcl or scripts/clock_tree_dump.tcl.
+#        $PYTHON_EXE scripts/block_picture.py eco DUMP PNG [WIDTH_PX]
+# DUMP is written by scripts/placement_dump.tcl, scripts/clock_tree_dump.tcl
+# or scripts/eco_picture_dump.tcl.
 # The clock picture also prints the arrival range of each kind of node.
 
 import math
@@ -202,7 +204,7 @@ UNIT_COLOURS = [
 OTHER_GROUPS = [
     (("buffer", "name"), "#c8c8c8", "buffers"),
     (("logic", "none"),  "#707070", "other logic"),
-    (("spare", "name"),  "#ff00ff", "spare cells"),
+    (("spare", "name"),  "#ffffff", "spare cells"),
 ]
 
 
@@ -239,7 +241,9 @@ def placement_picture(dump_path, png_path, width_px):
         cell_layer[(unit, "name")] = canvas.layer(rgb(colour))
         cell_layer[(unit, "fed")] = cell_layer[(unit, "name")]
     for group, colour, _ in OTHER_GROUPS:
-        cell_layer[group] = canvas.layer(rgb(colour))
+        # Spare cells are white with a black frame, apart from every unit's colour
+        frame = 0x000000 if group == ("spare", "name") else None
+        cell_layer[group] = canvas.layer(rgb(colour), frame)
     macro_layer = {unit: canvas.layer(mix(rgb(colour), 0.35), 0x000000, width=2)
                    for unit, colour in UNIT_COLOURS}
     tag_layer = canvas.layer(0xFFFFFF, 0x404040)
@@ -287,8 +291,7 @@ def placement_picture(dump_path, png_path, width_px):
                  "that they feed. Buffers are",
                  "the ones that the flow added.",
                  "Macros are tinted by unit.",
-                 "Spare cells are drawn last,",
-                 "in clusters, with their ties."):
+                 "Spare cells: white, framed."):
         canvas.text(text_layer, x, y, line)
         y -= canvas.px(LINE_PX)
 
@@ -296,6 +299,106 @@ def placement_picture(dump_path, png_path, width_px):
                 width_px, height_px)
     print(f"block_picture: {len(cells):,} cells, {len(macros)} macros, wrote {png_path} "
           f"({width_px} x {height_px} px)")
+
+
+# ============================================================================
+# ECO on spares
+# ============================================================================
+
+ECO_KINDS = [
+    ("logic", "#d0d0d0", None,     "base cells"),
+    ("spare", "#ffffff", "#000000", "spare cells left"),
+    ("used",  "#e00000", "#000000", "spares the ECO uses"),
+]
+
+
+def eco_picture(dump_path, png_path, width_px):
+    """The ECO's used spares and changed nets over the placement: a dump of
+    scripts/eco_picture_dump.tcl. A changed net is drawn as lines from its
+    driver's pin to each of its other pins."""
+    database = die = None
+    macros, cells, nets = {}, [], []
+    try:
+        source = open(dump_path)
+    except OSError as error:
+        fail(f"cannot read {dump_path}: {error}")
+    with source:
+        for number, line in enumerate(source, 1):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "database" and len(words) == 2:
+                database = words[1]
+            elif words[0] == "die" and len(words) == 5:
+                die = numbers(words[1:])
+            elif words[0] == "macro" and len(words) == 6:
+                macros[words[1]] = numbers(words[2:])
+            elif words[0] == "cell" and len(words) == 6 and words[1] in dict((k[0], 1) for k in ECO_KINDS):
+                cells.append((words[1], numbers(words[2:])))
+            elif words[0] == "net" and len(words) >= 5 and len(words) % 2 == 1:
+                nets.append(numbers(words[1:]))
+            else:
+                fail(f"{dump_path}:{number}: cannot parse: {line.strip()}")
+    if database is None or die is None or not macros or not cells or not nets:
+        fail(f"{dump_path} lacks the database, the die, the macros, the cells or the nets")
+
+    legend_px = 400.0
+    title_px = 40.0
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+    scale = (width_px - 3 * MARGIN_PX - legend_px) / die_width
+    height_px = round(title_px + die_height * scale + 2 * MARGIN_PX)
+    canvas = Canvas(scale)
+    die_layer = canvas.layer(0xFFFFFF, 0x000000, width=2)
+    macro_layer = canvas.layer(0xB0B0B0, 0x000000, width=2)
+    # Drawn in this order: base cells and spares left, the nets, the used
+    # spares over them, then the labels
+    kind_layer = {}
+    for kind, fill, frame, _ in ECO_KINDS:
+        if kind == "used":
+            net_layer = canvas.layer(0x1F4FFF, width=2)
+        kind_layer[kind] = canvas.layer(rgb(fill), None if frame is None else rgb(frame))
+    tag_layer = canvas.layer(0xFFFFFF, 0x404040)
+    text_layer = canvas.layer(0x000000)
+
+    canvas.box(die_layer, *die)
+    for box in macros.values():
+        canvas.box(macro_layer, *box)
+    counts = {}
+    for kind in ("logic", "spare", "used"):
+        for cell_kind, box in cells:
+            if cell_kind == kind:
+                canvas.box(kind_layer[kind], *box)
+                counts[kind] = counts.get(kind, 0) + 1
+    for points in nets:
+        x0, y0 = points[0], points[1]
+        for index in range(2, len(points), 2):
+            canvas.line(net_layer, x0, y0, points[index], points[index + 1])
+    labels = place_labels(canvas, macros, macro_lines)
+    draw_labels(canvas, labels, macro_lines, text_layer, tag_layer)
+
+    top = die[3] + canvas.px(MARGIN_PX + title_px / 2)
+    canvas.text(text_layer, die[0], top,
+                f"ECO on spares: {database}, {counts.get('used', 0)} spares used, {len(nets)} changed nets")
+    x = die[2] + canvas.px(MARGIN_PX)
+    y = die[3] - canvas.px(LINE_PX / 2)
+    swatch = canvas.px(18)
+    for kind, _, _, text in ECO_KINDS:
+        y -= canvas.px(LINE_PX)
+        canvas.box(kind_layer[kind], x, y - swatch / 2, x + swatch, y + swatch / 2)
+        canvas.text(text_layer, x + swatch + canvas.px(8), y, f"{text:<20}{counts.get(kind, 0):>7,}")
+    y -= canvas.px(LINE_PX)
+    canvas.line(net_layer, x, y, x + swatch, y)
+    canvas.text(text_layer, x + swatch + canvas.px(8), y, f"{'changed nets':<20}{len(nets):>7,}")
+    y -= canvas.px(LINE_PX * 1.5)
+    for line in ("A changed net is drawn from",
+                 "its driver's pin to each of",
+                 "its other pins."):
+        canvas.text(text_layer, x, y, line)
+        y -= canvas.px(LINE_PX)
+    canvas.save(png_path, die[0] - canvas.px(MARGIN_PX), die[1] - canvas.px(MARGIN_PX),
+                width_px, height_px)
+    print(f"block_picture: {counts.get('used', 0)} used spares, {len(nets)} changed nets, "
+          f"wrote {png_path} ({width_px} x {height_px} px)")
 
 
 # ============================================================================
@@ -506,10 +609,12 @@ def clock_picture(dump_path, png_path, width_px):
 # Main
 # ============================================================================
 
-if len(sys.argv) not in (4, 5) or sys.argv[1] not in ("placement", "clock"):
-    fail("usage: block_picture.py placement|clock DUMP PNG [WIDTH_PX]")
+if len(sys.argv) not in (4, 5) or sys.argv[1] not in ("placement", "clock", "eco"):
+    fail("usage: block_picture.py placement|clock|eco DUMP PNG [WIDTH_PX]")
 width = int(sys.argv[4]) if len(sys.argv) > 4 else 1600
 if sys.argv[1] == "placement":
     placement_picture(sys.argv[2], sys.argv[3], width)
+elif sys.argv[1] == "eco":
+    eco_picture(sys.argv[2], sys.argv[3], width)
 else:
     clock_picture(sys.argv[2], sys.argv[3], width)

@@ -1,0 +1,116 @@
+===========================
+Spodumene-MSP Spare Cells
+===========================
+
+.. sectnum::
+
+Purpose
+=======
+
+From release 1.2 the base carries spare cells, so that a later functional change can be made in metal alone, on the base's masks below the first metal.
+The first change to use them is the watermark ECO (the ECO revision ``msp_eco``, *Spodumene-MSP Integration Notes*, "Block"), which release 1.1 built by adding cells.
+This document derives the spare plan, gives its counts and cost, and lists what is left after the watermark ECO.
+
+The plan is data in ``flow/spare_plan.tcl``, written by ``scripts/spare_plan.py`` from ``flow/spare_patch_cells.txt``.
+That list holds every cell that the watermark patch of release 1.1 added (run r21), with its master and placed centre, as ``scripts/spare_patch_cells.tcl`` read them from r21's ECO database and patch report.
+``flow/spares.tcl`` places the plan in the base's placement stage.
+
+What the watermark ECO needs
+============================
+
+The patch of r21 added 155 cells: 143 gates and 12 scan flops (``SDFHx1``).
+By function (a gate in SLVT counts under its function, since an LVT spare of the same function serves it):
+
+=========  =====  =========  =====  =========  =====
+Function   Cells  Function   Cells  Function   Cells
+=========  =====  =========  =====  =========  =====
+INVx1      23     AO21x1     12     OA21x2     9
+OR3x1      15     FAx1       14     AND2x2     8
+NAND2x1    8      NOR2x1     7      MAJx2      7
+AOI21x1    6      OA211x2    6      OR2x2      5
+AND4x1     4      OA22x2     4      OA222x2    4
+XNOR2x2    4      AND3x1     2      AND5x1     1
+AO221x1    1      OAI22x1    1      XOR2x2     1
+TIEHIx1    1
+=========  =====  =========  =====  =========  =====
+
+The flops are counted by clock and gating branch: eight on ``pclk`` (``u_apb.watermark_q[3:0]`` and ``u_apb.u_cfg_cdc.held_q[36:33]``) and four on the ungated ``clk`` tree (``u_apb.u_cfg_cdc.cfg_q[36:33]``), in ``u_apb`` and its crossing, where ``clk`` sinks are sparse.
+None is behind a clock gate.
+
+Where it lands: the free-slot count and the flush request sit beside ``u_stamp_assign``, ``u_alloc`` and ``u_tile_ctrl`` (x 70 to 110 um, y 45 to 100 um), and the register, its read-back and the crossing beside ``u_apb`` (x 105 to 135 um, y 75 to 116 um).
+
+Derivation
+==========
+
+ECO clusters
+------------
+
+The 155 placed cells are grouped by k-means into twelve groups (the first centres spread over the cells in order of x + y; rounds until no cell changes group, so the plan is the same on every run).
+Each group becomes a cluster at its centre with, of each function that its cells use, the next whole number at or above 1.5 times their count, and of each clock the same for its flops.
+So every function and clock that the watermark needs is there at least 1.5 times, within the group's reach of where r21 placed its logic.
+The reach is the distance from the centre to the group's farthest cell: 1.2 to 4.7 um for the groups in ``u_apb`` and beside the free-slot adder, and 9.3 to 14.3 um for the four sparse groups (``e0``, ``e1``, ``e3``, ``e4``).
+
+=======  ==========  =====  ======  ======  ==========================================================  ==============
+Cluster  Centre      Reach  Patch   Spares  Gates                                                       Flops
+         (um)        (um)   cells
+=======  ==========  =====  ======  ======  ==========================================================  ==============
+e0       82.0, 54.6  13.1   16      27      AND3x1 2, AND4x1 2, AND5x1 2, AO21x1 2, FAx1 5, INVx1 14
+e1       88.9, 61.7  13.9   16      26      AND2x2 2, FAx1 11, INVx1 9, MAJx2 2, TIEHIx1 2
+e2       96.8, 69.6  4.7    21      35      AO21x1 2, FAx1 6, INVx1 2, MAJx2 8, NOR2x1 6, OA211x2 2,
+                                            OA21x2 2, XNOR2x2 5, XOR2x2 2
+e3       103.3, 77.0 9.3    10      17      AO21x1 3, AO221x1 2, MAJx2 2, OA21x2 2, OAI22x1 2, OR3x1 3   ``clk`` 3
+e4       84.4, 93.6  14.3   6       11      AND2x2 3, AND4x1 2, AO21x1 2, NOR2x1 2, OA21x2 2
+e5       121.3, 92.8 11.4   9       14      AND2x2 6, AOI21x1 5                                         ``clk`` 3
+e6       130.5,103.5 7.3    14      22      AOI21x1 2, NAND2x1 6, OA21x2 6, XNOR2x2 2                   ``pclk`` 6
+e7       123.7,114.3 1.5    12      19      INVx1 3, NAND2x1 5, OR2x2 5, OR3x1 6
+e8       126.0,112.5 1.5    11      19      AOI21x1 2, INVx1 2, OA211x2 2, OA21x2 2, OA222x2 3,         ``pclk`` 2
+                                            OA22x2 6
+e9       125.2,114.2 1.2    15      24      AND3x1 2, AND4x1 3, AO21x1 3, OA222x2 2, OR2x2 2, OR3x1 12
+e10      129.3,110.7 2.8    8       13      INVx1 6, OR2x2 2                                            ``pclk`` 5
+e11      127.9,113.8 1.6    17      29      AND2x2 2, AO21x1 8, AOI21x1 2, NAND2x1 2, NOR2x1 3,
+                                            OA211x2 6, OA21x2 2, OA222x2 2, OR3x1 2
+=======  ==========  =====  ======  ======  ==========================================================  ==============
+
+In all, the ECO clusters hold 256 spares for the 155 cells: 237 gates, 13 ``pclk`` flops against the 8 needed, and 6 ungated ``clk`` flops against the 4 needed.
+
+Grid clusters
+-------------
+
+A change not yet known can land anywhere, so a 5 x 4 grid over the core (32.2 x 28.8 um cells) carries the general mix: three inverters, one each of NAND2, NOR2, AND2, OR2, AOI21, OAI21, AO21, OA21, AOI22, an AO22 (with an inverter on the select, the mux function; the kit has no mux cell), XOR2, XNOR2, a full adder (FAx1) and a half adder (HAxp5, the kit's only half adder), a constant one (TIEHIx1), a strong buffer (BUFx12f), and two scan flops of the block's type on the ungated ``clk`` tree.
+That is 21 cells a cluster.
+A grid point inside a macro, with 3 um around it, moves out of it vertically, and is dropped where that brings it within 15 um of another grid point: the five points over the macro rows leave 15 grid clusters.
+
+Ties, scan and clocks
+---------------------
+
+Every gate input of a cluster is tied low through a ``TIELOx1`` of its cluster, one for every twelve cells, and gate outputs are left open.
+A spare flop has its ``D`` tied low in the same way, its ``SE`` on ``scan_en`` before the ``scan_en`` tree is built, its ``CLK`` on the clock port's net of its clock before the clock trees are built, so that it hangs on a leaf of the tree that it is counted for, and is stitched into a chain of its clock with the other flops.
+An ECO that uses a spare flop therefore touches neither the clock trees, nor the ``scan_en`` tree, nor the chains.
+Gates, tie cells and tie nets are ``dont_touch``, so that no repair of the flow sizes, buffers or removes them; flops are not, since a ``dont_touch`` flop stops the clock-tree builder.
+
+The spares go in after global placement, in the placement stage after its tie repair and ahead of the ``scan_en`` tree, electrical repair and legalization: each cluster starts as a compact block around its centre, every cell one cell width from the next, and the legalization packs them among the logic.
+Global placement is thus the same as release 1.1's.
+
+Cost
+====
+
+================================  ===========================================
+Item                              Figure
+================================  ===========================================
+Spare cells                       571 (256 in ECO clusters, 315 in grid
+                                  clusters), of them 49 scan flops
+Tie cells                         57 ``TIELOx1``
+All, against the limit            628, 1.4% of the base's placed cells; the
+                                  limit is 3%
+Area                              77.5 um\ :sup:`2` (cell outlines, from the
+                                  placed database of run r22)
+================================  ===========================================
+
+Leakage and the figures of the base with spares against release 1.1 are in the README's before-and-after table.
+
+How the watermark ECO uses them
+===============================
+
+The ECO's patch stage, with ``ECO_SPARES`` set (the default), copies the changed registers' next-state logic from the ECO netlist as before, and then hands each copied gate's connections to the nearest free spare of its function and deletes the copy; each new register's ``D`` and loads go to the nearest free spare flop of its clock, which then takes the register's name from the ECO netlist.
+A base gate whose loads the change takes stays in place with its output open, as a spare for a later change.
+The patch report (``reports/1_patch.rpt`` of the ECO layout) lists each spare used with its master, place, distance from the copied cell's first placement guess and the cell or register that it serves, the base gates left unloaded, and the spares left by function and cluster.
