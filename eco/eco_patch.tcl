@@ -55,6 +55,17 @@ note "start database: $start_count instances (fill and taps aside), 2% = $moved_
 
 set pins_before [net_pins $block]
 
+# Signal nets of the start database with two pins or more (clock nets
+# aside): the base of the bound on the nets whose wires an ECO may change
+set start_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND CLOCK}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    incr start_nets
+  }
+}
+note "start database: $start_nets signal nets of two pins or more, 1% = [expr {$start_nets / 100}]"
+
 # ==============================================================================
 # Patterns
 # ==============================================================================
@@ -688,6 +699,8 @@ puts $channel [format "%-28s %8d" "base gates left unloaded" [llength $unloaded]
 puts $channel [format "%-28s %8d" "base cells moved" [llength $moved]]
 puts $channel [format "%-28s %8d" "moved limit (2%)" $moved_limit]
 puts $channel [format "%-28s %8d" "changed nets" [llength $rerouted]]
+puts $channel [format "%-28s %8d" "start signal nets" $start_nets]
+puts $channel [format "%-28s %8d" "  1% of them" [expr {$start_nets / 100}]]
 puts $channel ""
 puts $channel [format "%-24s %10s %10s %10s %10s" "Timing (ps)" "SS setup" "SS hold" "FF setup" "FF hold"]
 foreach label {"placed, estimated" "repaired, estimated"} \

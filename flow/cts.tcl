@@ -171,15 +171,19 @@ if {[llength $top_gates] != 5} {
 # trunks run (19 ohm/um), and BUFx12 keeps the levels few. Every tree is
 # named, since a gate's output net gets a tree only when listed.
 #
-# The builder's dummy loads are left out. With them (646 in release 1.1 and
-# again on the base with spares), trial r22b read a clk register spread of
-# 40.9 ps at SS after this stage and 44.9 ps at global route after the leaf
-# split; without them, trial r22c read 32.8 and 36.9 ps (FF: 36.7 and 40.9
-# against 35.3 and 39.9 ps), on the same placed block.
+# The builder's dummy loads stay. Without them the clk register spread was
+# smaller (trial r22c: 32.8 ps at SS after this stage and 36.9 ps at global
+# route after the leaf split, against 40.9 and 44.9 ps with them in trial
+# r22b, on the same placed block), so the skew target does not need them;
+# but the pool banks' trees then came earlier against the free registers,
+# and the macro feed search below left four macros out of design review
+# R9's window (u_pool2.u_hi.u_ram at -50.8 ps, u_pool0.u_lo.u_ram at -42.2
+# ps and u_pool2.u_lo.u_ram at -32.0 ps at SS after this stage, and 9 of 13
+# on the routed block of r22c), where with them all 13 were inside it.
 set_wire_rc -clock -layer M5
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -clk_nets [concat clk pclk $gated_nets] -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -clk_nets [concat clk pclk $gated_nets] -sink_clustering_enable -repair_clock_nets
 
 # ==============================================================================
 # Constraints on the built tree

@@ -21,40 +21,46 @@ gds   = "build/eco/layout/6_final.gds"
 # Frozen base
 # ==============================================================================
 
-# The ECO starts from the base's finished database. Ports, pins, pin order,
-# outline, clock tree and placement stay as they are; the exceptions are
-# the ECO's twelve new flops, which join existing clock leaves (a new sink
-# counts as a clock-tree change), and the gates of the changed registers'
-# old next-state logic that lost every load and were removed (a removed
-# cell counts as a placement change). Their names come from the base's
-# synthesized netlist, which the RTL freeze holds.
+# The ECO starts from the base's finished database and is metal-only: its
+# logic is mapped onto the base's spare cells (eco/eco_spares.tcl), and only
+# the nets whose pins changed are routed (eco/eco_route_spare.tcl). Ports,
+# pins, pin order, outline, clock tree and placement stay as they are, and so
+# do the base's layers: the same cells in the same places, fill included.
+# The exceptions are the twelve spare flops that take the ECO's registers:
+# each keeps its master, place, clock leaf and chain, and takes its
+# register's name from the ECO netlist, so that the equivalence and
+# crossings checks find the registers and the crossing's listed scheme.
 [frozen]
 start  = "build/flow/10_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
 except = ["u_apb.watermark_q*",
           "u_apb.u_cfg_cdc.held_q[33*", "u_apb.u_cfg_cdc.held_q[34*",
           "u_apb.u_cfg_cdc.held_q[35*", "u_apb.u_cfg_cdc.held_q[36*",
           "u_apb.u_cfg_cdc.cfg_q[33*", "u_apb.u_cfg_cdc.cfg_q[34*",
           "u_apb.u_cfg_cdc.cfg_q[35*", "u_apb.u_cfg_cdc.cfg_q[36*",
-          "_53993_", "_53994_", "_53995_", "_53996_", "_53997_", "_53998_", "_53999_",
-          "_54000_", "_54001_", "_54002_", "_54003_", "_54004_", "_71745_"]
-reason = "the ECO's twelve new flops join existing clock leaves, and the gates of the changed registers' old next-state logic that lost every load are removed"
+          "spare_*_clk_*", "spare_*_pclk_*"]
+reason = "twelve spare flops of the base take the ECO's twelve new registers in place, on their own clock leaves and chains, under the registers' names"
 
 # ==============================================================================
 # Goals of the ECO
 # ==============================================================================
 
-# At most 170 cells added, and at most 2% of the start database's 44,994
-# instances (fill and tap cells aside, as the patch stage counts them) moved:
-# the patch report of run r18 on the base with the rebuilt clock tree and
-# its late leaves split.
+# A metal-only change: no cell added or moved (counted by the sign-off
+# command against the start database).
 [[goal]]
 figure = "cells_added"
-max    = 170
+max    = 0
 
 [[goal]]
 figure = "cells_moved"
-max    = 899
+max    = 0
+
+# The nets whose wires change: at most the nets whose pins the patch changed
+# plus 1% of the start database's signal nets, both from the patch report
+# of the release candidate's base (eco/eco_patch.tcl).
+[[goal]]
+figure = "nets_rerouted"
+max    = 0
 
 # ==============================================================================
 # Committed hand-off views
