@@ -61,10 +61,10 @@ proc write_swaps {twins} {
 # Hold under 5.5 ps counts as a miss. The block is meant to close with 6 ps
 # at FF for use inside a top, but the only repair of a short hold here is a
 # new buffer and a route of the whole block in a new session
-# (eco_droute.tcl), and on the base with spares (run r22) that route took
-# the routed block's +5.9 ps to -1.9 ps at FF in the sign-off command and
-# left eight clock pins at 83 ps of slew at TT. A block between 5.5 and 6 ps
-# therefore goes on unrepaired, and its figure is listed against the 6 ps.
+# (eco_droute.tcl). On the base with spares (run r22, +5.9 ps at FF in this
+# stage's extraction) the sign-off command read -1.9 ps at FF after that
+# repair and -0.8 ps without it. A block between 5.5 and 6 ps therefore goes
+# on unrepaired, and its figure is listed against the 6 ps.
 set hold_floor 5.5
 lassign [misses] setup hold slew
 puts [format "eco_route: extracted setup %.1f ps, hold %.1f ps, %d slew misses" $setup $hold $slew]

@@ -55,12 +55,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The nets whose wires change: at most the nets whose pins the patch changed
-# plus 1% of the start database's signal nets, both from the patch report
-# of the release candidate's base (eco/eco_patch.tcl).
+# The nets whose wires change: at most the 312 nets whose pins the patch
+# changed plus 447, 1% of the start database's 44,730 signal nets, both from
+# the patch report of run r22 on the base with spares (eco/eco_patch.tcl).
 [[goal]]
 figure = "nets_rerouted"
-max    = 0
+max    = 759
 
 # ==============================================================================
 # Committed hand-off views
