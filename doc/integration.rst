@@ -260,5 +260,7 @@ Open items
 
 The items below are not delivered.
 
+- Release 1.2, with spare cells in the base (*Spodumene-MSP Spare Cells*) and the watermark ECO in metal only, is not delivered: its candidate run r22 fails sign-off on the base (hold at FF and one clock leaf's slew) and its metal-only ECO route has not yet ended without markers. Release 1.1's views, figures and notes above stay the hand-off; a block built from the current main branch carries the spares and differs from them.
+
 - On the ECO revision one macro, ``u_pool2.u_lo.u_ram``, is clocked 2.4 ps after the register mean at FF, outside design review R9's window; its write-data inputs have that much less hold margin than on the base. The timing views include the real clock arrivals, and the ECO revision's hold at FF is +6.8 ps.
 

@@ -50,26 +50,28 @@ Each group becomes a cluster at its centre with, of each function that its cells
 So every function and clock that the watermark needs is there at least 1.5 times, within the group's reach of where r21 placed its logic.
 The reach is the distance from the centre to the group's farthest cell: 1.2 to 4.7 um for the groups in ``u_apb`` and beside the free-slot adder, and 9.3 to 14.3 um for the four sparse groups (``e0``, ``e1``, ``e3``, ``e4``).
 
-=======  ==========  =====  ======  ======  ==========================================================  ==============
-Cluster  Centre      Reach  Patch   Spares  Gates                                                       Flops
-         (um)        (um)   cells
-=======  ==========  =====  ======  ======  ==========================================================  ==============
-e0       82.0, 54.6  13.1   16      27      AND3x1 2, AND4x1 2, AND5x1 2, AO21x1 2, FAx1 5, INVx1 14
-e1       88.9, 61.7  13.9   16      26      AND2x2 2, FAx1 11, INVx1 9, MAJx2 2, TIEHIx1 2
-e2       96.8, 69.6  4.7    21      35      AO21x1 2, FAx1 6, INVx1 2, MAJx2 8, NOR2x1 6, OA211x2 2,
-                                            OA21x2 2, XNOR2x2 5, XOR2x2 2
-e3       103.3, 77.0 9.3    10      17      AO21x1 3, AO221x1 2, MAJx2 2, OA21x2 2, OAI22x1 2, OR3x1 3   ``clk`` 3
-e4       84.4, 93.6  14.3   6       11      AND2x2 3, AND4x1 2, AO21x1 2, NOR2x1 2, OA21x2 2
-e5       121.3, 92.8 11.4   9       14      AND2x2 6, AOI21x1 5                                         ``clk`` 3
-e6       130.5,103.5 7.3    14      22      AOI21x1 2, NAND2x1 6, OA21x2 6, XNOR2x2 2                   ``pclk`` 6
-e7       123.7,114.3 1.5    12      19      INVx1 3, NAND2x1 5, OR2x2 5, OR3x1 6
-e8       126.0,112.5 1.5    11      19      AOI21x1 2, INVx1 2, OA211x2 2, OA21x2 2, OA222x2 3,         ``pclk`` 2
-                                            OA22x2 6
-e9       125.2,114.2 1.2    15      24      AND3x1 2, AND4x1 3, AO21x1 3, OA222x2 2, OR2x2 2, OR3x1 12
-e10      129.3,110.7 2.8    8       13      INVx1 6, OR2x2 2                                            ``pclk`` 5
-e11      127.9,113.8 1.6    17      29      AND2x2 2, AO21x1 8, AOI21x1 2, NAND2x1 2, NOR2x1 3,
-                                            OA211x2 6, OA21x2 2, OA222x2 2, OR3x1 2
-=======  ==========  =====  ======  ======  ==========================================================  ==============
+=======  ============  =====  ======  ======  ==========================================================  ==============
+Cluster  Centre        Reach  Patch   Spares  Gates                                                       Flops
+         (um)          (um)   cells
+=======  ============  =====  ======  ======  ==========================================================  ==============
+e0       82.0, 54.6    13.1   16      27      AND3x1 2, AND4x1 2, AND5x1 2, AO21x1 2, FAx1 5, INVx1 14
+e1       88.9, 61.7    13.9   16      26      AND2x2 2, FAx1 11, INVx1 9, MAJx2 2, TIEHIx1 2
+e2       96.8, 69.6    4.7    21      35      AO21x1 2, FAx1 6, INVx1 2, MAJx2 8, NOR2x1 6, OA211x2 2,
+                                              OA21x2 2, XNOR2x2 5, XOR2x2 2
+e3       103.3, 77.0   9.3    10      17      AO21x1 3, AO221x1 2, MAJx2 2, OA21x2 2, OAI22x1 2,          ``clk`` 3
+                                              OR3x1 3
+e4       84.4, 93.6    14.3   6       11      AND2x2 3, AND4x1 2, AO21x1 2, NOR2x1 2, OA21x2 2
+e5       121.3, 92.8   11.4   9       14      AND2x2 6, AOI21x1 5                                         ``clk`` 3
+e6       130.5, 103.5  7.3    14      22      AOI21x1 2, NAND2x1 6, OA21x2 6, XNOR2x2 2                   ``pclk`` 6
+e7       123.7, 114.3  1.5    12      19      INVx1 3, NAND2x1 5, OR2x2 5, OR3x1 6
+e8       126.0, 112.5  1.5    11      19      AOI21x1 2, INVx1 2, OA211x2 2, OA21x2 2, OA222x2 3,         ``pclk`` 2
+                                              OA22x2 6
+e9       125.2, 114.2  1.2    15      24      AND3x1 2, AND4x1 3, AO21x1 3, OA222x2 2, OR2x2 2,
+                                              OR3x1 12
+e10      129.3, 110.7  2.8    8       13      INVx1 6, OR2x2 2                                            ``pclk`` 5
+e11      127.9, 113.8  1.6    17      29      AND2x2 2, AO21x1 8, AOI21x1 2, NAND2x1 2, NOR2x1 3,
+                                              OA211x2 6, OA21x2 2, OA222x2 2, OR3x1 2
+=======  ============  =====  ======  ======  ==========================================================  ==============
 
 In all, the ECO clusters hold 256 spares for the 155 cells: 237 gates, 13 ``pclk`` flops against the 8 needed, and 6 ungated ``clk`` flops against the 4 needed.
 
@@ -106,7 +108,8 @@ Area                              77.5 um\ :sup:`2` (cell outlines, from the
                                   placed database of run r22)
 ================================  ===========================================
 
-Leakage and the figures of the base with spares against release 1.1 are in the README's before-and-after table.
+Leakage at TT, from the sign-off command's power check on the workload, read 1.7793 mW on the base with spares (run r22) against 1.7784 mW on release 1.1 (r21), 0.9 uW more; cell area read 6,693.0 against 6,619.2 um\ :sup:`2`, of which the spares are 77.5 um\ :sup:`2` and the rest follows from the different repair of the two runs.
+The figures of r22 against r21 are in the record of run r22.
 
 How the watermark ECO uses them
 ===============================
@@ -114,3 +117,24 @@ How the watermark ECO uses them
 The ECO's patch stage, with ``ECO_SPARES`` set (the default), copies the changed registers' next-state logic from the ECO netlist as before, and then hands each copied gate's connections to the nearest free spare of its function and deletes the copy; each new register's ``D`` and loads go to the nearest free spare flop of its clock, which then takes the register's name from the ECO netlist.
 A base gate whose loads the change takes stays in place with its output open, as a spare for a later change.
 The patch report (``reports/1_patch.rpt`` of the ECO layout) lists each spare used with its master, place, distance from the copied cell's first placement guess and the cell or register that it serves, the base gates left unloaded, and the spares left by function and cluster.
+
+What is left after the watermark ECO
+====================================
+
+On r22 the watermark ECO used 156 spares: 144 gates and 12 flops (8 on ``pclk``, 4 on ``clk``).
+Left for a later change, in all clusters (of them in the grid clusters, from the general mix, at least the counts of the grid column of the derivation):
+
+==========  ====  ==========  ====  ==========  ====  ==========  ====
+Function    Left  Function    Left  Function    Left  Function    Left
+==========  ====  ==========  ====  ==========  ====  ==========  ====
+INVx1       58    AO21x1      23    FAx1        23    OA21x2      22
+AOI21x1     20    NAND2x1     20    AND2x2      19    NOR2x1      19
+OR2x2       19    XNOR2x2     18    TIEHIx1     16    XOR2x2      16
+AO22x1      15    AOI22x1     15    BUFx12f     15    HAxp5       15
+OAI21x1     15    OR3x1       8     MAJx2       5     OA211x2     4
+AND4x1      3     OA222x2     3     AND3x1      2     OA22x2      2
+AND5x1      1     AO221x1     1     OAI22x1     1
+==========  ====  ==========  ====  ==========  ====  ==========  ====
+
+Scan flops left: 32 on the ungated ``clk`` tree (30 of them in the grid clusters) and 5 on ``pclk``, 415 spares in all.
+The five base gates that the ECO left unloaded stay in place with their inputs on their old nets.

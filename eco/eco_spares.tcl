@@ -199,11 +199,18 @@ proc map_to_spares {} {
     ([llength $mapped_flops] flops renamed as their registers); no cell added"
 }
 
-# The spares left, by function and cluster
+# The spares left, by function and cluster: a spare gate that the patch
+# used keeps its name, so the used ones are passed by
 proc spares_left {block} {
+  global spare_used
+  set used [dict create]
+  foreach item $spare_used {
+    dict set used [lindex $item 0] 1
+  }
   set left [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[dict exists $used $name]} continue
     if {![regexp {^spare_([a-z0-9]+)_(.+)_[0-9]+$} $name -> cluster kind] || $kind eq "tie"} continue
     dict incr left "$kind $cluster"
   }

@@ -49,10 +49,15 @@ r20   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0  
 r20e  9f55ff5     ECO sign-off    0         0      +6.8 (FF)      0          1         --        r20_release_candidate.rst
 r21   9f55ff5     sign-off        0         0      +6.9 (FF)      0          0         9,994     r21_release.rst
 r21e  9f55ff5     ECO sign-off    0         0      +6.8 (FF)      0          0         10,012    r21_release.rst
+r22a  9f55ff5     clock tree      --        --     --             --         --        --        r22_spares.rst
+r22b  9f55ff5     leaf split      --        --     --             --         --        --        r22_spares.rst
+r22c  9f55ff5     sign-off        0         0      +6.2 (FF)      0          0         9,915     r22_spares.rst
+r22   9f55ff5     sign-off        0         0      -0.8 (FF)      0          0         9,970     r22_spares.rst
+r22e  9f55ff5     ECO route       --        --     --             --         --        --        r22_spares.rst
 ====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
-The pictures ``msp_placed.png`` (cells by unit, on the placed database), ``msp_clock_tree.png`` (the clock trees by arrival at SS) and ``msp_routed.png`` are now made by ``make pictures`` (``flow/pictures.mk``) and come from run r21.
+The pictures ``msp_placed.png`` (cells by unit, spare cells white and framed, on the placed database) and ``msp_routed.png`` (a colour per metal layer, no fill, ``scripts/routed_picture.py``) are made by ``make pictures`` (``flow/pictures.mk``) and come from run r22; ``msp_routed_window.png`` is r22's wiring in the window x 118 to 136 um, y 98 to 116 um, drawn by the same script; ``msp_clock_tree.png`` (the clock trees by arrival at SS) comes from run r21.
 The slack of r03 is at global-route parasitics; r04 is the sign-off command's extracted timing of the same routed database, whose functional setup is met and whose worst hold is on six scan inputs.
 Run r05 rebuilt the block on the frozen outline with the committed scripts; r05a, r05b and r05c are its three sign-off runs (worst setup slack +18.9 ps at SS), as its record explains: r05a was finished from a database that had lost the router's patches, r05b from the right one, and r05c after the GDS stream was corrected.
 ``r05_worst_paths.rst`` holds the worst setup path at SS and the worst hold paths at SS and FF of r05.
@@ -75,6 +80,7 @@ Runs r15a to r15e are trials of the rebuilt clock tree at the clock-tree stage o
 The slack of r15 and r16 is the global route's estimate after repair.
 Run r19 is ``make signoff`` from a fresh clone of ``12e939a``; its ECO revision (r19e) failed, since its route moved clock wires. Run r20 is a fresh clone of ``9fa3033`` whose ECO route was that of ``25a47c5`` (clock wires fixed for the router); its ECO sign-off (r20e) failed on one routing marker beside a clock wire, which the stage of ``eb3ffae`` mends; the DRC column of r20e counts that marker of the routing check (``r20_release_candidate.rst``).
 Run r21 is ``make signoff`` from a fresh clone of ``eb3ffae``, the release 1.1 commit, with no change during the run: SIGNOFF PASS for ``msp`` (r21) and ``msp_eco`` (r21e), and ``signoff run --release`` passed on both (``r21_release.rst``).
+Run r22 built the base with spare cells in the working repository at eight threads: r22a to r22c are its clock-tree trials (spare flops as the builder's sinks; hung on leaves after the tree, with and without the builder's dummy loads), r22c was taken on to sign-off, and r22 is r22b's stage taken on to sign-off, which failed on hold at FF and on clock slew; r22e is its ECO on spares, whose route stage had not ended when the record was written (``r22_spares.rst``).
 Row r13e is the ECO revision that the same ``make signoff`` built on r13's finished block and signed off as ``msp_eco`` (``r13_eco.rst``); ``msp_eco_routed.png`` is its finished database.
 
 RTL freeze

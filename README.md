@@ -6,11 +6,13 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Placed block](runs/msp_placed.png)
 
-*Placed block of run r21, cells coloured by unit (north up): base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_clock_tree.png` shows its clock trees by arrival and `runs/msp_routed.png` the finished block.*
+*Placed block of run r22 (the base with spare cells, which does not sign off; see the status below), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r22's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`, where most of the watermark's spares lie; `runs/msp_clock_tree.png` shows the clock trees of r21 (release 1.1) by arrival, and `runs/msp_eco_routed.png` r13's ECO revision.*
 
-**Status: release 1.1 is commit `eb3ffae` (run r21): both revisions signed off (SIGNOFF PASS `msp` and `msp_eco`) in one `make signoff` from a fresh clone of it with an empty build folder, and `signoff run --release` passed on both; `signoff lock` passed at that commit in the working repository. That `make signoff` ends with one own check failed: the ECO revision's macro clock check, 12 of 13 (see Open).**
+**Status: release 1.1 is commit `eb3ffae` (run r21) and is the latest release: both revisions signed off (SIGNOFF PASS `msp` and `msp_eco`) in one `make signoff` from a fresh clone of it with an empty build folder, and `signoff run --release` passed on both; `signoff lock` passed at that commit in the working repository. That `make signoff` ends with one own check failed: the ECO revision's macro clock check, 12 of 13 (see Open).**
 Release 1.0 is commit `0e5a6ef` (run r14) and stays buildable from it; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
-The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run; the commits after `eb3ffae` change only the records and the documents.
+The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run.
+
+**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_spare.tcl`). Their candidate run r22 (`runs/r22_spares.rst`) does not sign off: the base with spares fails the sign-off command on hold at FF (-0.8 ps on 9 input-port endpoints of `u_stamp_input`) and on clock slew at TT (83 ps on the 8 sinks of one leaf of the resolve engine's gate), and its ECO revision's route had not ended when the run was recorded. So the current main branch does not reproduce release 1.1's sign-off, the views in `views/` and `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
 
 Release 1.1 rebuilt the clock trees from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`), split the late clock leaves at global route (`flow/leaf_split.tcl`), and re-applied the watermark ECO on the new base with every clock wire kept in metal: the ECO's route stage hands the router each clock wire as fixed metal (`eco/eco_route.tcl`), and a stage of its own then checks the rules beside the clock wires, which the router does not check between two fixed shapes, and repairs what it finds (`eco/eco_clock_drc.tcl`).
 
@@ -90,6 +92,11 @@ Closed:
 
 Open:
 - Design review R9 on the ECO revision: 12 of 13 macros in the window; `u_pool2.u_lo.u_ram` arrives 2.4 ps after the register mean at FF (9.7 ps before it at SS), where the base has it 1.0 ps before. The ECO keeps the base's clock wires, but its `clk` mean latency is 280.3 ps at SS and 160.0 ps at FF against the base's 269.5 and 154.0 ps, and the macros' offsets move by up to 3.4 ps. The likely cause is that the ECO's signal route runs with the clock tree's non-default rule (double spacing, on 26 upper clock nets) lifted, so new signal wires can lie at the kit's least spacing beside those clock wires; with the clock wires fixed for the router, the rule's markers against the rails that once made it necessary no longer arise. Keeping the rule is untried in a full run. The target of 13 of 13 is set on the base, where it is met; the ECO revision's figure is a listed miss of the own check.
+- Release 1.2 (spare cells in the base, and the watermark ECO in metal only) is not delivered; what landed and what is open:
+  - Landed: the spare-cell plan, derived from the placed cells of r21's watermark patch (`doc/spares.rst`, `scripts/spare_plan.py`, `flow/spare_plan.tcl`): 571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells, 77.5 um2, every function and clock of the watermark's logic at least 1.5 times in its regions; spare flops on `scan_en`, in the chains of their clock, and hung on a leaf of their ungated tree after the tree is built (as the builder's sinks they made the `clk` tree a level deeper, trial r22a). The patch maps the copied logic onto spares (156 used on r22, median 2.0 um and at most 17.0 um from each cell's first placement guess; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, and proves the next state of all 10,082 endpoints. The route stage routes only the 312 changed nets, with every other net held as fixed metal without guides and the clock tree's non-default rule kept on its 26 nets, and releases the held signal nets at and around standing markers for another try, counting them. Pictures: spare clusters in the placed picture; the ECO's used spares and changed nets; routed pictures with a colour per layer and no fill (`scripts/routed_picture.py`). `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 759 (312 changed nets and 1% of 44,730 signal nets).
+  - Open, base: r22 fails sign-off on hold at FF (-0.8 ps in func and shift; release 1.1 +6.9 ps; target at least +6 ps) and clock slew at TT (82.9 ps against 60 ps on 8 pins); its other figures hold release 1.1's: `clk` skew 40.7 ps at SS (target 50), R9 13 of 13 (-26.5 to -8.0 ps at SS, -20.6 to -5.0 ps at FF), 1,534 hold cells (limit 2,486), setup +45.5 ps at SS, port register skew 23.2 ps, IR drop 0.93%. The repair stage's only hold repair (a buffer and a route of the whole block in a new session) read -1.9 ps after it, so its floor is now 5.5 ps (`flow/eco_route.tcl`). r22c, the same base without the builder's dummy loads, read +6.2 ps at FF and passed every check but the record, but left 4 macros out of R9's window, so the dummy loads stay (`flow/cts.tcl`).
+  - Open, ECO: on r22 the metal-only route stood at 11 markers after its first try, at 20 after its second (310 held nets released in all), and its third of four tries had not ended when this was written, so this first approach does not converge and is open (attempt 1 of 3; the fallback to release 1.1's kind of ECO on the spare base is not started); no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
+  - Open, release: no release pass, no views renewed, no `drc` seed runs.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
 ## Known weaknesses
@@ -97,11 +104,13 @@ Open:
 These were found by tests, probes or reasoning and are not fixed.
 - The allocator loop was the worst path of r06b (+13.7 ps); on r13's block it reads +80.0 ps at SS (`alloc_free_ptr[45]`) and the worst path is the stamp pipeline's address compare into the resolve engine (+3.9 ps, `runs/r13_clean_checkout.rst`), whose fan-out also runs through placement buffers of 15 to 36 loads. The loop's high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet.
 - Hold at FF is +6.9 ps on the base (r21), on a scan input (`u_stamp_write.base_wr_data[9]`, from `u_stamp_input.color_q[273]`), 1.5 ps less than release 1.0's and 0.9 ps over the 6 ps that a top needs. Scan inputs that left global route at the 12 ps margin fell by up to 5 ps to sign-off, more than the 2.9 ps that 99% of them fell by on 1.0's tree, so the margin's derivation from 1.0's falls (`flow/route.tcl`) is short by about 2 ps there.
-- The rebuilt tree holds seven delay cells of the HB family (one behind each of four second-level gates of the resolve engine, one ahead of the engine gate's own 56 registers, and two as pool banks' register buffers) and the builder's 646 dummy loads; neither was tried without.
+- The rebuilt tree holds seven delay cells of the HB family (one behind each of four second-level gates of the resolve engine, one ahead of the engine gate's own 56 registers, and two as pool banks' register buffers) and the builder's 646 dummy loads. The delay cells were not tried without; without the dummy loads (trial r22c) the skew fell but four macros left R9's window, so they stay.
 - OpenSTA's `report_clock_skew` stops on an assertion (`reportClkSkew`) on the repaired tree, so the flow's stage reports give the spread of the registers' arrivals instead.
 - Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's stages can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`; r20's rule-check stage on `u_stamp_forward.held_base_q[141]/SE`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`), and the ECO's route stage routes every signal net again (`eco/eco_route.tcl`), so the ECO revision's signal wires are not those of the base outside the changed nets, and it costs a full detailed route (34 minutes at eight threads in r21).
 - The ECO revision's hold at FF is +6.8 ps (r21), after a signal route that is new for the whole block; it is just over the 6 ps that a top needs.
 - In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; the taps of r21 add 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
+- The metal-only ECO route holds some 45,400 nets as fixed metal; each of its tries starts with a pass over the whole die that took about 7 to 10 minutes at eight threads on r22c and r22 and about 20 GB of memory, and two such routes beside a sign-off run exceeded the machine's 48 GB (one was stopped by the kernel). Its release of the nets around a standing marker takes every signal net on the cells within 1 um, 289 nets after the first try on r22, which is not a minimal set.
+- The spare-cell plan comes from where r21's patch placed its logic; on r22 the patch chose a five-input AND that r21's did not, whose only spares lay 100 um away, so the mapping splits an AND or OR that has no spare within 20 um.
 - The ECO's route stage hands the router every clock wire as fixed metal, and the router's checker leaves out a rule between two fixed shapes, such as a clock wire and a cell's pin. The rule-check stage (`eco/eco_clock_drc.tcl`) finds these afterwards with a fresh check in nine tiles, confirmed in a box around each marker, and only markers that name a clock net and another net are handled there; a marker between two clock nets, or one that the fresh check shows only at a tile's edge, is left to the sign-off command's routing check.
 - The ECO revision's clock arrives later than the base's on the same wires (`clk` mean 280.3 against 269.5 ps at SS), which moves one macro out of R9's window at FF; see Open.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
@@ -121,7 +130,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder in a clean clone of commit `9fa3033`, run by `.ci/run` with an empty home folder and the default `FLOW_THREADS=8`, it took 13 minutes (8 passed, 0 failed); the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits since then change only the ECO's physical stages, the views and the documents, none of which the steps of `make ci` run.
+From an empty build folder in a clean clone of commit `90de1d2` (the first with the spare cells), run by `.ci/run` with an empty home folder and `FLOW_THREADS=4` set in its environment, it took 13 minutes (8 passed, 0 failed); the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits since then change the clock-tree stage and later stages, the ECO's physical stages and the documents, none of which the steps of `make ci` run.
 
 | Command | What it does |
 |---|---|
@@ -132,7 +141,8 @@ From an empty build folder in a clean clone of commit `9fa3033`, run by `.ci/run
 | `make handoff-views` | copies both revisions' LEF, Liberty and pin order from a full build into `views/` |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks, then the ECO revision built on the finished base, `signoff run signoff/msp_eco.toml` and the same checks on it (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-src`, `make eco-synth` | the ECO revision's patched copy under `build/eco/src` and its synthesis |
-| `make eco-patch eco-route eco-final eco-gds eco-views` | the physical ECO on the finished base database (`eco/flow.mk`): patch with incremental global route, detailed route of every signal net inside the patch's guides with the clock wires fixed, the rule check beside the clock wires and its repair, finish, GDS and hand-off views under `build/eco/layout` |
+| `make eco-patch eco-route eco-final eco-gds eco-views` | the physical ECO on the finished base database (`eco/flow.mk`): with `ECO_SPARES=1` (the default) the patch on the base's spares and the route of the changed nets alone; with `ECO_SPARES=0` release 1.1's patch with new cells and the route of every signal net with the clock wires fixed; then the rule check beside the clock wires, finish, GDS and hand-off views under `build/eco/layout` |
+| `make eco-pictures` | the ECO's used spares and changed nets, and its routed wiring around `u_apb` |
 | `make eco_room` | slack and free room at the ECO's taps on the finished base (a report) |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
 | `bash tests/alloc_match/run.sh` | every bench run with the allocator comparator bound in |
@@ -159,5 +169,5 @@ The project needs these installed tools: the `signoff` command (the project's si
 | `flow/` | constraints by mode and the Tcl stages |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, the specification's limits and the open items |
-| `doc/` | specification, interface, review table, integration notes |
+| `doc/` | specification, interface, review table, integration notes, spare cells |
 | `runs/` | run table, run records and layout pictures |
