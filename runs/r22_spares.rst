@@ -82,7 +82,7 @@ Run r22: the ECO on spares
 The patch on r22 (``reports/1_patch.rpt`` of the ECO layout) mapped the copied logic onto 156 of the 571 spares, one AND5 split into an AND4 and an AND2, renamed 12 spare flops (8 on ``pclk``, 4 on ``clk``) as the ECO's registers, left 5 base gates unloaded in place, added, moved and removed no cell, and proved the next state of all 10,082 endpoints against the ECO netlist.
 Its distances from each copied cell's first placement guess to its spare were 2.0 um at the median, 6.1 um at the 90th percentile and 17.0 um at most.
 312 nets changed their pins, of 44,730 signal nets in the start database, which gives the ``nets_rerouted`` goal of 759 in ``signoff/msp_eco.toml``.
-Its route stage held 45,439 nets as fixed metal (26 under the clock tree's non-default rule), routed the 311 nets with two pins or more, and after its first try of twelve passes stood at 11 markers; it then released 289 held signal nets at and around them; its second try stood at 20 markers, the release reached 310 held nets, and its third try was still running when this record was written, so the route does not converge as it stands.
+Its route stage held 45,439 nets as fixed metal (26 under the clock tree's non-default rule), routed the 311 nets with two pins or more, and after its first try of twelve passes stood at 11 markers; it then released 289 held signal nets at and around them; its second and third tries each stood at 20 markers, with the release at 310 held nets and the same 436 nets routed again in each, and its fourth and last try was still running when this record was written, so the route does not converge as it stands.
 The ECO revision was not finished, so it has no sign-off figure from this run.
 
 The patch report's list of spares left counted the used spare gates too, since a used gate keeps its spare name; ``eco/eco_spares.tcl`` now passes them by, and the counts left in the *Spodumene-MSP Spare Cells* document ("What is left after the watermark ECO") are the report's totals less the spares that it lists as used.

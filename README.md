@@ -95,7 +95,7 @@ Open:
 - Release 1.2 (spare cells in the base, and the watermark ECO in metal only) is not delivered; what landed and what is open:
   - Landed: the spare-cell plan, derived from the placed cells of r21's watermark patch (`doc/spares.rst`, `scripts/spare_plan.py`, `flow/spare_plan.tcl`): 571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells, 77.5 um2, every function and clock of the watermark's logic at least 1.5 times in its regions; spare flops on `scan_en`, in the chains of their clock, and hung on a leaf of their ungated tree after the tree is built (as the builder's sinks they made the `clk` tree a level deeper, trial r22a). The patch maps the copied logic onto spares (156 used on r22, median 2.0 um and at most 17.0 um from each cell's first placement guess; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, and proves the next state of all 10,082 endpoints. The route stage routes only the 312 changed nets, with every other net held as fixed metal without guides and the clock tree's non-default rule kept on its 26 nets, and releases the held signal nets at and around standing markers for another try, counting them. Pictures: spare clusters in the placed picture; the ECO's used spares and changed nets; routed pictures with a colour per layer and no fill (`scripts/routed_picture.py`). `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 759 (312 changed nets and 1% of 44,730 signal nets).
   - Open, base: r22 fails sign-off on hold at FF (-0.8 ps in func and shift; release 1.1 +6.9 ps; target at least +6 ps) and clock slew at TT (82.9 ps against 60 ps on 8 pins); its other figures hold release 1.1's: `clk` skew 40.7 ps at SS (target 50), R9 13 of 13 (-26.5 to -8.0 ps at SS, -20.6 to -5.0 ps at FF), 1,534 hold cells (limit 2,486), setup +45.5 ps at SS, port register skew 23.2 ps, IR drop 0.93%. The repair stage's only hold repair (a buffer and a route of the whole block in a new session) read -1.9 ps after it, so its floor is now 5.5 ps (`flow/eco_route.tcl`). r22c, the same base without the builder's dummy loads, read +6.2 ps at FF and passed every check but the record, but left 4 macros out of R9's window, so the dummy loads stay (`flow/cts.tcl`).
-  - Open, ECO: on r22 the metal-only route stood at 11 markers after its first try, at 20 after its second (310 held nets released in all), and its third of four tries had not ended when this was written, so this first approach does not converge and is open (attempt 1 of 3; the fallback to release 1.1's kind of ECO on the spare base is not started); no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
+  - Open, ECO: on r22 the metal-only route stood at 11 markers after its first try, at 20 after its second and again after its third (310 held nets released in all, the same 436 nets routed again each time), and its fourth and last try had not ended when this was written, so this first approach does not converge and is open (attempt 1 of 3; the fallback to release 1.1's kind of ECO on the spare base is not started); no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
   - Open, release: no release pass, no views renewed, no `drc` seed runs.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
