@@ -93,6 +93,14 @@ Gates, tie cells and tie nets are ``dont_touch``, so that no repair of the flow 
 The spares go in after global placement, in the placement stage after its tie repair and ahead of the ``scan_en`` tree, electrical repair and legalization: each cluster starts as a compact block around its centre, every cell one cell width from the next, and the legalization packs them among the logic.
 Global placement is thus the same as release 1.1's.
 
+Access at the open outputs
+--------------------------
+
+A gate's open output has no net in the base, so the base's router is free to run other wires over it, and a later change may find no place where a via can reach the pin without cutting a wire that it keeps.
+On run r22 the metal-only route of the watermark ECO (below), with every other wire held, stood at 10 markers after its first try, 8 of them shorts on M2 at the outputs of the spares that it used (NAND2, AND2, MAJ and a TIEHI), one against a clock leaf's wire; its second try, with the 8 signal nets at those markers released, ended with none.
+Keeping the access free in the base was tried in trial r23a: routing blockages on M2 and M3 over the middle of each of the 574 open outputs (a full or half adder has two), 54 nm beyond the pin on each side and 108 nm tall.
+The base's detailed route then stalled (751 markers after its eighth pass, where r22's had 79 after its fourth and none after its ninth), most likely at the spares' own input pins, which lie within 54 nm of their output, so the blockages were taken out again and the release in the ECO's route stands in for them.
+
 Cost
 ====
 
@@ -117,6 +125,26 @@ How the watermark ECO uses them
 The ECO's patch stage, with ``ECO_SPARES`` set (the default), copies the changed registers' next-state logic from the ECO netlist as before, and then hands each copied gate's connections to the nearest free spare of its function and deletes the copy; each new register's ``D`` and loads go to the nearest free spare flop of its clock, which then takes the register's name from the ECO netlist.
 A base gate whose loads the change takes stays in place with its output open, as a spare for a later change.
 The patch report (``reports/1_patch.rpt`` of the ECO layout) lists each spare used with its master, place, distance from the copied cell's first placement guess and the cell or register that it serves, the base gates left unloaded, and the spares left by function and cluster.
+
+The route on spares
+-------------------
+
+The route stage (``eco/eco_route_hold.sh`` with ``eco/eco_route_hold.tcl``) routes only the changed nets, in three sessions.
+The router moves the wires of ordinary nets beside the ones it routes, whatever their wire type: on r22, a route that held every other net as a wire of type ``FIXED`` routed the same 436 nets again in each of its tries and stood at 11 to 20 markers (attempt 1, with ``eco/eco_route_spare.tcl`` of commit ``4adf7b7``).
+Here the held nets are no ordinary nets at all:
+
+1. The patched database is written as DEF with the spares' output blockages lifted, and ``eco/def_hold.py`` writes a copy in which every routed net but the changed ones is a special net, its wires special wires of the same shapes (segments of the same width and extension, the same vias, and each patch as a segment of its shape).
+2. A scratch database is read from the kit's LEFs and that copy, and the changed nets are routed globally and in detail among the special wiring, which the router reads as fixed metal and neither rips up nor checks against itself.
+3. ``eco/def_routes.py`` takes the changed nets' wires from the routed DEF, and they are encoded on the same nets of the patched database, which is otherwise not touched.
+
+The clock tree's non-default rule (double spacing) is kept between new wires and the 26 upper clock nets by widening, in the scratch copy only, each of their segments that does not taper to a pin by the rule's spacing less the layer's least spacing on both sides: the router then keeps its least spacing from the widened shape, which is the rule's spacing from the real wire.
+The router does not hold a new wire to the kit's corner spacing rule against special wiring (20 nm on M2 and M3 from a convex corner, against a least spacing of 18 nm), so every clock net's segments on M2 and M3 are widened by the 2 nm difference as well; the held signal nets are not, since widened too they left the scratch route at 722 markers after five passes (trial r22h of run r23).
+After the splice, a rule check of the patched block over the box of the routed nets' cells, 3 um larger on every side, with each marker that names a routed net confirmed in a box of 6 um around it, finds the corner markers against held signal wires, and releases those nets for the next try.
+Where the clock net tapers to a pin, as the base's own route does, the rule is not applied, and the base's clock-to-rail spacing lies between two pieces of held metal, which the router does not check, so it stays as the base has it.
+A try whose markers name a routed net, in the scratch route or in the check after the splice, releases the held signal nets that they name (never a clock net): the next try routes them again with the changed nets, and each is counted in ``2_route_released.txt`` of the ECO layout; after three tries, or when a try names no new net, the stage fails.
+The patch leaves out every spare gate whose open output lies under a clock net's M2 wire (75 of the 522 spare gates on r22), since no release can clear such a pin: on r22 the TIEHI ``spare_e1_TIEHIx1_1``, which ``clknet_leaf_339_clk`` crosses, was the one marker left after the release.
+A clock net among the nets to route, or a net of two pins or more that has no wire and is not among them, stops the stage before it routes.
+The patch stage counts a net as changed only if its pins changed beyond the renaming of a spare flop, so the clock, ``scan_en`` and scan-input nets of the twelve renamed flops keep their wires (on r22 they were taken for changed, and 8 clock leaves, 6 ``scan_en`` leaves and 10 nets of the chains lost their wires), and a net that the patch did not change but that came out of it without a wire takes its wire back from the start database (two nets on r22).
 
 What is left after the watermark ECO
 ====================================

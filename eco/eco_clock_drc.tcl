@@ -71,7 +71,10 @@ proc pin_names {net} {
 
 set clock_nets {}
 foreach net [$block getNets] {
-  if {[$net getSigType] eq "CLOCK"} {
+  # A clock net of one pin has no wire: on r22's base, clknet_5_8_0_clk
+  # kept its driver after the leaf split (flow/leaf_split.tcl) had moved all
+  # its loads to a buffer of their own.
+  if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     if {[$net getWire] eq "NULL"} {
       error "eco_clock_drc: clock net [$net getName] has no wire"
     }

@@ -666,6 +666,46 @@ foreach name $rerouted {
 close $channel
 
 global_route -end_incremental -congestion_report_file $reports/1_patch_congestion.rpt
+
+# A net that the patch did not change must keep its wire. On r22's base,
+# two such nets (_27591_ and _27646_, same pins as in the base) came out of
+# this stage without a wire, which the route stage on spares would have
+# routed anew unlisted. Each net of two pins or more that is not in the
+# changed list and has no wire takes its wire back from the start database
+# when its connections are the base's; any other stops the stage.
+proc connections {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    lappend found "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend found [$bterm getName]
+  }
+  return [lsort $found]
+}
+set start_db [odb::dbDatabase_create]
+odb::read_db $start_db $::env(ECO_START)
+set start_block [[$start_db getChip] getBlock]
+set listed [dict create]
+foreach name $rerouted {
+  dict set listed $name 1
+}
+set wires_back {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL" || [dict exists $listed [$net getName]]} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  set start_net [$start_block findNet [$net getName]]
+  if {$start_net eq "NULL" || [$start_net getWire] eq "NULL" || [connections $net] ne [connections $start_net]} {
+    error "eco_patch: net [$net getName] lost its wire but is not among the changed nets"
+  }
+  set wire [odb::dbWire_create $block 0]
+  $wire append [$start_net getWire]
+  $wire attach $net
+  lappend wires_back [$net getName]
+}
+odb::dbDatabase_destroy $start_db
+note "wires: [llength $wires_back] unchanged nets took their wire back from the start database\
+  ([join $wires_back {, }])"
 write_db  $build/1_patch.odb
 
 # ==============================================================================

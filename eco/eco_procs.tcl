@@ -1212,10 +1212,24 @@ proc legalize {cells} {
 # Timing of the new logic
 # ==============================================================================
 
+# A spare flop that takes an ECO register's name (eco_spares.tcl) keeps its
+# pins' nets but its pins change name: its clock, scan enable and scan input
+# nets count as changed only if their pins changed beyond that renaming (on
+# r22, 8 clock leaves, 6 scan_en leaves and 10 nets of the chains were
+# otherwise taken for changed and lost their wires).
 proc changed_nets {} {
-  global block pins_before
+  global block pins_before spare_renamed
   set changed {}
   dict for {name pins} [net_pins $block] {
+    if {[info exists spare_renamed] && [dict size $spare_renamed]} {
+      set pins [lsort [lmap pin $pins {
+        if {[regexp {^(.*)/([^/]+)$} $pin -> inst mterm] && [dict exists $spare_renamed $inst]} {
+          string cat [dict get $spare_renamed $inst] / $mterm
+        } else {
+          set pin
+        }
+      }]]
+    }
     if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins} {
       lappend changed $name
     }

@@ -20,12 +20,70 @@ proc spare_function {master_name} {
   return $function
 }
 
-# Free spares: function (or clk, pclk for flops) to a list of instances
+# The boxes of the clock nets' M2 wires, from their wire paths: each segment
+# with half the layer's width on either side and at either end.
+proc clock_m2_boxes {block} {
+  set layer [[ord::get_db_tech] findLayer M2]
+  set half [expr {[$layer getWidth] / 2}]
+  set boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set decoder [odb::dbWireDecoder]
+    $decoder begin [$net getWire]
+    set on_m2 0
+    set previous ""
+    while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$code in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} {
+        set on_m2 [expr {[[$decoder getLayer] getName] eq "M2"}]
+        set previous ""
+      } elseif {$code in [list $odb::dbWireDecoder_VIA $odb::dbWireDecoder_TECH_VIA]} {
+        set on_m2 [expr {[[$decoder getLayer] getName] eq "M2"}]
+      } elseif {$code in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        set point [lrange [expr {$code == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] 0 1]
+        if {$on_m2 && $previous ne ""} {
+          lassign $previous x1 y1
+          lassign $point x2 y2
+          lappend boxes [list [expr {min($x1, $x2) - $half}] [expr {min($y1, $y2) - $half}] \
+            [expr {max($x1, $x2) + $half}] [expr {max($y1, $y2) + $half}]]
+        }
+        set previous $point
+      }
+    }
+  }
+  return $boxes
+}
+
+# Free spares: function (or clk, pclk for flops) to a list of instances. A
+# spare gate whose open output lies under a clock net's M2 wire is left out:
+# the route holds every clock wire, so a via may not reach that pin (on r22
+# the TIEHI spare_e1_TIEHIx1_1, whose output clknet_leaf_339_clk crosses,
+# was the one marker that releasing held signal nets did not clear).
 proc spare_pool {block} {
+  global spares_under_clock
+  set clock_boxes [clock_m2_boxes $block]
+  set spares_under_clock {}
   set pool [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match spare_*_tie_* $name]} continue
+    set covered 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] ne "NULL"} continue
+      set pin [$iterm getBBox]
+      set px1 [$pin xMin]; set py1 [$pin yMin]; set px2 [$pin xMax]; set py2 [$pin yMax]
+      foreach box $clock_boxes {
+        lassign $box bx1 by1 bx2 by2
+        if {$bx1 < $px2 && $bx2 > $px1 && $by1 < $py2 && $by2 > $py1} {
+          set covered 1
+          break
+        }
+      }
+      if {$covered} break
+    }
+    if {$covered} {
+      lappend spares_under_clock $name
+      continue
+    }
     set master [[$inst getMaster] getName]
     if {[string match SDFH* $master]} {
       if {![regexp {^spare_[a-z0-9]+_(clk|pclk)_[0-9]+$} $name -> clock]} {
@@ -120,6 +178,8 @@ proc map_to_spares {} {
   global block added new_flops guess base_registers spare_used spare_renamed
   set dbu [$block getDbUnitsPerMicron]
   set pool [spare_pool $block]
+  note "spares: [llength $::spares_under_clock] spare gates left out, their open output under a clock\
+    net's M2 wire ([join $::spares_under_clock {, }])"
   split_wide_gates $pool $dbu 20.0
   set spare_count 0
   dict for {key insts} $pool {

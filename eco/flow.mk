@@ -13,10 +13,12 @@ ECO_START_SPEF   := $(basename $(ECO_START)).spef
 ECO_START_CHAINS := $(dir $(ECO_START))reports/6_scan_chains.rpt
 ECO_THREADS      ?= $(FLOW_THREADS)
 # 1: the metal-only ECO on the base's spare cells (eco/eco_spares.tcl and
-# eco/eco_route_spare.tcl); 0: the ECO of release 1.1, which adds cells and
+# eco/eco_route_hold.tcl); 0: the ECO of release 1.1, which adds cells and
 # routes every signal net again (eco/eco_route.tcl).
 ECO_SPARES       ?= 1
-ECO_ROUTE_SCRIPT := $(if $(filter 1,$(ECO_SPARES)),eco_route_spare,eco_route)
+ECO_ROUTE_SCRIPT := $(if $(filter 1,$(ECO_SPARES)),eco_route_hold,eco_route)
+ECO_ROUTE_FILES  := $(if $(filter 1,$(ECO_SPARES)),eco/eco_route_hold.tcl eco/eco_route_hold.sh eco/def_hold.py \
+                    eco/def_routes.py eco/eco_lefs.tcl,eco/eco_route.tcl)
 
 ECO_ENV := MSP_ROOT=$(CURDIR) FLOW_THREADS=$(ECO_THREADS) ECO_LAYOUT=$(ECO_LAYOUT) ECO_SPARES=$(ECO_SPARES) \
            ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \
@@ -43,7 +45,7 @@ ECO_DEPS := flow/kit.tcl flow/corners.tcl flow/msp_func.sdc
 $(eval $(call eco_stamp,0_netlist,eco/eco_netlist.tcl eco/eco_lefs.tcl flow/kit.tcl))
 $(eval $(call eco_stamp,0_base_timing,eco/eco_base_timing.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,1_patch,eco/eco_patch.tcl eco/eco_procs.tcl eco/eco_spares.tcl $(ECO_DEPS)))
-$(eval $(call eco_stamp,2_route,eco/$(ECO_ROUTE_SCRIPT).tcl flow/kit.tcl))
+$(eval $(call eco_stamp,2_route,$(ECO_ROUTE_FILES) flow/kit.tcl))
 $(eval $(call eco_stamp,2_1_clock_drc,eco/eco_clock_drc.tcl flow/kit.tcl))
 $(eval $(call eco_stamp,10_final,eco/eco_finish.tcl flow/abstract.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,10_view,flow/finish.tcl $(ECO_DEPS)))
@@ -72,17 +74,24 @@ $(ECO_LAYOUT)/1_patch.odb: $(ECO_START) $(ECO_LAYOUT)/0_base_netlist.odb \
     $(ECO_LAYOUT)/0_eco_netlist.odb $(ECO_LAYOUT)/stamps/1_patch.hash
 	$(call eco_stage,1_patch,eco_patch)
 
-# Detailed routing. On spares (eco_route_spare.tcl) only the nets whose pins
-# changed are routed, and every other wire is held as fixed metal. Otherwise
-# (eco_route.tcl) the signal nets are routed again inside their guides, the
-# clock nets keep the base's wires, which this stage reads from the start
-# database, and the stage routes again after the router stops with
-# DRT-1231, so those lines alone in its log are no failure.
+# Detailed routing. On spares (eco_route_hold.sh and eco_route_hold.tcl) only
+# the nets whose pins changed are routed, in a scratch database in which
+# every other wire is special wiring, and their wires are spliced into the
+# patched database. Otherwise (eco_route.tcl) the signal nets are routed
+# again inside their guides, the clock nets keep the base's wires, which
+# this stage reads from the start database, and the stage routes again after
+# the router stops with DRT-1231, so those lines alone in its log are no
+# failure.
 $(ECO_LAYOUT)/2_route.odb: $(ECO_START) $(ECO_LAYOUT)/1_patch.odb $(ECO_LAYOUT)/stamps/2_route.hash
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
+ifeq ($(ECO_SPARES),1)
+	$(ECO_ENV) OPENROAD="$(OPENROAD)" bash eco/eco_route_hold.sh > $(ECO_LAYOUT)/logs/2_route.out 2>&1 \
+	  || { tail -5 $(ECO_LAYOUT)/logs/2_route.out; exit 1; }
+else
 	$(ECO_ENV) $(OPENROAD) -log $(ECO_LAYOUT)/logs/2_route.log eco/$(ECO_ROUTE_SCRIPT).tcl > $(ECO_LAYOUT)/logs/2_route.out 2>&1 \
 	  || { tail -5 $(ECO_LAYOUT)/logs/2_route.out; exit 1; }
 	@! grep -E "^\[ERROR|^Error" $(ECO_LAYOUT)/logs/2_route.log | grep -v "^\[ERROR DRT-1231\]"
+endif
 
 # The rule check beside the clock wires, which the route stage's router reads
 # as fixed metal, and the repair of what it finds (eco_clock_drc.tcl).

@@ -148,6 +148,87 @@ dict for {parent members} $groups {
 }
 note "leaf_split: $split buffers added"
 
+# Register (flip-flop) clock pins with a slow edge. The sign-off command holds the clock
+# pins' slew to 60 ps at TT. In run r22 the 8 registers of one leaf of the
+# resolve engine's gated tree, 7 of them in the channel between u_base3 and
+# u_ptr and the leaf's driver east of u_ptr, read 82.9 ps at TT on the routed
+# block, its wire 100 um long on M2 and M3 around the macro. On r22's tree
+# this stage's global route gave those 8 pins 84.8 to 96.8 ps at SS, and
+# every other register clock pin 32.8 ps or less. A leaf with pins over 45
+# ps at SS is therefore split: its pins over the limit get a copy of the
+# leaf's driver at their centroid, fed from the net that feeds that driver.
+set slew_limit 45.0
+# Measured on a global route of the whole block, as the global-route stage
+# makes it: after the incremental route above, every register clock pin,
+# that leaf's too, read under 45 ps (run r23's first try of this stage).
+global_route
+estimate_parasitics -global_routing
+proc slow_pins {limit} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![string match *DF* [$master getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == CLK"]
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      dict lappend found [[$iterm getNet] getName] [list $iterm $slew]
+    }
+  }
+  return $found
+}
+set slow [slow_pins $slew_limit]
+set slew_split 0
+if {[dict size $slow]} {
+  global_route -start_incremental
+  dict for {leaf pins} $slow {
+    set driver [net_driver_inst [$block findNet $leaf]]
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      error "leaf_split: clock net $leaf has pins over $slew_limit ps at SS and no buffer to copy"
+    }
+    set feed [[$driver findITerm A] getNet]
+    set sx 0
+    set sy 0
+    foreach item $pins {
+      lassign [[[lindex $item 0] getInst] getLocation] x y
+      incr sx $x
+      incr sy $y
+    }
+    set count [llength $pins]
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_slew_$slew_split]
+    set net    [odb::dbNet_create $block clknet_slew_${slew_split}_[$feed getName]]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {$sx / $count}] [expr {$sy / $count}]
+    $buffer setPlacementStatus PLACED
+    set worst 0.0
+    foreach item $pins {
+      set iterm [lindex $item 0]
+      set worst [expr {max($worst, [lindex $item 1])}]
+      $iterm disconnect
+      $iterm connect $net
+    }
+    note [format "slew split %s: %d pins up to %.1f ps at SS to clkbuf_slew_%d (%s) fed from %s" \
+      $leaf $count $worst $slew_split [[$driver getMaster] getName] [$feed getName]]
+    incr slew_split
+  }
+  global_connect
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental
+  global_route
+  estimate_parasitics -global_routing
+  leaf_offsets "global route, after the slew split"
+}
+set left [slow_pins $slew_limit]
+note "leaf_split: $slew_split buffers added for slew, [dict size $left] clock nets with pins over $slew_limit ps at SS left"
+if {[dict size $left]} {
+  error "leaf_split: clock pins over $slew_limit ps at SS remain on [dict keys $left]"
+}
+
 set channel [open $reports/7_1_leaf.rpt w]
 puts $channel [join $report \n]
 close $channel

@@ -81,6 +81,22 @@ if {$step eq "global"} {
     error "route: found [llength $macro_clock_pins] macro clock pins, not 26"
   }
   set_clock_uncertainty -hold 14 $macro_clock_pins
+  # Input ports get 13 ps more, as a second minimum input delay of -13 ps on
+  # each. The sign-off command times each corner in a session of its own, and
+  # there its port budgets at FF count from another register than they do in
+  # this two-corner session (at_mean_arrival picks the register nearest the
+  # mean at every corner loaded): on r22's routed block the sign-off
+  # reference sat 13.0 ps earlier at FF (142.7 against 155.7 ps), so that
+  # st_color[240] to u_stamp_input.color_q[240] read +12.1 ps in the flow's
+  # extraction and -0.8 ps at sign-off. On that block 102 input paths lie
+  # under 26 ps at FF in the flow's extraction. This stage's own reports
+  # below include the 13 ps; the later stages read the SDC alone.
+  set port_hold_extra 13
+  set clk_in_ports [get_ports {st_valid st_addr[*] st_cov[*] st_color[*] st_last rs_ready ts_flush_ack
+    rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+  set pclk_in_ports [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] presetn scan_in[8]}]
+  set_input_delay {*}[at_mean_arrival clk] -min -add_delay -$port_hold_extra $clk_in_ports
+  set_input_delay {*}[at_mean_arrival pclk] -min -add_delay -$port_hold_extra $pclk_in_ports
   set before [llength [$block getInsts]]
   repair_timing -hold -hold_margin 12
   puts "route: [expr {[llength [$block getInsts]] - $before}] hold buffers"

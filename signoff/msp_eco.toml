@@ -23,7 +23,7 @@ gds   = "build/eco/layout/6_final.gds"
 
 # The ECO starts from the base's finished database and is metal-only: its
 # logic is mapped onto the base's spare cells (eco/eco_spares.tcl), and only
-# the nets whose pins changed are routed (eco/eco_route_spare.tcl). Ports,
+# the nets whose pins changed are routed (eco/eco_route_hold.tcl). Ports,
 # pins, pin order, outline, clock tree and placement stay as they are, and so
 # do the base's layers: the same cells in the same places, fill included.
 # The exceptions are the twelve spare flops that take the ECO's registers:
@@ -55,12 +55,12 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
-# The nets whose wires change: at most the 312 nets whose pins the patch
-# changed plus 447, 1% of the start database's 44,730 signal nets, both from
-# the patch report of run r22 on the base with spares (eco/eco_patch.tcl).
+# The nets whose wires change: at most the 290 nets whose pins the patch
+# changed plus 449, 1% of the start database's 44,961 signal nets, both from
+# the patch report of run r23 on the base with spares (eco/eco_patch.tcl).
 [[goal]]
 figure = "nets_rerouted"
-max    = 759
+max    = 739
 
 # ==============================================================================
 # Committed hand-off views
