@@ -1,19 +1,19 @@
 name,figure,value
 msp,bench_stamp_rate_pct,100
 msp,bench_unsplit_resolve_cycles,128
-msp,cell_area_um2,6619.17
+msp,cell_area_um2,6717.75
 msp,core_area_um2,18540.1
 msp,die_area_um2,19141.4
-msp,excepted_endpoints,16110
+msp,excepted_endpoints,16208
 msp,exceptions,21
-msp,hold_slack_ns,0.006937
+msp,hold_slack_ns,0.007118
 msp,max_delays_ns,1
 msp,period_ns,1.111
-msp,power_mw,80.0504
-msp,setup_slack_ns,0.037813
+msp,power_mw,80.1604
+msp,setup_slack_ns,0.024044
 msp,synth_cells,42446
-msp,timed_endpoints,43663
-msp,wire_length_um,384462
+msp,timed_endpoints,43810
+msp,wire_length_um,386886
 msp_eco,bench_stamp_rate_pct,100
 msp_eco,bench_unsplit_resolve_cycles,128
 msp_eco,cell_area_um2,6636.76

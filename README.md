@@ -12,7 +12,7 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 Release 1.0 is commit `0e5a6ef` (run r14) and stays buildable from it; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
 The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run.
 
-**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_spare.tcl`). Their candidate run r22 (`runs/r22_spares.rst`) does not sign off: the base with spares fails the sign-off command on hold at FF (-0.8 ps on 9 input-port endpoints of `u_stamp_input`) and on clock slew at TT (83 ps on the 8 sinks of one leaf of the resolve engine's gate), and its ECO revision's route had not ended when the run was recorded. So the current main branch does not reproduce release 1.1's sign-off, the views in `views/` and `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
+**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_hold.sh`). Their base, run r23 (`runs/r23_spares.rst`), signs off: SIGNOFF PASS for `msp` with `--record` in the working repository at commit `3c4612c` with the views of r23 in `views/msp`, `clk` skew 42.3 ps at SS, hold +7.1 ps at FF in func and shift, setup +24.0 ps at SS, clock pin slew 24.5 ps at TT, 13 of 13 macros in R9's window, 1,763 hold cells. Its ECO revision has no sign-off: the metal-only route (second approach, every other net held as special wiring) ends its three tries with 2 markers, one beside a clock wire, so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
 
 Release 1.1 rebuilt the clock trees from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`), split the late clock leaves at global route (`flow/leaf_split.tcl`), and re-applied the watermark ECO on the new base with every clock wire kept in metal: the ECO's route stage hands the router each clock wire as fixed metal (`eco/eco_route.tcl`), and a stage of its own then checks the rules beside the clock wires, which the router does not check between two fixed shapes, and repairs what it finds (`eco/eco_clock_drc.tcl`).
 
@@ -93,10 +93,11 @@ Closed:
 Open:
 - Design review R9 on the ECO revision: 12 of 13 macros in the window; `u_pool2.u_lo.u_ram` arrives 2.4 ps after the register mean at FF (9.7 ps before it at SS), where the base has it 1.0 ps before. The ECO keeps the base's clock wires, but its `clk` mean latency is 280.3 ps at SS and 160.0 ps at FF against the base's 269.5 and 154.0 ps, and the macros' offsets move by up to 3.4 ps. The likely cause is that the ECO's signal route runs with the clock tree's non-default rule (double spacing, on 26 upper clock nets) lifted, so new signal wires can lie at the kit's least spacing beside those clock wires; with the clock wires fixed for the router, the rule's markers against the rails that once made it necessary no longer arise. Keeping the rule is untried in a full run. The target of 13 of 13 is set on the base, where it is met; the ECO revision's figure is a listed miss of the own check.
 - Release 1.2 (spare cells in the base, and the watermark ECO in metal only) is not delivered; what landed and what is open:
-  - Landed: the spare-cell plan, derived from the placed cells of r21's watermark patch (`doc/spares.rst`, `scripts/spare_plan.py`, `flow/spare_plan.tcl`): 571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells, 77.5 um2, every function and clock of the watermark's logic at least 1.5 times in its regions; spare flops on `scan_en`, in the chains of their clock, and hung on a leaf of their ungated tree after the tree is built (as the builder's sinks they made the `clk` tree a level deeper, trial r22a). The patch maps the copied logic onto spares (156 used on r22, median 2.0 um and at most 17.0 um from each cell's first placement guess; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, and proves the next state of all 10,082 endpoints. The route stage routes only the 312 changed nets, with every other net held as fixed metal without guides and the clock tree's non-default rule kept on its 26 nets, and releases the held signal nets at and around standing markers for another try, counting them. Pictures: spare clusters in the placed picture; the ECO's used spares and changed nets; routed pictures with a colour per layer and no fill (`scripts/routed_picture.py`). `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 759 (312 changed nets and 1% of 44,730 signal nets).
-  - Open, base: r22 fails sign-off on hold at FF (-0.8 ps in func and shift; release 1.1 +6.9 ps; target at least +6 ps) and clock slew at TT (82.9 ps against 60 ps on 8 pins); its other figures hold release 1.1's: `clk` skew 40.7 ps at SS (target 50), R9 13 of 13 (-26.5 to -8.0 ps at SS, -20.6 to -5.0 ps at FF), 1,534 hold cells (limit 2,486), setup +45.5 ps at SS, port register skew 23.2 ps, IR drop 0.93%. The repair stage's only hold repair (a buffer and a route of the whole block in a new session) read -1.9 ps after it, so its floor is now 5.5 ps (`flow/eco_route.tcl`). r22c, the same base without the builder's dummy loads, read +6.2 ps at FF and passed every check but the record, but left 4 macros out of R9's window, so the dummy loads stay (`flow/cts.tcl`).
-  - Open, ECO: on r22 the metal-only route stood at 11 markers after its first try, at 20 after its second and again after its third (310 held nets released in all, the same 436 nets routed again each time), and its fourth and last try had not ended when this was written, so this first approach does not converge and is open (attempt 1 of 3; the fallback to release 1.1's kind of ECO on the spare base is not started); no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
-  - Open, release: no release pass, no views renewed, no `drc` seed runs.
+  - Landed, spares: the spare-cell plan, derived from the placed cells of r21's watermark patch (`doc/spares.rst`, `scripts/spare_plan.py`, `flow/spare_plan.tcl`): 571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells, 77.5 um2, every function and clock of the watermark's logic at least 1.5 times in its regions; spare flops on `scan_en`, in the chains of their clock, and hung on a leaf of their ungated tree after the tree is built (trial r22a). The builder's dummy loads stay (without them four macros left R9's window, trial r22c).
+  - Landed, base: run r23 signs off (`runs/r23_spares.rst`): SIGNOFF PASS `msp`, `clk` skew 42.3 ps at SS (target 50), R9 13 of 13 (-27.2 to -7.4 ps at SS, -19.8 to -4.9 ps at FF), hold +7.1 ps at FF in func and shift (target at least +6), 1,763 hold cells (limit 2,486), setup +24.0 ps at SS (target at least +15; 1.1: +37.8), port register skew 21.3 ps, IR drop 0.93%, 45,810 placed cells, 6,717.8 um2. Two changes made it so: the global-route repair gives input ports 13 ps more hold margin, since the sign-off command's port budgets at FF count from a register 13.0 ps earlier than the flow's (`flow/route.tcl`), and a clock leaf with register pins over 45 ps at SS gets a copy of its driver at those pins (`flow/leaf_split.tcl`; r22's resolve-engine leaf around `u_ptr`, 82.9 ps at TT, now 24.5 ps at most). Its views are committed in `views/msp` and its figures in `runs/signoff.csv`.
+  - Landed, ECO: the patch maps the copied logic onto spares (156 on r23; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, proves the next state of all 10,082 endpoints, keeps the clock, `scan_en` and chain nets of the renamed flops (they were taken for changed on r22), gives unchanged nets that lost their wire the start database's back, and leaves out the spare gates whose open output lies under a clock wire (76 of 522 on r23). The route stage (second approach) holds every other net as special wiring of the same shapes in a scratch database, the 26 upper clock nets widened by the non-default rule's spacing and every clock net on M2 and M3 by the corner rule's, routes the changed nets alone, splices their wires into the patched database, checks the rules around them there, and releases held signal nets at standing markers for up to three tries, counting them. `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 739 (290 changed nets and 1% of 44,961 signal nets, r23's patch report).
+  - Open, ECO route: the first approach (r22, every other net a wire of type `FIXED`) stood at 11 to 20 markers in each try, the router moving the same 436 nets again. The second approach on r23 stood at 13 markers after its first try, 3 after releasing 7 held nets and 2 after releasing one more: a short on M2 between the clock leaf `clknet_leaf_19_u_resolve.stage_clk` and the tie net `spare_e2_lo_1`, whose base wire reached that spare's input beside the clock wire that the scratch copy widens by 2 nm for the corner rule, and a short against a held signal net that a fourth try would release. On r22's patch (trial r22g) the rule check after the splice also found 65 markers on the routed nets, almost all corner spacing on M2 and M3 against held signal wires, which the router does not hold against special wiring. So this approach is attempt 2 of 3 and open; the third approach and the fallback to release 1.1's kind of ECO on the spare base are not started, and no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
+  - Open, release: no release pass, no ECO views renewed, no `drc` seed runs.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
 ## Known weaknesses
@@ -109,7 +110,9 @@ These were found by tests, probes or reasoning and are not fixed.
 - Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's stages can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`; r20's rule-check stage on `u_stamp_forward.held_base_q[141]/SE`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`), and the ECO's route stage routes every signal net again (`eco/eco_route.tcl`), so the ECO revision's signal wires are not those of the base outside the changed nets, and it costs a full detailed route (34 minutes at eight threads in r21).
 - The ECO revision's hold at FF is +6.8 ps (r21), after a signal route that is new for the whole block; it is just over the 6 ps that a top needs.
 - In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; the taps of r21 add 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
-- The metal-only ECO route holds some 45,400 nets as fixed metal; each of its tries starts with a pass over the whole die that took about 7 to 10 minutes at eight threads on r22c and r22 and about 20 GB of memory, and two such routes beside a sign-off run exceeded the machine's 48 GB (one was stopped by the kernel). Its release of the nets around a standing marker takes every signal net on the cells within 1 um, 289 nets after the first try on r22, which is not a minimal set.
+- The metal-only ECO route holds some 45,700 nets as special wiring in a scratch database; each try reads the whole die (pin access about 3 minutes at eight threads, about 10 GB), and the rule check after a splice takes about 6 minutes. Its widening of the clock wires for the corner rule is wider than the rule, which applies at convex corners only.
+- The spare gates' open outputs have no reserved access: on r22 and r23, 75 and 76 of the 522 spare gates lie with their output under a clock wire and are left out by the ECO's patch, and held wires over other outputs are released by the route. Routing blockages over the outputs in the base stalled its detailed route (trial r23a).
+- The leaf-split stage's slew rule leaves the builder's driver of a split leaf in place: on r22's tree, `clkbuf_5_8_0_clk` kept no load after the late-leaf split, and stays in the base as a buffer without loads.
 - The spare-cell plan comes from where r21's patch placed its logic; on r22 the patch chose a five-input AND that r21's did not, whose only spares lay 100 um away, so the mapping splits an AND or OR that has no spare within 20 um.
 - The ECO's route stage hands the router every clock wire as fixed metal, and the router's checker leaves out a rule between two fixed shapes, such as a clock wire and a cell's pin. The rule-check stage (`eco/eco_clock_drc.tcl`) finds these afterwards with a fresh check in nine tiles, confirmed in a box around each marker, and only markers that name a clock net and another net are handled there; a marker between two clock nets, or one that the fresh check shows only at a tile's edge, is left to the sign-off command's routing check.
 - The ECO revision's clock arrives later than the base's on the same wires (`clk` mean 280.3 against 269.5 ps at SS), which moves one macro out of R9's window at FF; see Open.
