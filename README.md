@@ -6,7 +6,7 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Placed block](runs/msp_placed.png)
 
-*Placed block of run r22 (the base with spare cells, which does not sign off; see the status below), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r22's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`, where most of the watermark's spares lie; `runs/msp_clock_tree.png` shows the clock trees of r21 (release 1.1) by arrival, and `runs/msp_eco_routed.png` r13's ECO revision.*
+*Placed block of run r23 (the base with spare cells; its placement is r22's), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r23's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`, where most of the watermark's spares lie; `runs/msp_clock_tree.png` shows r23's clock trees by arrival, and `runs/msp_eco_routed.png` r13's ECO revision.*
 
 **Status: release 1.1 is commit `eb3ffae` (run r21) and is the latest release: both revisions signed off (SIGNOFF PASS `msp` and `msp_eco`) in one `make signoff` from a fresh clone of it with an empty build folder, and `signoff run --release` passed on both; `signoff lock` passed at that commit in the working repository. That `make signoff` ends with one own check failed: the ECO revision's macro clock check, 12 of 13 (see Open).**
 Release 1.0 is commit `0e5a6ef` (run r14) and stays buildable from it; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
