@@ -160,7 +160,7 @@ note "leaf_split: $split buffers added"
 set slew_limit 45.0
 # Measured on a global route of the whole block, as the global-route stage
 # makes it: after the incremental route above, every register clock pin,
-# that leaf's too, read under 45 ps (run r23's first try of this stage).
+# that leaf's too, read under 45 ps (a try of this stage in run r23).
 global_route
 estimate_parasitics -global_routing
 proc slow_pins {limit} {

@@ -16,7 +16,8 @@ Changes to the base
   A global route of r22's leaf-split database gave those 8 pins 84.8 to 96.8 ps at SS, and every other register clock pin 32.8 ps or less.
   The leaf-split stage now routes the whole block globally after its split and gives every leaf with register clock pins over 45 ps at SS a copy of its driver at the centroid of those pins, fed from the driver's input net.
   On r23 it split that one leaf (8 pins up to 97.1 ps) to ``clkbuf_slew_0``; the ``clk`` spread at global route went from 44.9 to 45.9 ps at SS and from 40.9 to 38.3 ps at FF.
-  Measured after the stage's incremental route instead, as its first try did, every pin read under 45 ps, so the measure takes a global route of the whole block as the global-route stage makes it.
+  Measured after the stage's incremental route instead, as its second try did, every pin read under 45 ps, so the measure takes a global route of the whole block as the global-route stage makes it.
+  Its first try counted the clock gates' clock pins too and stopped on the four gates on ``clk`` (up to 119.3 ps at SS on that estimate, where the sign-off command reads every clock pin under 60 ps at TT), so it counts flip-flops alone.
 - Trial r23a: routing blockages on M2 and M3 over the 574 open outputs of the spares (*Spodumene-MSP Spare Cells*, "Access at the open outputs").
   Global route was clean (1,697 hold buffers, setup +40.2 ps estimated), but the detailed route stalled at 896, 783, 764, 756 and 751 markers after its fourth to eighth passes, where r22's had 79 after its fourth and none after its ninth; it was stopped and the blockages taken out.
 
@@ -29,6 +30,7 @@ Attempt 2 (``eco/eco_route_hold.sh``, ``eco/eco_route_hold.tcl``, ``eco/def_hold
 - r22f: the stage on r22's patch as it stood. Try 1 (8 router passes, 890 markers after the first, 10 from the sixth) left 8 shorts on M2 at the open outputs of used spares and 2 end-of-line markers; try 2, with the 8 held signal nets that those markers named released, ended with none.
   The splice then showed two faults of the patch stage: 14 clock and ``scan_en`` leaves and 10 nets of the chains had been taken for changed (their pins differed only by the renaming of the spare flops), so the scratch route had given 8 clock leaves new wires; and two unchanged nets (``_27591_``, ``_27646_``) had come out of the patch without a wire.
   On that splice, the rule check of ``eco/eco_clock_drc.tcl`` found 8 markers beside clock wires standing in their boxes, where the same check on r22's base found none.
+  ``eco/def_hold.py`` now stops on both faults, and was seen to: on r22f's DEF it stopped at ``_27591_`` (a net of two pins or more without a wire that is not among the changed nets).
 - r22g: the patch with both faults mended (288 changed nets). Try 1 stood at 10 markers, try 2 with 7 released nets at 1: a short on M2 between ``clknet_leaf_339_clk`` and the output of the TIEHI ``spare_e1_TIEHIx1_1``, whose pin that clock wire crosses; a clock net is never released.
 - r22h: the patch leaves out every spare gate whose open output lies under a clock net's M2 wire (75 of r22's 522 spare gates).
 - r22h: the patch leaving out every spare gate whose open output lies under a clock net's M2 wire, with every held segment on M2 and M3 widened by 2 nm for the corner spacing rule (20 nm against a least spacing of 18 nm). The scratch route stood at 722 markers after its fifth pass and was stopped: widened held signal wires close the places that the changed nets must reach. Only the clock nets' segments are widened now.
