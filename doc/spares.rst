@@ -138,10 +138,10 @@ Here the held nets are no ordinary nets at all:
 3. ``eco/def_routes.py`` takes the changed nets' wires from the routed DEF, and they are encoded on the same nets of the patched database, which is otherwise not touched.
 
 The clock tree's non-default rule (double spacing) is kept between new wires and the 26 upper clock nets by widening, in the scratch copy only, each of their segments that does not taper to a pin by the rule's spacing less the layer's least spacing on both sides: the router then keeps its least spacing from the widened shape, which is the rule's spacing from the real wire.
-The router does not hold a new wire to the kit's corner spacing rule against special wiring (20 nm on M2 and M3 from a convex corner, against a least spacing of 18 nm), so every clock net's segments on M2 and M3 are widened by the 2 nm difference as well; the held signal nets are not, since widened too they left the scratch route at 722 markers after five passes (trial r22h of run r23).
+The router does not hold a new wire to the kit's corner spacing rule against special wiring (20 nm on M2 and M3 from a convex corner, against a least spacing of 18 nm), so each end of a clock net's segment on M2 and M3, where its convex corners lie, gets a box of its end cap widened by the 2 nm difference (trial r23f of run r23; widening whole clock segments, r23e, closed the base's own access beside a clock wire); the held signal nets get none, since with their segments widened the scratch route stood at 722 markers after five passes (trial r22h).
 After the splice, a rule check of the patched block over the box of the routed nets' cells, 3 um larger on every side, with each marker that names a routed net confirmed in a box of 6 um around it, finds the corner markers against held signal wires, and releases those nets for the next try.
 Where the clock net tapers to a pin, as the base's own route does, the rule is not applied, and the base's clock-to-rail spacing lies between two pieces of held metal, which the router does not check, so it stays as the base has it.
-A try whose markers name a routed net, in the scratch route or in the check after the splice, releases the held signal nets that they name (never a clock net): the next try routes them again with the changed nets, and each is counted in ``2_route_released.txt`` of the ECO layout; after three tries, or when a try names no new net, the stage fails.
+A try whose markers name a routed net, in the scratch route or in the check after the splice, releases the held signal nets that they name (never a clock net): the next try routes them again with the changed nets, and each is counted in ``2_route_released.txt`` of the ECO layout; after five tries, or when a try names no new net, the stage fails.
 The patch leaves out every spare gate whose open output lies under a clock net's M2 wire (75 of the 522 spare gates on r22), since no release can clear such a pin: on r22 the TIEHI ``spare_e1_TIEHIx1_1``, which ``clknet_leaf_339_clk`` crosses, was the one marker left after the release.
 A clock net among the nets to route, or a net of two pins or more that has no wire and is not among them, stops the stage before it routes.
 The patch stage counts a net as changed only if its pins changed beyond the renaming of a spare flop, so the clock, ``scan_en`` and scan-input nets of the twelve renamed flops keep their wires (on r22 they were taken for changed, and 8 clock leaves, 6 ``scan_en`` leaves and 10 nets of the chains lost their wires), and a net that the patch did not change but that came out of it without a wire takes its wire back from the start database (two nets on r22).

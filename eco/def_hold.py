@@ -19,13 +19,15 @@ back into the patched database).
 Corner spacing: the router does not hold a new wire to the kit's corner
 spacing rule against special wiring (on r22, drt::check_drc found corner
 spacing markers between new wires and held wires on M2 and M3 that the
-scratch route had not reported). Each segment of a held clock net on a
-layer whose corner rule (LEF58_CORNERSPACING without CORNERONLY: M2 and
-M3) asks more than the least spacing is therefore widened by the difference
-on every side; a held signal net is not (widened too, the held signal wires
-left the route at 722 markers after five passes, trial r22h), and a corner
-marker against one is found after the splice and releases it
-(eco_route_hold.sh).
+scratch route had not reported). The rule binds at convex corners, which
+lie at a segment's ends, so on a layer whose corner rule
+(LEF58_CORNERSPACING without CORNERONLY: M2 and M3) asks more than the
+least spacing, each end of a held clock net's segment gets a box of its end
+cap widened by the difference on every side (trial r23f; widening the whole
+segment, trial r23e, closed the base's own access beside a clock wire). A
+held signal net gets none (with its segments widened too, the route stood at
+722 markers after five passes, trial r22h); a corner marker against one is
+found after the splice and releases it (eco_route_hold.sh).
 
 Usage: def_hold.py IN.def CHANGED_NETS.txt LAYERS.txt OUT.def [RELEASED.txt]
 LAYERS.txt: 'layer width spacing corner' for each routing layer, in DEF
@@ -102,7 +104,8 @@ def convert_path(text, layers, bloat_by_layer, counts, clock):
     if re.search(r"\b(MASK|VIRTUAL|STYLE|TAPERRULE)\b", rest):
         fail(f"unhandled routing keyword in '{text}'")
     width, spacing, corner = layers[layer]
-    corner_bloat = max(0, corner - spacing) if corner and clock else 0
+    corner_bloat = 0
+    end_bloat = max(0, corner - spacing) if corner and clock else 0
     points = POINT.findall(rest)
     tail = POINT.sub("", rest).split()
     if "RECT" in rest:
@@ -147,7 +150,20 @@ def convert_path(text, layers, bloat_by_layer, counts, clock):
         if bloat > corner_bloat:
             counts["widened"] += 1
         (x1, y1, e1), (x2, y2, e2) = resolved
-        return [("path", f"{layer} {width + 2 * bloat} ( {x1} {y1} {e1} ) ( {x2} {y2} {e2} )")]
+        items = [("path", f"{layer} {width + 2 * bloat} ( {x1} {y1} {e1} ) ( {x2} {y2} {e2} )")]
+        if end_bloat and not bloat:
+            # The corner rule binds at the convex corners, the segment's ends:
+            # a square at each end, the end cap widened by the rule's margin
+            vertical = x1 == x2 and (y1 != y2 or layer == "M3")
+            for x, y, e in ((x1, y1, e1), (x2, y2, e2)):
+                reach = e + end_bloat
+                if vertical:
+                    box = f"( {x} {y - reach} 0 ) ( {x} {y + reach} 0 )"
+                else:
+                    box = f"( {x - reach} {y} 0 ) ( {x + reach} {y} 0 )"
+                items.append(("path", f"{layer} {width + 2 * end_bloat} {box}"))
+                counts["end_squares"] += 1
+        return items
     fail(f"unhandled routing statement '{text}'")
 
 
@@ -185,7 +201,7 @@ def main():
     held = []
     seen_changed = set()
     seen_released = set()
-    counts = {"segments": 0, "vias": 0, "patches": 0, "widened": 0}
+    counts = {"segments": 0, "vias": 0, "patches": 0, "widened": 0, "end_squares": 0}
     ndr_nets = 0
     for entry in entries:
         text = entry.strip()
@@ -260,7 +276,7 @@ def main():
         channel.write("\n".join(out_lines))
     print(f"def_hold: {len(held)} nets held as special wiring ({ndr_nets} under a non-default rule,"
           f" {counts['widened']} of their segments widened), {counts['segments']} segments,"
-          f" {counts['vias']} vias, {counts['patches']} patches; {len(kept)} nets left ordinary,"
+          f" {counts['vias']} vias, {counts['patches']} patches, {counts['end_squares']} clock end squares; {len(kept)} nets left ordinary,"
           f" {len(seen_changed)} of them changed and {len(seen_released)} released")
 
 

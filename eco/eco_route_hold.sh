@@ -1,7 +1,7 @@
 #!/bin/bash
 # ------------------------------------------------------------------------------
 # eco_route_hold.sh: the metal-only route on spares (eco_route_hold.tcl), in
-# its three sessions, with up to three tries of the route
+# its three sessions, with up to five tries of the route
 # ------------------------------------------------------------------------------
 # Environment: ECO_LAYOUT, MSP_ROOT, FLOW_THREADS and the rest of the ECO
 # stages' environment; OPENROAD (the command and its fixed arguments).
@@ -10,10 +10,10 @@
 # markers name (2_hold_release.txt): the next try leaves them ordinary nets
 # without wires, so the router routes them again with the changed nets, and
 # each is counted in 2_route_released.txt. A try that leaves markers and
-# names no new net to release, or the third try with markers, fails.
+# names no new net to release, or the fifth try with markers, fails.
 set -euo pipefail
 layout=$ECO_LAYOUT
-tries=3
+tries=5
 # Router iterations a try: the route of the changed nets alone converges in
 # its first passes or not at all (run r22's trial: 890, 127, 74, 17, then 10
 # markers from the sixth pass on)

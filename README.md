@@ -12,7 +12,7 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 Release 1.0 is commit `0e5a6ef` (run r14) and stays buildable from it; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
 The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run.
 
-**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_hold.sh`). Their base, run r23 (`runs/r23_spares.rst`), signs off: SIGNOFF PASS for `msp` with `--record` in the working repository at commit `3c4612c` with the views of r23 in `views/msp`, `clk` skew 42.3 ps at SS, hold +7.1 ps at FF in func and shift, setup +24.0 ps at SS, clock pin slew 24.5 ps at TT, 13 of 13 macros in R9's window, 1,763 hold cells. Its ECO revision has no sign-off: the metal-only route (second approach, every other net held as special wiring) ends its three tries with 2 markers, one beside a clock wire, so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
+**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_hold.sh`). Their base, run r23 (`runs/r23_spares.rst`), signs off: SIGNOFF PASS for `msp` with `--record` in the working repository at commit `3c4612c` with the views of r23 in `views/msp`, `clk` skew 42.3 ps at SS, hold +7.1 ps at FF in func and shift, setup +24.0 ps at SS, clock pin slew 24.5 ps at TT, 13 of 13 macros in R9's window, 1,763 hold cells. Its ECO revision has no sign-off: the metal-only route (second approach, every other net held as special wiring) ends with markers on r23 (2 after three tries in r23e, 1 after two tries in trial r23f, both beside a clock leaf at a tie net), so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
 
 Release 1.1 rebuilt the clock trees from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`), split the late clock leaves at global route (`flow/leaf_split.tcl`), and re-applied the watermark ECO on the new base with every clock wire kept in metal: the ECO's route stage hands the router each clock wire as fixed metal (`eco/eco_route.tcl`), and a stage of its own then checks the rules beside the clock wires, which the router does not check between two fixed shapes, and repairs what it finds (`eco/eco_clock_drc.tcl`).
 
@@ -95,8 +95,8 @@ Open:
 - Release 1.2 (spare cells in the base, and the watermark ECO in metal only) is not delivered; what landed and what is open:
   - Landed, spares: the spare-cell plan, derived from the placed cells of r21's watermark patch (`doc/spares.rst`, `scripts/spare_plan.py`, `flow/spare_plan.tcl`): 571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells, 77.5 um2, every function and clock of the watermark's logic at least 1.5 times in its regions; spare flops on `scan_en`, in the chains of their clock, and hung on a leaf of their ungated tree after the tree is built (trial r22a). The builder's dummy loads stay (without them four macros left R9's window, trial r22c).
   - Landed, base: run r23 signs off (`runs/r23_spares.rst`): SIGNOFF PASS `msp`, `clk` skew 42.3 ps at SS (target 50), R9 13 of 13 (-27.2 to -7.4 ps at SS, -19.8 to -4.9 ps at FF), hold +7.1 ps at FF in func and shift (target at least +6), 1,763 hold cells (limit 2,486), setup +24.0 ps at SS (target at least +15; 1.1: +37.8), port register skew 21.3 ps, IR drop 0.93%, 45,810 placed cells, 6,717.8 um2. Two changes made it so: the global-route repair gives input ports 13 ps more hold margin, since the sign-off command's port budgets at FF count from a register 13.0 ps earlier than the flow's (`flow/route.tcl`), and a clock leaf with register pins over 45 ps at SS gets a copy of its driver at those pins (`flow/leaf_split.tcl`; r22's resolve-engine leaf around `u_ptr`, 82.9 ps at TT, now 24.5 ps at most). Its views are committed in `views/msp` and its figures in `runs/signoff.csv`.
-  - Landed, ECO: the patch maps the copied logic onto spares (156 on r23; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, proves the next state of all 10,082 endpoints, keeps the clock, `scan_en` and chain nets of the renamed flops (they were taken for changed on r22), gives unchanged nets that lost their wire the start database's back, and leaves out the spare gates whose open output lies under a clock wire (76 of 522 on r23). The route stage (second approach) holds every other net as special wiring of the same shapes in a scratch database, the 26 upper clock nets widened by the non-default rule's spacing and every clock net on M2 and M3 by the corner rule's, routes the changed nets alone, splices their wires into the patched database, checks the rules around them there, and releases held signal nets at standing markers for up to three tries, counting them. `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 739 (290 changed nets and 1% of 44,961 signal nets, r23's patch report).
-  - Open, ECO route: the first approach (r22, every other net a wire of type `FIXED`) stood at 11 to 20 markers in each try, the router moving the same 436 nets again. The second approach on r23 stood at 13 markers after its first try, 3 after releasing 7 held nets and 2 after releasing one more: a short on M2 between the clock leaf `clknet_leaf_19_u_resolve.stage_clk` and the tie net `spare_e2_lo_1`, whose base wire reached that spare's input beside the clock wire that the scratch copy widens by 2 nm for the corner rule, and a short against a held signal net that a fourth try would release. On r22's patch (trial r22g) the rule check after the splice also found 65 markers on the routed nets, almost all corner spacing on M2 and M3 against held signal wires, which the router does not hold against special wiring. So this approach is attempt 2 of 3 and open; the third approach and the fallback to release 1.1's kind of ECO on the spare base are not started, and no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
+  - Landed, ECO: the patch maps the copied logic onto spares (156 on r23; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, proves the next state of all 10,082 endpoints, keeps the clock, `scan_en` and chain nets of the renamed flops (they were taken for changed on r22), gives unchanged nets that lost their wire the start database's back, and leaves out the spare gates whose open output lies under a clock wire (76 of 522 on r23). The route stage (second approach) holds every other net as special wiring of the same shapes in a scratch database, the 26 upper clock nets widened by the non-default rule's spacing and every clock segment's ends on M2 and M3 by the corner rule's, routes the changed nets alone, splices their wires into the patched database, checks the rules around them there, and releases held signal nets at standing markers for up to five tries, counting them. `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 739 (290 changed nets and 1% of 44,961 signal nets, r23's patch report).
+  - Open, ECO route: the first approach (r22, every other net a wire of type `FIXED`) stood at 11 to 20 markers in each try, the router moving the same 436 nets again. The second approach on r23 stood at 13 markers after its first try, 3 after releasing 7 held nets and 2 after releasing one more: a short on M2 between the clock leaf `clknet_leaf_19_u_resolve.stage_clk` and the tie net `spare_e2_lo_1`, whose base wire reached that spare's input beside the clock wire that the scratch copy widens by 2 nm for the corner rule, and a short against a held signal net that a fourth try would release. Trial r23f, with the clock wires widened at their ends only (where the corner rule binds) and up to five tries, stood at 15 markers and then at 1, beside that clock leaf at the same tie net, which no release clears; keeping a changed tie net's base wire with only its branches to the departed inputs cut away is the next step, not built. On r22's patch (trial r22g) the rule check after the splice also found 65 markers on the routed nets, almost all corner spacing on M2 and M3 against held signal wires, which the router does not hold against special wiring. So this approach is attempt 2 of 3 and open; the third approach and the fallback to release 1.1's kind of ECO on the spare base are not started, and no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
   - Open, release: no release pass, no ECO views renewed, no `drc` seed runs.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
@@ -110,7 +110,7 @@ These were found by tests, probes or reasoning and are not fixed.
 - Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's stages can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`; r20's rule-check stage on `u_stamp_forward.held_base_q[141]/SE`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`), and the ECO's route stage routes every signal net again (`eco/eco_route.tcl`), so the ECO revision's signal wires are not those of the base outside the changed nets, and it costs a full detailed route (34 minutes at eight threads in r21).
 - The ECO revision's hold at FF is +6.8 ps (r21), after a signal route that is new for the whole block; it is just over the 6 ps that a top needs.
 - In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; the taps of r21 add 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
-- The metal-only ECO route holds some 45,700 nets as special wiring in a scratch database; each try reads the whole die (pin access about 3 minutes at eight threads, about 10 GB), and the rule check after a splice takes about 6 minutes. Its widening of the clock wires for the corner rule is wider than the rule, which applies at convex corners only.
+- The metal-only ECO route holds some 45,700 nets as special wiring in a scratch database; each try reads the whole die (pin access about 3 minutes at eight threads, about 10 GB), and the rule check after a splice takes about 6 minutes. Its boxes at the clock segments' ends for the corner rule cover the whole end cap, more than the rule's corner regions, and the clock wires' via pads get none.
 - The spare gates' open outputs have no reserved access: on r22 and r23, 75 and 76 of the 522 spare gates lie with their output under a clock wire and are left out by the ECO's patch, and held wires over other outputs are released by the route. Routing blockages over the outputs in the base stalled its detailed route (trial r23a).
 - The leaf-split stage's slew rule leaves the builder's driver of a split leaf in place: on r22's tree, `clkbuf_5_8_0_clk` kept no load after the late-leaf split, and stays in the base as a buffer without loads.
 - The spare-cell plan comes from where r21's patch placed its logic; on r22 the patch chose a five-input AND that r21's did not, whose only spares lay 100 um away, so the mapping splits an AND or OR that has no spare within 20 um.
