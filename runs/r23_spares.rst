@@ -93,6 +93,8 @@ The marker beside the clock leaf stood in tries 2 and 3: the tie net's base wire
 Trial r23f ran the route stage again on the same patch (``eco/eco_route_hold.sh`` directly, eight router passes a try, at seven threads), with two changes that the stage now has: each end of a clock segment on M2 and M3 gets a box of its end cap widened by 2 nm, where the convex corners lie, in place of the whole segment's widening, and up to five tries.
 Try 1 stood at 15 markers, 7 held signal nets were released, and try 2 at 1: a metal spacing marker on M2 between ``clknet_leaf_19_u_resolve.stage_clk`` and the same tie net ``spare_e2_lo_1``, with no held signal net to release, so the stage stopped.
 
-So the second approach leaves one marker on r23, at a tie net that must reach its remaining spare inputs again beside a clock leaf; the tie net's base wire did so legally, and the route makes it anew.
+The splice of r23f's second try (its one marker aside), checked as the stage checks a clean try (``drt::check_drc`` around the routed nets' cells, each marker confirmed in a box of 6 um), held 73 standing markers on routed nets, none of them beside a clock wire, naming 67 held signal nets: the corner markers against held signal wires that the scratch route does not see, as on r22g.
+
+So the second approach leaves one marker on r23 in the scratch route, at a tie net that must reach its remaining spare inputs again beside a clock leaf (the tie net's base wire did so legally, and the route makes it anew), and 73 more that only the check after the splice finds.
 Keeping a changed tie net's base wire with only its branches to the inputs that left it cut away would keep that access; that is not built.
 The approach stays open (attempt 2 of 3, in two trials); the ECO revision was not finished and has no sign-off figure from this run.
