@@ -61,6 +61,7 @@ r23a  9f55ff5     detailed route  --        --     --             0          751
 r23   9f55ff5     sign-off        0         0      +7.1 (FF)      0          0         9,995     r23_spares.rst
 r23e  9f55ff5     ECO route       --        --     --             --         --        --        r23_spares.rst
 r23f  9f55ff5     ECO route       --        --     --             --         --        --        r23_spares.rst
+r23g  9f55ff5     ECO route       --        --     --             --         --        --        r23_spares.rst
 ====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
@@ -88,7 +89,7 @@ The slack of r15 and r16 is the global route's estimate after repair.
 Run r19 is ``make signoff`` from a fresh clone of ``12e939a``; its ECO revision (r19e) failed, since its route moved clock wires. Run r20 is a fresh clone of ``9fa3033`` whose ECO route was that of ``25a47c5`` (clock wires fixed for the router); its ECO sign-off (r20e) failed on one routing marker beside a clock wire, which the stage of ``eb3ffae`` mends; the DRC column of r20e counts that marker of the routing check (``r20_release_candidate.rst``).
 Run r21 is ``make signoff`` from a fresh clone of ``eb3ffae``, the release 1.1 commit, with no change during the run: SIGNOFF PASS for ``msp`` (r21) and ``msp_eco`` (r21e), and ``signoff run --release`` passed on both (``r21_release.rst``).
 Run r22 built the base with spare cells in the working repository at eight threads: r22a to r22c are its clock-tree trials (spare flops as the builder's sinks; hung on leaves after the tree, with and without the builder's dummy loads), r22c was taken on to sign-off, and r22 is r22b's stage taken on to sign-off, which failed on hold at FF and on clock slew; r22e is its ECO on spares, whose route stage had not ended when the record was written (``r22_spares.rst``).
-Runs r22f to r22h are trials of the ECO's second route stage (every other net held as special wiring) on r22's finished block; r23a is a trial of routing blockages over the spares' open outputs, stopped in detailed routing with 751 router markers (the DRC column); r23 takes r22's clock-tree database on with the input-port hold margin and the slew split to sign-off (SIGNOFF PASS ``msp`` with ``--record``), and r23e is its ECO, whose route stage did not end without markers, nor did it in trial r23f with the clock wires widened at their ends only (``r23_spares.rst``).
+Runs r22f to r22h are trials of the ECO's second route stage (every other net held as special wiring) on r22's finished block; r23a is a trial of routing blockages over the spares' open outputs, stopped in detailed routing with 751 router markers (the DRC column); r23 takes r22's clock-tree database on with the input-port hold margin and the slew split to sign-off (SIGNOFF PASS ``msp`` with ``--record``), and r23e is its ECO, whose route stage did not end without markers, nor did it in trial r23f with the clock wires widened at their ends only, nor in r23g with every held wire so (``r23_spares.rst``).
 Row r13e is the ECO revision that the same ``make signoff`` built on r13's finished block and signed off as ``msp_eco`` (``r13_eco.rst``); ``msp_eco_routed.png`` is its finished database.
 
 RTL freeze

@@ -74,6 +74,24 @@ Verdict                                  PASS           FAIL (slack,   PASS
                                                         clocks)
 =======================================  =============  =============  =============
 
+The sign-off command's ``drc`` check was run twice more on r23's finished base, with ``--seed 2`` and ``--seed 3`` (``signoff run signoff/msp.toml --only drc --seed N -j 2 --out build/signoff/msp_drc_seedN``): each passed, on 41 of the die's 204 windows, with no judged marker; 27,070 and 27,678 markers lay in the 15 rules that stock blocks break too, which the check does not judge.
+The windows drawn, as x and y ranges in um of the first via layer's shapes in each window's GDS (the deck's own window boxes are not written out), from ``scripts/drc_windows.py build/signoff/msp_drc_seed2 build/signoff/msp_drc_seed3``::
+
+  seed 2:
+    105-116x48-59  86-97x48-59  95-106x58-69  76-87x68-79  67-77x38-49  38-49x29-40  47-58x68-79  57-68x38-49
+    95-106x68-79  105-116x29-40  57-68x29-40  115-126x38-49  95-106x29-40  124-135x58-69  47-58x29-40  105-116x68-79
+    76-87x29-40  28-39x68-79  95-106x97-108  38-49x48-59  115-126x97-108  47-58x9-20  19-29x58-69  86-97x68-79
+    124-135x107-116  19-29x29-40  115-126x30-40  67-77x30-40  47-58x78-88  9-20x68-79  28-39x19-30  86-97x78-88
+    9-20x29-40  19-29x19-30  86-97x107-116  124-135x68-79  57-68x78-88  53-58x87-98  134-145x29-40  28-34x87-98
+    106-112x1-10
+  seed 3:
+    95-106x48-59  105-116x48-59  115-126x48-59  86-97x48-59  105-116x58-69  95-106x58-69  115-126x58-69  67-77x58-69
+    38-49x38-49  67-77x38-49  28-39x29-40  38-49x29-40  95-106x68-79  105-116x29-40  86-97x38-49  76-87x58-69
+    86-97x58-69  124-135x38-49  76-87x29-40  95-106x97-108  115-126x87-98  105-116x78-88  124-135x107-116  105-116x87-98
+    86-97x29-40  67-77x30-40  115-126x107-116  1-10x38-49  86-97x78-88  76-87x107-116  105-116x107-116  124-135x87-98
+    9-20x29-40  1-10x19-30  57-68x78-88  28-34x87-98  106-112x9-20  57-62x9-20  131-135x9-20  28-34x97-108
+    134-136x19-30
+
 The record run wrote the base's figures of r23 to ``runs/signoff.csv``; the base's views in ``views/msp`` are r23's (the LEF and pin order are unchanged, the three Liberty views are new).
 
 Run r23: the ECO on spares (r23e)
@@ -92,6 +110,8 @@ No try ended clean in the scratch route, so the rule check after the splice did 
 The marker beside the clock leaf stood in tries 2 and 3: the tie net's base wire reached that pin beside the clock wire, and the clock wire, widened by 2 nm for the corner rule in the scratch copy, leaves the router no such access.
 Trial r23f ran the route stage again on the same patch (``eco/eco_route_hold.sh`` directly, eight router passes a try, at seven threads), with two changes that the stage now has: each end of a clock segment on M2 and M3 gets a box of its end cap widened by 2 nm, where the convex corners lie, in place of the whole segment's widening, and up to five tries.
 Try 1 stood at 15 markers, 7 held signal nets were released, and try 2 at 1: a metal spacing marker on M2 between ``clknet_leaf_19_u_resolve.stage_clk`` and the same tie net ``spare_e2_lo_1``, with no held signal net to release, so the stage stopped.
+
+Trial r23g gave the held signal nets' segment ends the same boxes as the clock nets' (773,610 boxes): the scratch route stood at 172 markers after its eighth pass and was stopped, so the boxes stay on clock nets alone.
 
 The splice of r23f's second try (its one marker aside), checked as the stage checks a clean try (``drt::check_drc`` around the routed nets' cells, each marker confirmed in a box of 6 um), held 73 standing markers on routed nets, none of them beside a clock wire, naming 67 held signal nets: the corner markers against held signal wires that the scratch route does not see, as on r22g.
 

@@ -97,7 +97,7 @@ Open:
   - Landed, base: run r23 signs off (`runs/r23_spares.rst`): SIGNOFF PASS `msp`, `clk` skew 42.3 ps at SS (target 50), R9 13 of 13 (-27.2 to -7.4 ps at SS, -19.8 to -4.9 ps at FF), hold +7.1 ps at FF in func and shift (target at least +6), 1,763 hold cells (limit 2,486), setup +24.0 ps at SS (target at least +15; 1.1: +37.8), port register skew 21.3 ps, IR drop 0.93%, 45,810 placed cells, 6,717.8 um2. Two changes made it so: the global-route repair gives input ports 13 ps more hold margin, since the sign-off command's port budgets at FF count from a register 13.0 ps earlier than the flow's (`flow/route.tcl`), and a clock leaf with register pins over 45 ps at SS gets a copy of its driver at those pins (`flow/leaf_split.tcl`; r22's resolve-engine leaf around `u_ptr`, 82.9 ps at TT, now 24.5 ps at most). Its views are committed in `views/msp` and its figures in `runs/signoff.csv`.
   - Landed, ECO: the patch maps the copied logic onto spares (156 on r23; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, proves the next state of all 10,082 endpoints, keeps the clock, `scan_en` and chain nets of the renamed flops (they were taken for changed on r22), gives unchanged nets that lost their wire the start database's back, and leaves out the spare gates whose open output lies under a clock wire (76 of 522 on r23). The route stage (second approach) holds every other net as special wiring of the same shapes in a scratch database, the 26 upper clock nets widened by the non-default rule's spacing and every clock segment's ends on M2 and M3 by the corner rule's, routes the changed nets alone, splices their wires into the patched database, checks the rules around them there, and releases held signal nets at standing markers for up to five tries, counting them. `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 739 (290 changed nets and 1% of 44,961 signal nets, r23's patch report).
   - Open, ECO route: the first approach (r22, every other net a wire of type `FIXED`) stood at 11 to 20 markers in each try, the router moving the same 436 nets again. The second approach on r23 stood at 13 markers after its first try, 3 after releasing 7 held nets and 2 after releasing one more: a short on M2 between the clock leaf `clknet_leaf_19_u_resolve.stage_clk` and the tie net `spare_e2_lo_1`, whose base wire reached that spare's input beside the clock wire that the scratch copy widens by 2 nm for the corner rule, and a short against a held signal net that a fourth try would release. Trial r23f, with the clock wires widened at their ends only (where the corner rule binds) and up to five tries, stood at 15 markers and then at 1, beside that clock leaf at the same tie net, which no release clears; keeping a changed tie net's base wire with only its branches to the departed inputs cut away is the next step, not built. The rule check after the splice finds more: 65 markers on the routed nets on r22's patch (trial r22g) and 73 on r23f's splice, almost all corner spacing on M2 and M3 against held signal wires, which the router does not hold against special wiring. So this approach is attempt 2 of 3 and open; the third approach and the fallback to release 1.1's kind of ECO on the spare base are not started, and no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
-  - Open, release: no release pass, no ECO views renewed, no `drc` seed runs.
+  - Open, release: no release pass and no ECO views renewed. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` too (41 of 204 windows each, no judged marker; windows in `runs/r23_spares.rst`), which a release repeats on both release databases.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
 ## Known weaknesses
