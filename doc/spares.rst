@@ -165,4 +165,5 @@ AND5x1      1     AO221x1     1     OAI22x1     1
 ==========  ====  ==========  ====  ==========  ====  ==========  ====
 
 Scan flops left: 32 on the ungated ``clk`` tree (30 of them in the grid clusters) and 5 on ``pclk``, 415 spares in all.
+On r23 the patch again used 156 spares, and left out 76 of the 522 spare gates, whose open output lies under a clock net's M2 wire (r23's patch report lists them); the table above counts those among the spares left, though a later change reaches them only if its route can reach their output beside the clock wire.
 The five base gates that the ECO left unloaded stay in place with their inputs on their old nets.
