@@ -12,7 +12,7 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 Release 1.0 is commit `0e5a6ef` (run r14) and stays buildable from it; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
 The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run.
 
-**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_hold.sh`). Their base, run r23 (`runs/r23_spares.rst`), signs off: SIGNOFF PASS for `msp` with `--record` in the working repository at commit `3c4612c` with the views of r23 in `views/msp`, `clk` skew 42.3 ps at SS, hold +7.1 ps at FF in func and shift, setup +24.0 ps at SS, clock pin slew 24.5 ps at TT, 13 of 13 macros in R9's window, 1,763 hold cells. Its ECO revision has no sign-off: the metal-only route (second approach, every other net held as special wiring) ends with markers on r23 (2 after three tries in r23e, 1 after two tries in trial r23f, both beside a clock leaf at a tie net), so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
+**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_hold.sh`). Their base, run r23 (`runs/r23_spares.rst`), signs off: SIGNOFF PASS for `msp` with `--record` in the working repository at commit `3c4612c` with the views of r23 in `views/msp`, `clk` skew 42.3 ps at SS, hold +7.1 ps at FF in func and shift, setup +24.0 ps at SS, clock pin slew 24.5 ps at TT, 13 of 13 macros in R9's window, 1,763 hold cells. Its ECO revision has no sign-off: the metal-only route (second approach, every other net held as special wiring) ends with markers on r23 (2 after three tries in r23e, 1 after two tries in trial r23f, both beside a clock leaf at a tie net, and 73 corner markers against held wires that only the rule check after the splice finds), so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
 
 Release 1.1 rebuilt the clock trees from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`), split the late clock leaves at global route (`flow/leaf_split.tcl`), and re-applied the watermark ECO on the new base with every clock wire kept in metal: the ECO's route stage hands the router each clock wire as fixed metal (`eco/eco_route.tcl`), and a stage of its own then checks the rules beside the clock wires, which the router does not check between two fixed shapes, and repairs what it finds (`eco/eco_clock_drc.tcl`).
 
