@@ -4,20 +4,23 @@
 diff -ruN a/rtl/msp_apb.sv b/rtl/msp_apb.sv
 --- a/rtl/msp_apb.sv
 +++ b/rtl/msp_apb.sv
-@@ -72,10 +72,12 @@
+@@ -72,6 +72,7 @@
    logic access;
    logic offset_valid;
    logic write_clear;
 +  logic write_ctrl;
- 
-   assign access       = apb_psel & apb_penable & ready_q;
+   logic write_phase;
+   logic write_phase_q;
+   logic pin_low_q;
+@@ -83,6 +84,7 @@
+   assign access       = apb_psel & apb_penable & apb_pready;
    assign offset_valid = (apb_paddr[1:0] == 2'b00) && (apb_paddr <= ADDR_STRAY_COUNT);
    assign write_clear  = access & apb_pwrite & (apb_paddr == ADDR_CLEAR_COLOR);
 +  assign write_ctrl   = access & apb_pwrite & (apb_paddr == ADDR_CTRL);
  
-   // ===========================================================================
-   // Registers
-@@ -83,14 +85,19 @@
+   // presetn falls asynchronously. When it falls close to the edge that ends
+   // a write, the register's flops may each see it differently, so the write
+@@ -106,14 +108,19 @@
  
    logic [31:0] clear_colour_q;
    logic [31:0] clear_colour_next;
@@ -37,31 +40,28 @@ diff -ruN a/rtl/msp_apb.sv b/rtl/msp_apb.sv
      end
    end
  
-@@ -105,20 +112,21 @@
-   msp_cfg_cdc #(
-     .WIDTH (32)
+@@ -130,19 +137,19 @@
    ) u_cfg_cdc (
--    .pclk       (pclk),
--    .prst       (prst),
--    .value      (clear_colour_next),
+     .pclk       (pclk),
+     .prst       (prst),
+-    .value      (clear_colour_q),
 -    .update     (write_clear),
+-    .hold       (launch_hold),
 -    .clk        (clk),
 -    .rst        (rst),
 -    .cfg_data   (cfg_clear_colour),
 -    .cfg_load   (cfg_load),
 -    .cfg_loaded (cfg_loaded_int)
-+    .pclk             (pclk),
-+    .prst             (prst),
-+    .value            (clear_colour_next),
-+    .update           (write_clear),
-+    .watermark        (watermark_q),
-+    .watermark_update (write_ctrl),
-+    .clk              (clk),
-+    .rst              (rst),
-+    .cfg_data         (cfg_clear_colour),
-+    .cfg_watermark    (cfg_watermark),
-+    .cfg_load         (cfg_load),
-+    .cfg_loaded       (cfg_loaded_int)
++    .value         (clear_colour_q),
++    .update        (write_clear | write_ctrl),
++    .hold          (launch_hold),
++    .watermark     (watermark_q),
++    .clk           (clk),
++    .rst           (rst),
++    .cfg_data      (cfg_clear_colour),
++    .cfg_watermark (cfg_watermark),
++    .cfg_load      (cfg_load),
++    .cfg_loaded    (cfg_loaded_int)
    );
  
 -  // The watermark field is reserved in this revision
@@ -71,7 +71,7 @@ diff -ruN a/rtl/msp_apb.sv b/rtl/msp_apb.sv
  
    assign status_clk = {cfg_loaded_int, stat_flush_req, stat_state, stat_stray_count, stat_flush_count, stat_tile_count};
  
-@@ -153,7 +161,7 @@
+@@ -177,7 +184,7 @@
    always_comb begin
      case (apb_paddr)
        ADDR_ID:          read_value = ID_VALUE;
@@ -83,12 +83,11 @@ diff -ruN a/rtl/msp_apb.sv b/rtl/msp_apb.sv
 diff -ruN a/rtl/msp_cfg_cdc.sv b/rtl/msp_cfg_cdc.sv
 --- a/rtl/msp_cfg_cdc.sv
 +++ b/rtl/msp_cfg_cdc.sv
-@@ -10,11 +10,14 @@
-   input  logic             prst,
+@@ -11,11 +11,13 @@
    input  logic [WIDTH-1:0] value,
    input  logic             update,
+   input  logic             hold,
 +  input  logic [3:0]       watermark,
-+  input  logic             watermark_update,
  
    // clk side
    input  logic             clk,
@@ -98,7 +97,7 @@ diff -ruN a/rtl/msp_cfg_cdc.sv b/rtl/msp_cfg_cdc.sv
    output logic             cfg_load,
    output logic             cfg_loaded
  );
-@@ -28,7 +31,7 @@
+@@ -29,7 +31,7 @@
    logic             resend_q;
    logic             resend_sync;
    logic             req_q;
@@ -107,21 +106,7 @@ diff -ruN a/rtl/msp_cfg_cdc.sv b/rtl/msp_cfg_cdc.sv
    logic             pending_q;
    logic             outstanding;
    logic             send_due;
-@@ -53,9 +56,13 @@
-   assign launch      = ~prst & ~outstanding & send_due;
- 
-   // Send after a reset and merge writes that arrive while a request is out
-+  // A watermark write is sent from the next cycle, when the field holds it,
-+  // so that the launch and the held value keep the logic of the base design.
-   always_ff @(posedge pclk) begin
-     if (prst) begin
-       pending_q <= 1'b1;
-+    end else if (watermark_update) begin
-+      pending_q <= 1'b1;
-     end else if (launch) begin
-       pending_q <= 1'b0;
-     end else if (update) begin
-@@ -80,9 +87,10 @@
+@@ -86,9 +88,10 @@
    end
  
    // Held value, tagged with the resend toggle that it answers
@@ -133,7 +118,7 @@ diff -ruN a/rtl/msp_cfg_cdc.sv b/rtl/msp_cfg_cdc.sv
      end
    end
  
-@@ -92,7 +100,7 @@
+@@ -98,7 +101,7 @@
  
    logic             req_sync;
    logic             load;
@@ -142,7 +127,7 @@ diff -ruN a/rtl/msp_cfg_cdc.sv b/rtl/msp_cfg_cdc.sv
    logic             loaded_q;
    logic             due_q;
    logic             unanswered;
-@@ -164,8 +172,9 @@
+@@ -170,8 +173,9 @@
      end
    end
  

@@ -110,13 +110,23 @@ set_output_delay {*}$pclk_edge -min 0    $scan_pclk_out
 # clock's domain. The release then reaches the first stage of its synchronizer
 # and the gates that drop the handshake outputs within one cycle.
 
-# rst_n: 200 ps after the clk edge. The gates on st_ready, rs_valid and
-# ts_flush_req are then left 266 to 376 ps against the output budgets.
+# rst_n: 200 ps after the clk edge. The gates on ts_flush_req, rs_valid and
+# st_ready are then left 266, 376 and 431 ps against their output budgets
+# (1111 - 200 - budget - 35 ps of uncertainty).
 set_input_delay  {*}$clk_edge -max 200 [get_ports rst_n]
 set_input_delay  {*}$clk_edge -min 0   [get_ports rst_n]
 
 # presetn: 1.5 ns after the pclk edge, which leaves 0.965 ns for the gate on
-# apb_pready against its 2.5 ns output budget.
+# apb_pready against its 2.5 ns output budget. The pin also reaches the APB
+# write decode, since a write completes only while apb_pready is high: through
+# it into CLEAR_COLOR (and CTRL in the ECO revision), the crossing's pending
+# flag and the read data and error registers, and into one flop that samples
+# it for the crossing's launch hold. These paths keep the same input delay and
+# no exception: a release on an edge, as above, reaches every one of those
+# flops within the cycle, with 3.5 ns left of the 5 ns period. A fall between
+# edges is asynchronous by nature; the APB block keeps the crossing whole
+# whatever each of those flops sees at the edge next to the fall (its launch
+# hold, APB block), so no timing figure stands for it.
 set_input_delay  {*}$pclk_edge -max 1500 [get_ports presetn]
 set_input_delay  {*}$pclk_edge -min 0    [get_ports presetn]
 

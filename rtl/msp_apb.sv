@@ -72,10 +72,33 @@ module msp_apb (
   logic access;
   logic offset_valid;
   logic write_clear;
+  logic write_phase;
+  logic write_phase_q;
+  logic pin_low_q;
+  logic launch_hold;
 
-  assign access       = apb_psel & apb_penable & ready_q;
+  // A transfer completes only at an edge where apb_pready is high, and
+  // apb_pready falls with presetn at once, so the decode takes it from the
+  // pin. A write that presetn abandons in its access phase changes nothing.
+  assign access       = apb_psel & apb_penable & apb_pready;
   assign offset_valid = (apb_paddr[1:0] == 2'b00) && (apb_paddr <= ADDR_STRAY_COUNT);
   assign write_clear  = access & apb_pwrite & (apb_paddr == ADDR_CLEAR_COLOR);
+
+  // presetn falls asynchronously. When it falls close to the edge that ends
+  // a write, the register's flops may each see it differently, so the write
+  // may land in part; the synchronized reset clears the register two or three
+  // edges later, and no read completes in between. The crossing launches
+  // only from flops: not at the edge after a write's access phase, whether or
+  // not the write completed, and not at an edge after one where the pin was
+  // sampled low. A register that a write reached in part is thus never sent,
+  // and every launch takes whole values that have stood for at least one edge.
+  assign write_phase = apb_psel & apb_penable & ready_q & apb_pwrite;
+  assign launch_hold = write_phase_q | pin_low_q;
+
+  always_ff @(posedge pclk) begin
+    pin_low_q     <= ~presetn;
+    write_phase_q <= write_phase;
+  end
 
   // ===========================================================================
   // Registers
@@ -107,8 +130,9 @@ module msp_apb (
   ) u_cfg_cdc (
     .pclk       (pclk),
     .prst       (prst),
-    .value      (clear_colour_next),
+    .value      (clear_colour_q),
     .update     (write_clear),
+    .hold       (launch_hold),
     .clk        (clk),
     .rst        (rst),
     .cfg_data   (cfg_clear_colour),

@@ -10,6 +10,7 @@ module msp_cfg_cdc #(
   input  logic             prst,
   input  logic [WIDTH-1:0] value,
   input  logic             update,
+  input  logic             hold,
 
   // clk side
   input  logic             clk,
@@ -48,18 +49,23 @@ module msp_cfg_cdc #(
     .q   (resend_sync)
   );
 
+  // A launch depends on flops only: an update is sent from pending_q, and
+  // value is a register, so held_q and req_q take one decision at an edge.
+  // hold keeps the launch back at edges where value may not be whole.
   assign outstanding = req_q ^ ack_sync;
-  assign send_due    = update | pending_q | (resend_sync ^ held_q[WIDTH]);
-  assign launch      = ~prst & ~outstanding & send_due;
+  assign send_due    = pending_q | (resend_sync ^ held_q[WIDTH]);
+  assign launch      = ~prst & ~hold & ~outstanding & send_due;
 
-  // Send after a reset and merge writes that arrive while a request is out
+  // Send after a reset and merge writes that arrive while a request is out.
+  // An update at a launch edge stays pending, since the launch takes the
+  // value from before it.
   always_ff @(posedge pclk) begin
     if (prst) begin
       pending_q <= 1'b1;
-    end else if (launch) begin
-      pending_q <= 1'b0;
     end else if (update) begin
       pending_q <= 1'b1;
+    end else if (launch) begin
+      pending_q <= 1'b0;
     end
   end
 
