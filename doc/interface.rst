@@ -15,6 +15,8 @@ Two revisions share it: the ECO revision adds the early-flush watermark of secti
 It is the contract that the testbench and the reference model are written from.
 
 The block has two clocks, ``clk`` (900 MHz) and ``pclk`` (200 MHz), which are asynchronous to each other.
+Either clock may stop in functional mode.
+The bounds of the configuration and status crossings hold while both clocks run, and INIT after a reset of ``clk`` ends only once ``pclk`` runs.
 Every port of the stamp, resolve and tile-scheduler groups is timed to ``clk``, and every APB port to ``pclk``.
 All transfers happen on a rising edge of their clock.
 
@@ -93,7 +95,7 @@ A stamp that has been taken is never dropped, except by a reset of ``clk``.
   A stamp that is offered in the cycle after ``st_last`` is taken may still be taken at that edge.
   It belongs to the next tile, waits in the input buffer and enters only after the final pass.
 - While the input buffer is full, which happens when a stamp needs more than one pass, while the pool is exhausted, and during an early flush.
-  A stamp of ``n`` passes holds the stamps behind it for ``n - 1`` cycles, and ``st_ready`` falls for about as long.
+  A stamp of ``n`` passes delays the stamps behind it by ``n - 1`` cycles, and ``st_ready`` falls for about as long.
 
 A stamp with ``st_last`` may have no coverage.
 It still ends the tile.
@@ -262,7 +264,7 @@ Register map
 
 The registers sit in the ``pclk`` domain and are reached over APB (AMBA APB, protocol version 2 with ``pready`` and ``pslverr``).
 Addresses are byte addresses and every register is 32 bits wide.
-The table below gives the map.
+The table below gives the map, with the values that a reset of ``pclk`` gives.
 Reserved bits read as zero and ignore writes.
 
 =======  ===================  ======  ============  =====================================================
@@ -318,9 +320,10 @@ Status crossing
 
 ``STATUS`` and the three counters are snapshots taken in the ``clk`` domain and copied as a whole.
 While tile control moves between states, ``STATE`` may show either the old or the new state, and only steady states are defined.
-A read returns a snapshot no older than 9 ``pclk`` cycles at the end of the transfer, unless the ``clk`` domain is in reset.
+A read returns a snapshot no older than 9 ``pclk`` cycles at the end of the transfer, with ``clk`` at least 4.5 times as fast as ``pclk``, unless the ``clk`` domain is in reset.
 While ``rst_n`` is low the last snapshot is held.
 For 9 ``pclk`` cycles after ``rst_n`` rises, a read may still return a snapshot taken before the reset acted, which at power-up can hold any value.
+After a reset of ``pclk``, ``STATUS`` and the counters read zero until the first snapshot arrives, within 9 ``pclk`` cycles after ``presetn`` rises.
 
 Resets
 ======
@@ -336,14 +339,15 @@ A reset of ``clk`` alone does the following.
 - The counters of ``STATUS`` restart from zero.
 - The APB registers keep their values.
   After the reset, the ``clk`` domain asks for a fresh copy of the configuration and waits for it.
-  INIT starts only when that copy has been taken, so a ``CLEAR_COLOR`` write in the first cycle after the reset is taken whole.
-  INIT uses the value that ``CLEAR_COLOR`` holds when the ``pclk`` domain answers the request, which includes every write made in the first cycle after the reset.
+  INIT starts only when that copy has been taken, so the clear colour that it uses is one whole value.
+  INIT uses the value that ``CLEAR_COLOR`` holds when the ``pclk`` domain answers the request, which includes every write that ends at or before the second rising ``pclk`` edge after ``rst_n`` rises.
 - INIT writes the clear colour into every pixel in 128 cycles, and ``st_ready`` rises after it.
 - In the ECO revision the free-slot count restarts at 256, and the watermark in use is the one taken with that configuration copy.
 
 A reset of ``pclk`` alone does the following.
 
-- The registers return to their reset values, and an APB transfer in progress is abandoned.
+- The registers return to their reset values, which ``STATUS`` and the counters show until the first snapshot arrives (section `Status crossing`_), and an APB transfer in progress is abandoned.
+  A write whose access phase is open when ``presetn`` falls is abandoned and changes nothing, because ``apb_pready`` falls with the pin and a write completes only at an edge where ``apb_pready`` is high.
 - The ``clk`` domain keeps working on its current configuration copy.
   Once the reset ends, the reset values are sent across and taken like a write.
   In the ECO revision the watermark is then off, and a request that is already open stays open.

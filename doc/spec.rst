@@ -97,7 +97,7 @@ Passes
 
 A pass is one cycle of a stamp in S3, and it writes at most one slot per pool bank.
 The first pass applies the idle, full and full-free lanes, together with the owned and new lanes that the allocator takes (section `Slot allocator`_).
-Each further pass takes lanes that are left over, and S0 to S2 hold meanwhile.
+Each further pass takes lanes that are left over, and meanwhile a stamp in S0 to S2 moves only into an empty stage ahead of it.
 Every pass continues through S4 and S5 on its own, so a stamp with three passes commits at three successive edges.
 A stamp that needs at most one slot per bank, owned or new, takes one pass, and the pipeline then takes one stamp per clock.
 A stamp without coverage still makes one pass, so a ``st_last`` stamp without coverage ends the tile when that pass commits.
@@ -207,7 +207,7 @@ Split flags         read in S1, written from S5     cleared          read by the
 ==================  ==============================  ===============  =====================================
 
 The split flags are flops with a synchronous clear.
-They are cleared by ``rst`` and in the cycle in which a pass ends.
+They are cleared by ``rst`` and at the end of every pass, at edge *p* (section `Write-back and pass end`_).
 S5 holds the row to write as two registered one-hot selects, eight from address bits 2:0 and sixteen from bits 6:3, decoded as the pass enters S5, so the address does not fan out to the enables of all 1,024 flags.
 While S5 writes nothing, it holds every base-colour mask bit high, so the resolve engine's full-word write-back needs no multiplexer on the mask pins.
 
@@ -235,7 +235,7 @@ Starting the search at bank *i* mod 4 spreads new slots, so pixels of one addres
 
 Each map is updated as ``map <= pool_clear ? '1 : (map & ~granted) | freed``.
 The pool-clear event wins over grants and frees of the same cycle, and ``rst`` acts as a pool-clear.
-Tile control gives the pool-clear in the cycle in which a final or an early-flush pass ends.
+Tile control gives the pool-clear at edge *p* of every final and early-flush pass (section `Write-back and pass end`_).
 
 Exhaustion
 ----------
@@ -316,6 +316,7 @@ Timing
 ------
 
 Tile control's start is sampled at edge *s*.
+For a final pass, *s* is one edge after the ``st_last`` stamp commits, or one edge after *p* of the early-flush pass that it follows.
 The macros read the first address at *s*\ +1, the group registers load at *s*\ +2, the pool banks read at *s*\ +3, the filtered lane colours are registered at *s*\ +4, and the gearbox loads the first beat into the output register at *s*\ +5.
 With ``RESOLVE_LANES`` at 8 and ``rs_ready`` high, ``rs_valid`` therefore rises at edge *s*\ +5.
 
@@ -354,7 +355,8 @@ Every beat is written to all four base-colour banks at its address in the cycle 
 An early-flush pass writes the beat from the output register, so the resolved colour becomes the new base colour and the write needs no data register of its own.
 A final pass writes the working clear colour.
 The pass ends when the last beat has been taken and the last write-back made.
-In the cycle in which tile control sees the end, the split flags clear and the allocator receives the pool-clear, so the next tile, or the replay, starts at once.
+Tile control sees the end at edge *p*, two edges after the edge that takes beat 127.
+At *p* the split flags clear and the allocator receives the pool-clear, so the next tile, or the replay, starts at once.
 
 Tile control
 ============
@@ -490,6 +492,8 @@ Configuration crosses from ``pclk`` to ``clk`` as held register values qualified
 In the ECO revision ``CTRL.WATERMARK`` is held and taken beside ``CLEAR_COLOR`` in every transfer.
 The ``clk`` side takes a load on a change of the synchronized toggle and acknowledges it by a toggle back, and the ``pclk`` side changes the held values only after that acknowledge, so a load is never half old.
 Writes that arrive while a transfer is open are merged into the next one.
+The ``pclk`` side launches a transfer only from flops, the pending flag and the registers, so a write is never sent at the edge that ends it.
+Nor is a transfer launched at the edge after a write's access phase, or at an edge after one at which the ``presetn`` pin was sampled low, so a register that a write reached in part, because ``presetn`` fell at the edge that ended the write, is never sent, and the synchronized reset clears it two or three edges later.
 Status crosses back the same way, as a snapshot held in the ``clk`` domain.
 Every data path of both crossings carries a ``set_max_delay`` of 1.0 ns.
 
@@ -509,7 +513,7 @@ The block has the two modes listed below.
 =========  ============  ===================================================================
 Mode       ``scan_en``   Use
 =========  ============  ===================================================================
-func       low           functional operation, both clocks at full rate
+func       low           functional operation, clocks at up to full rate
 shift      high          scan shift through the nine chains, both clocks at 100 MHz
 =========  ============  ===================================================================
 
@@ -703,7 +707,7 @@ The 5% late derate applies to the launching flop and to the logic, and the clock
 The flag and need registers that fan out to all eight lanes are duplicated to keep the loaded clock-to-QN near this figure.
 Two other paths leave from the same registers in the same cycle and share this budget.
 One is the forwarding of the S3 pass's grant pointers to the stamp in S2 (section `Forwarding`_).
-The other is the hold of S0 to S2 when a lane of the pass is left waiting, which fans out to the stage enables and is buffered per stage.
+The other is the decision that a lane of the pass is left waiting, which fans out to the stage enables of S0 to S2 and is buffered per stage.
 
 Macro paths and hold
 --------------------
@@ -785,8 +789,8 @@ Run                Content
                    is set back to 0 before the first stamp
 ``watermark``      ECO revision only, in place of ``random`` with seed 2. A cycle model of the stages and
                    tile control holds ``ts_flush_req`` and ``st_ready`` to the edge and cuts each early flush
-                   at the acknowledge edge. The edge at which a pass ends, which this specification leaves
-                   open, is taken from the first final pass and held for every later pass. The run covers
+                   at the acknowledge edge. The edge at which a pass ends is taken from the first final
+                   pass and held for every later pass. The run covers
                    ``WATERMARK`` 0 down to 8 free slots and with exhaustion, every value from 1 to 15 reached
                    one slot at a time in random banks, so that the request must rise at exactly 16 x
                    ``WATERMARK`` - 1 free slots, a request open when the ``st_last`` stamp commits (finding
@@ -797,8 +801,9 @@ Run                Content
                    delays of 0 to 40 cycles, stray acknowledges in the drain and during the early-flush pass
                    and acknowledges between the passes of one stamp, writes in mid-tile, over a count already
                    below and in STALL, exhaustion behind an open request, ``rst_n`` alone and ``presetn``
-                   alone with the request open and an access in the first cycle after each, and ten random
-                   tiles with random writes
+                   alone with the request open and an access in the first cycle after each, a ``CTRL``
+                   write of ``WATERMARK`` 15 that ``presetn`` abandons in its access phase at 224 free
+                   slots, which must raise no request, and ten random tiles with random writes
 =================  ==========================================================================================
 
 The workload must give ``stamp_rate_pct`` of 100, and ``unsplit_resolve_cycles`` must be 128.
@@ -968,7 +973,7 @@ The count must therefore fall below the threshold again before the next request,
 A request that is still open when the ``st_last`` stamp commits is served first.
 Tile control enters STALL, waits for the acknowledge, drains and runs the early-flush pass, and then runs the final pass in place of the replay, because S1 to S3 are empty.
 The request can be open at that edge because the tile's last pass is made two edges before the ``st_last`` stamp commits, so a crossing by that pass raises the request one edge before the commit.
-At the commit edge itself the watermark is ignored, because tile control starts the final pass at that edge and its pool-clear reloads the count.
+At the commit edge itself the watermark is ignored, because tile control enters RESOLVE at that edge and the final pass's pool-clear reloads the count.
 Only a ``CTRL`` write taken one edge before the commit can meet that edge, and it gives no flush for that tile.
 
 The interface specification states the outcome wherever a watermark crossing meets another event, in section Flush handshake.
@@ -996,9 +1001,7 @@ Register                                    Clock   Bits   Change
 The input of ``flush_req_q`` is ``ACCUMULATE & (exhausted | watermark_low & ~last_commit)``, where ``watermark_low`` compares bits 8:4 of the count with ``WATERMARK``.
 The ACCUMULATE decode is the one beside the request flop in the base design.
 The count is summed in ``msp_free_total`` by two carry-save layers of the kit's full-adder cell (``msp_full_adder``) and one add, because synthesis maps a plain four-operand add to more than twice the cells (52 against 111 to 131 cells for the sum, the comparison and the request input, each form synthesized alone with the flow's settings).
-A ``CTRL`` write sets ``pending_q``, so the field is sent one ``pclk`` cycle after the write, from ``watermark_q``.
-The launch of a transfer and the other bits of ``held_q`` therefore keep the logic of the base design.
-The extra cycle counts only when no transfer is outstanding, and a write that meets an outstanding transfer waits for its acknowledge exactly as a ``CLEAR_COLOR`` write does, so the bound of the interface specification still holds.
+A ``CTRL`` write sets ``pending_q`` as a ``CLEAR_COLOR`` write does, and the field is sent from ``watermark_q`` beside the clear colour, so the launch of a transfer and the other bits of ``held_q`` keep the logic of the base design.
 The new bits of ``held_q`` and ``cfg_q`` fall under the crossing bound that the constraints set on ``cfg_q`` and under the crossing rule for ``held_q``.
 Like the clear colour, they have no reset, because tile control reads the watermark only in ACCUMULATE, which comes after a qualified load.
 

@@ -12,12 +12,16 @@ ECO_START        := $(ECO_START)
 ECO_START_SPEF   := $(basename $(ECO_START)).spef
 ECO_START_CHAINS := $(dir $(ECO_START))reports/6_scan_chains.rpt
 ECO_THREADS      ?= $(FLOW_THREADS)
-# 1: the metal-only ECO on the base's spare cells (eco/eco_spares.tcl and
-# eco/eco_route_hold.tcl); 0: the ECO of release 1.1, which adds cells and
-# routes every signal net again (eco/eco_route.tcl).
+# ECO_SPARES 1: the patch is mapped onto the base's spare cells
+# (eco/eco_spares.tcl); 0: the patch of release 1.1, which adds cells.
+# ECO_ROUTE all: every signal net is routed again inside its guides and the
+# clock nets keep their base wires (eco/eco_route.tcl); changed: only the
+# nets whose pins changed are routed, among the base's wires held as special
+# wiring (eco/eco_route_hold.sh), which still ends with markers.
 ECO_SPARES       ?= 1
-ECO_ROUTE_SCRIPT := $(if $(filter 1,$(ECO_SPARES)),eco_route_hold,eco_route)
-ECO_ROUTE_FILES  := $(if $(filter 1,$(ECO_SPARES)),eco/eco_route_hold.tcl eco/eco_route_hold.sh eco/def_hold.py \
+ECO_ROUTE        ?= all
+ECO_ROUTE_SCRIPT := $(if $(filter changed,$(ECO_ROUTE)),eco_route_hold,eco_route)
+ECO_ROUTE_FILES  := $(if $(filter changed,$(ECO_ROUTE)),eco/eco_route_hold.tcl eco/eco_route_hold.sh eco/def_hold.py \
                     eco/def_routes.py eco/eco_lefs.tcl,eco/eco_route.tcl)
 
 ECO_ENV := MSP_ROOT=$(CURDIR) FLOW_THREADS=$(ECO_THREADS) ECO_LAYOUT=$(ECO_LAYOUT) ECO_SPARES=$(ECO_SPARES) \
@@ -37,7 +41,7 @@ endef
 define eco_stamp
 $(ECO_LAYOUT)/stamps/$(1).hash: FORCE
 	@mkdir -p $$(@D)
-	@{ sha256sum $(2); echo '$(ECO_THREADS) $(ECO_SPARES)'; } | sha256sum > $$@.new
+	@{ sha256sum $(2); echo '$(ECO_THREADS) $(ECO_SPARES) $(ECO_ROUTE)'; } | sha256sum > $$@.new
 	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
 endef
 
@@ -74,17 +78,17 @@ $(ECO_LAYOUT)/1_patch.odb: $(ECO_START) $(ECO_LAYOUT)/0_base_netlist.odb \
     $(ECO_LAYOUT)/0_eco_netlist.odb $(ECO_LAYOUT)/stamps/1_patch.hash
 	$(call eco_stage,1_patch,eco_patch)
 
-# Detailed routing. On spares (eco_route_hold.sh and eco_route_hold.tcl) only
-# the nets whose pins changed are routed, in a scratch database in which
-# every other wire is special wiring, and their wires are spliced into the
-# patched database. Otherwise (eco_route.tcl) the signal nets are routed
+# Detailed routing. With ECO_ROUTE=changed (eco_route_hold.sh) only the nets
+# whose pins changed are routed, in a scratch database in which every other
+# wire is special wiring, and their wires are spliced into the patched
+# database. With ECO_ROUTE=all (eco_route.tcl) the signal nets are routed
 # again inside their guides, the clock nets keep the base's wires, which
 # this stage reads from the start database, and the stage routes again after
 # the router stops with DRT-1231, so those lines alone in its log are no
 # failure.
 $(ECO_LAYOUT)/2_route.odb: $(ECO_START) $(ECO_LAYOUT)/1_patch.odb $(ECO_LAYOUT)/stamps/2_route.hash
 	@mkdir -p $(ECO_LAYOUT)/logs $(ECO_LAYOUT)/reports
-ifeq ($(ECO_SPARES),1)
+ifeq ($(ECO_ROUTE),changed)
 	$(ECO_ENV) OPENROAD="$(OPENROAD)" bash eco/eco_route_hold.sh > $(ECO_LAYOUT)/logs/2_route.out 2>&1 \
 	  || { tail -5 $(ECO_LAYOUT)/logs/2_route.out; exit 1; }
 else

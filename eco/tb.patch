@@ -394,7 +394,7 @@
  endclass
 --- a/tb/msp_tb.sv
 +++ b/tb/msp_tb.sv
-@@ -208,6 +208,17 @@
+@@ -208,6 +208,18 @@
    real          apb_done_time;
    real          presetn_rise_time;
  
@@ -408,11 +408,12 @@
 +  int           raise_counts [$];
 +  real          clk_measured;
 +  int           watermark_raises = 0;
++  bit           request_barred = 1'b0;
 +
    // ==========================================================================
    // Clocks
    // ==========================================================================
-@@ -326,6 +337,9 @@
+@@ -326,6 +338,9 @@
      pass_seen         = 1'b0;
      init_pending      = 1'b1;
      rst_rise_edge     = 32'h7FFF_0000;
@@ -422,7 +423,7 @@
    endfunction
  
    // ==========================================================================
-@@ -380,6 +394,10 @@
+@@ -380,6 +395,10 @@
      takes_total   = takes_total + 1;
      last_progress = cycle;
  
@@ -433,7 +434,7 @@
      model.apply_stamp(offer.address, offer.coverage, offer.colour, offer.last);
      if (model.error_text != "") begin
        fail({"model: ", model.error_text});
-@@ -632,6 +650,10 @@
+@@ -632,6 +651,10 @@
        hold_early = s_rs_early;
      end
  
@@ -444,7 +445,7 @@
      // Flush request
      if (s_req === 1'b1 && !req_prev) begin
        if (exh_q.size() == 0 || req_raised) begin
-@@ -704,6 +726,10 @@
+@@ -704,6 +727,10 @@
        offer_active = 1'b0;
      end
  
@@ -455,7 +456,7 @@
      // Outputs come from registers, so new inputs between edges move none of them
      #0.01;
      if (rst_n === 1'b1 && (st_ready !== s_st_ready || rs_valid !== s_rs_valid || rs_data !== s_rs_data ||
-@@ -801,6 +827,9 @@
+@@ -801,6 +828,9 @@
        @(negedge pclk);
      end
      apb_done_time = $realtime;
@@ -465,7 +466,7 @@
      if (apb_req_write && apb_rsp_error === 1'b0 && apb_req_address == REG_CLEAR) begin
        clear_time.push_back($realtime);
        clear_value.push_back(apb_req_wdata);
-@@ -1080,6 +1109,558 @@
+@@ -1080,6 +1110,614 @@
    endtask
  
    // ==========================================================================
@@ -515,6 +516,9 @@
 +    end
 +    if (tile_model.undecided() && request === tile_model.request_if_taken) begin
 +      tile_model.adopt();
++    end
++    if (request_barred && request !== 1'b0) begin
++      fail("ts_flush_req rose after a CTRL write that presetn abandoned");
 +    end
 +    if (request !== tile_model.request) begin
 +      fail($sformatf("ts_flush_req %0b, expected %0b (%0d free slots, WATERMARK %0d, state %0d)", request,
@@ -965,6 +969,58 @@
 +    expect_flushes(flushes + 1, "presetn and WATERMARK 0 down to 16 free slots");
 +  endtask
 +
++  // presetn in the access phase of a CTRL write of WATERMARK 15 that the
++  // master holds over one more edge and then drops, with WATERMARK 0 in use
++  // and 224 free slots. The write is abandoned, so no request rises while
++  // it could have crossed, through the reset, or once the reset value of
++  // WATERMARK has been taken, and the tile ends with no early flush.
++  task automatic watermark_abandoned_write();
++    int flushes;
++    flushes = flush_count;
++    write_watermark(0);
++    push_splits(8, 4);
++    wait_passes();
++    if (model.free_slots() != 224) begin
++      fail($sformatf("test: %0d free slots before the abandoned CTRL write, expected 224", model.free_slots()));
++    end
++
++    // Abandoned write
++    request_barred = 1'b1;
++    @(negedge pclk);
++    apb_psel    = 1'b1;
++    apb_penable = 1'b0;
++    apb_pwrite  = 1'b1;
++    apb_paddr   = REG_CTRL;
++    apb_pwdata  = 32'h0000_000F;
++    @(negedge pclk);
++    apb_penable = 1'b1;
++    #(PCLK_PERIOD / 4.0);
++    presetn = 1'b0;
++    #0.02;
++    if (apb_pready !== 1'b0) begin
++      fail("apb_pready must fall as soon as presetn falls");
++    end
++    @(negedge pclk);
++    apb_psel    = 1'b0;
++    apb_penable = 1'b0;
++    apb_pwrite  = 1'b0;
++
++    // Reset past the crossing's bound
++    pclk_cycles(6);
++    pclk_reset_release();
++    watermark_written(0);
++    apb_read(REG_CTRL, 32'h0);
++    while (tile_model.pending) begin
++      @(negedge clk);
++    end
++    wait_cycles(4);
++    request_barred = 1'b0;
++
++    push_tile_end();
++    wait_idle();
++    expect_flushes(flushes, "a CTRL write of WATERMARK 15 abandoned by presetn at 224 free slots");
++  endtask
++
 +  // Random tiles with WATERMARK written before each and at a random point
 +  // inside it, random acknowledge delays, sink and stray acknowledges
 +  task automatic watermark_random(int tiles);
@@ -1013,6 +1069,7 @@
 +    watermark_exhaust();
 +    watermark_clk_reset();
 +    watermark_pclk_reset();
++    watermark_abandoned_write();
 +    watermark_random(10);
 +    $display("requests raised by the watermark %0d, early flushes between two passes of a stamp %0d",
 +             watermark_raises, tile_model.split_cuts);
@@ -1024,7 +1081,7 @@
    // Tests
    // ==========================================================================
  
-@@ -1671,10 +2252,12 @@
+@@ -1709,10 +2347,12 @@
      check_status(STATUS_ACCUMULATE);
      check_counters();
  
@@ -1040,7 +1097,7 @@
      apb_read(REG_CTRL, 32'h0);
  
      // CLEAR_COLOR between tiles, and during a final pass
-@@ -1945,6 +2528,7 @@
+@@ -1983,6 +2623,7 @@
        "random":       test_random();
        "status_age":   test_status_age();
        "counter_wrap": test_counter_wrap();

@@ -118,11 +118,10 @@ These were found by tests, probes or reasoning and are not fixed.
 - The ECO revision's clock arrives later than the base's on the same wires (`clk` mean 280.3 against 269.5 ps at SS), which moves one macro out of R9's window at FF; see Open.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
-- A write that is still on the APB bus when `presetn` falls can be applied in the two or three edges before the synchronized reset, and its value can reach the `clk` domain briefly before the defaults follow.
 - With the extra bench, every mutant of the default draw is caught (30 of 30, and 20 of 20 in control logic). The status crossing's inverted capture is caught only by the `status_age` run of the extra bench, which a release leaves out, so the design's own bench alone catches 19 of the 20 control mutants. The reset value of the resolve engine's early flag is proved equivalent by the sign-off command and redrawn, because every pass start loads the flag before a beat or a write-back reads it.
 - Only `STRAY_ACK_COUNT` is simulated through its 16-bit wrap (`counter_wrap`). `TILE_COUNT` and `FLUSH_COUNT` have the same form, but each event needs a pass of at least 128 cycles, over 8 million cycles for a wrap, and the bench may not preset them inside the design, so their wrap is not simulated. The age check of `status_age` reads only `STRAY_ACK_COUNT`.
 - `scan_en` is timed in shift mode as asynchronous to both clocks, with a 1 ns bound and no hold check, which rests on the test protocol changing it only while both clocks stand.
-- In the ECO revision's bench the edge at which a pass ends, which the specification leaves open, is learnt from the first final pass; a `CTRL` write is known to be taken only within a window of 4 `pclk` and 8 `clk` cycles, and the bench accepts either value in it; three meeting cases of the interface (a crossing with exhaustion, with an accepted acknowledge and with a stray acknowledge in the same cycle) are not aimed at and rest on the random tiles. The allocator-match and latency scripts share their build folder between the revisions.
+- In the ECO revision's bench the edge at which a pass ends is learnt from the first final pass; a `CTRL` write is known to be taken only within a window of 4 `pclk` and 8 `clk` cycles, and the bench accepts either value in it; three meeting cases of the interface (a crossing with exhaustion, with an accepted acknowledge and with a stray acknowledge in the same cycle) are not aimed at and rest on the random tiles. The allocator-match and latency scripts share their build folder between the revisions.
 - The Murphi pipeline model checks deadlock with a bounded-progress assertion, not full liveness, and the handshake model has a pool of one slot.
 - The self-checking bench alone does not guard the six-cycle stamp-to-commit latency: with one extra register stage on the write ports its `unsplit` run still passes, and only the latency monitor of `tests/latency` fails. The monitor takes a stamp's held edges from the pipeline's own stall signals, so a fault that reports a false stall would be counted as waiting; its figure for stamps that were never held does not rest on them.
 
