@@ -163,6 +163,14 @@ files     = ["tb/msp_ref_model.sv", "tb/msp_tb_source.sv", "tb/msp_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=status_age", "+test=counter_wrap"]
 
+# A CLEAR_COLOR write timed against a final pass's copy of the clear colour,
+# from both sides of the earliest take that the crossing's launch allows.
+[[extra_bench]]
+top       = "msp_cfg_take_tb"
+files     = ["tests/cfg_launch/msp_cfg_take_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=cfg_take"]
+
 # ==============================================================================
 # Power
 # ==============================================================================
