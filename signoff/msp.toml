@@ -164,7 +164,8 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=status_age", "+test=counter_wrap"]
 
 # A CLEAR_COLOR write timed against a final pass's copy of the clear colour,
-# from both sides of the earliest take that the crossing's launch allows.
+# from both sides of the earliest take that the crossing's launch allows,
+# and a write that presetn cuts off before any launch may send it.
 [[extra_bench]]
 top       = "msp_cfg_take_tb"
 files     = ["tests/cfg_launch/msp_cfg_take_tb.sv"]

@@ -212,8 +212,9 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=status_age", "+test=counter_wrap", "+test=random +seed=2"]
 
 # A CLEAR_COLOR write timed against a final pass's copy of the clear colour,
-# from both sides of the earliest take that the crossing's launch allows. It
-# drives the ports alone, so the base revision's file serves unchanged.
+# from both sides of the earliest take that the crossing's launch allows,
+# and a write that presetn cuts off before any launch may send it. It drives
+# the ports alone, so the base revision's file serves unchanged.
 [[extra_bench]]
 top       = "msp_cfg_take_tb"
 files     = ["tests/cfg_launch/msp_cfg_take_tb.sv"]

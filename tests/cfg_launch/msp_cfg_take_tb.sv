@@ -28,10 +28,13 @@ module msp_cfg_take_tb;
   localparam int FIRST_BEAT_EDGES = COMMIT_EDGES + 1 + 5;
 
   localparam int BEATS     = 128;
-  localparam int TILES     = 7;
+  localparam int TILES     = 10;
   localparam int NO_WRITE  = 0;
   localparam int WELL_OVER = 1;
   localparam int NEAR_MISS = 2;
+
+  // pclk cycles that presetn stays low in the cut-off write case
+  localparam int RESET_CYCLES = 8;
 
   // ==========================================================================
   // Ports
@@ -114,6 +117,7 @@ module msp_cfg_take_tb;
   int           near_aim_ps;
   int           take_bound_ps;
   int           well_over_ps;
+  int           reset_copy_ps;
 
   // Per tile
   logic [31:0]  tile_clear      [TILES];
@@ -429,6 +433,43 @@ module msp_cfg_take_tb;
   endtask
 
   // ==========================================================================
+  // Tile with a CLEAR_COLOR write cut off by presetn
+  // ==========================================================================
+
+  // presetn falls half a pclk cycle after the edge that ends the write, so
+  // the write is launched neither at the next edge nor at an edge after one
+  // that sampled the pin low. The st_last stamp commits while the pin is
+  // still low, and the final pass copies the value taken before the write.
+  task automatic run_tile_pclk_reset(int tile, logic [31:0] colour);
+    int     taken_edge;
+    int     copy_edge;
+    longint rise_ps;
+
+    tile_address[tile] = 7'(5 + 17 * tile);
+    tile_colour[tile]  = stamp_colours(tile);
+    send_stamp(tile_address[tile], 32'hFFFF_FFFF, tile_colour[tile], 1'b0, 0, taken_edge);
+
+    @(negedge pclk);
+    write_ended = 1'b0;
+    apb_write(REG_CLEAR, colour);
+    presetn   = 1'b0;
+    rise_ps   = now_ps() + RESET_CYCLES * PCLK_PERIOD_PS;
+    copy_edge = clk_edge_at(write_end_ps + reset_copy_ps);
+    if (clk_edge_ps(copy_edge) >= rise_ps) begin
+      fail("test: the copy does not come while presetn is low");
+    end
+    $display("tile %0d: CLEAR_COLOR 0x%08h written at %s, presetn low until %s, copy at edge %0d, %s later", tile,
+             colour, ns(write_end_ps), ns(rise_ps), copy_edge, ns(clk_edge_ps(copy_edge) - write_end_ps));
+
+    send_stamp(7'd0, 32'h0, 256'h0, 1'b1, copy_edge - COMMIT_EDGES, taken_edge);
+    tile_last_edge[tile] = taken_edge;
+    while (now_ps() < rise_ps) begin
+      @(negedge pclk);
+    end
+    presetn = 1'b1;
+  endtask
+
+  // ==========================================================================
   // Sequence
   // ==========================================================================
   initial begin
@@ -477,6 +518,9 @@ module msp_cfg_take_tb;
     take_bound_ps        = 4 * PCLK_PERIOD_PS + 8 * clk_period_ps;
     // 29.999 ns: the well-over copy, one clk cycle past the bound
     well_over_ps         = take_bound_ps + clk_period_ps;
+    // 30.000 ns: the copy in the cut-off case, after the synchronized reset
+    // has acted and before presetn rises
+    reset_copy_ps        = 6 * PCLK_PERIOD_PS;
     $display("window for the copy %s to %s after the write ends, aim %s; well over from %s", ns(near_low_ps),
              ns(near_high_ps), ns(near_aim_ps), ns(well_over_ps));
 
@@ -502,7 +546,10 @@ module msp_cfg_take_tb;
     // 3     C, odd edge    in the window          B
     // 4     D, even edge   in the window          C
     // 5     E              past the bound         E
-    // 6     none
+    // 6     none                                  E
+    // 7     F, presetn     while presetn is low   E
+    // 8     none                                  reset value
+    // 9     none
     run_tile(0, WELL_OVER, 32'hA1A1_0001, 0);
     tile_clear[1] = 32'hA1A1_0001;
     wait_passes(1);
@@ -528,12 +575,27 @@ module msp_cfg_take_tb;
     wait_passes(6);
 
     run_tile(6, NO_WRITE, 32'h0, 0);
+    tile_clear[7] = 32'hE5E5_0005;
     wait_passes(7);
+
+    // The start-up transfer, the answer to the resend request and five
+    // writes leave the request toggle high, so the synchronized reset repeats
+    // the last transfer. It must still carry E.
+    run_tile_pclk_reset(7, 32'hF6F6_0006);
+    tile_clear[8] = 32'hE5E5_0005;
+    wait_passes(8);
+
+    run_tile(8, NO_WRITE, 32'h0, 0);
+    tile_clear[9] = 32'h0;
+    wait_passes(9);
+
+    run_tile(9, NO_WRITE, 32'h0, 0);
+    wait_passes(10);
 
     clk_cycles(10);
     if (!finished) begin
       finished = 1'b1;
-      $display("tiles %0d, near misses 3, writes past the bound 2", passes_done);
+      $display("tiles %0d, near misses 3, writes past the bound 2, writes cut off by presetn 1", passes_done);
       $display("BENCH PASS");
       $finish;
     end
