@@ -89,10 +89,14 @@ proc centre {iterm} {
 # Clock leaves and taps
 # ==============================================================================
 
+# A clock net of one pin has no wire to keep: the leaf-split stage can leave
+# a builder's driver with no load (clknet_3_3__leaf_u_resolve.stage_clk on
+# r24's base).
 set kept {}
 set leaves {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
   if {[$net getWire] ne "NULL"} {
     lappend kept $net
   } else {
@@ -294,6 +298,24 @@ foreach net [$block getNets] {
 }
 puts "eco_route: wires of $all_signal signal nets taken out, every clock net keeps its wire"
 set new_nets [unrouted]
+
+# Keep-outs at corner markers beside fixed clock wires, as obstructions
+set keepouts {}
+set channel [open $::env(MSP_ROOT)/eco/route_keepouts.txt]
+foreach line [split [read $channel] \n] {
+  if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} continue
+  lassign $line layer_name x1 y1 x2 y2
+  set layer [[[$block getDataBase] getTech] findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    error "eco_route: keep-out on unknown layer $layer_name"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  lappend keepouts [odb::dbObstruction_create $block $layer \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]]
+}
+close $channel
+puts "eco_route: [llength $keepouts] keep-outs beside clock wires"
+
 set taken_out {}
 set max_tries 5
 for {set try 1} {1} {incr try} {
@@ -348,6 +370,9 @@ for {set try 1} {1} {incr try} {
   }
 }
 set routed_seconds [expr {[clock seconds] - $started}]
+foreach keepout $keepouts {
+  odb::dbObstruction_destroy $keepout
+}
 
 # ==============================================================================
 # Taps into their leaves

@@ -22,7 +22,7 @@ ECO_SPARES       ?= 1
 ECO_ROUTE        ?= all
 ECO_ROUTE_SCRIPT := $(if $(filter changed,$(ECO_ROUTE)),eco_route_hold,eco_route)
 ECO_ROUTE_FILES  := $(if $(filter changed,$(ECO_ROUTE)),eco/eco_route_hold.tcl eco/eco_route_hold.sh eco/def_hold.py \
-                    eco/def_routes.py eco/eco_lefs.tcl,eco/eco_route.tcl)
+                    eco/def_routes.py eco/eco_lefs.tcl,eco/eco_route.tcl eco/route_keepouts.txt)
 
 ECO_ENV := MSP_ROOT=$(CURDIR) FLOW_THREADS=$(ECO_THREADS) ECO_LAYOUT=$(ECO_LAYOUT) ECO_SPARES=$(ECO_SPARES) \
            ECO_START=$(ECO_START) ECO_START_SPEF=$(ECO_START_SPEF) \

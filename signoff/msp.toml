@@ -133,11 +133,31 @@ from   = ["scan_en"]
 modes  = ["shift"]
 reason = "the test protocol changes scan_en only while both clocks stand between the last shift edge and the capture edge"
 
+# presetn reaches the APB write decode, since a write completes only while
+# apb_pready, which the pin gates, is high, and the launch hold's sample of
+# the pin, pin_low_q. Synthesis merges the reset synchronizer's first stage
+# with pin_low_q (the same input), so that flop feeds the second stage and
+# the launch hold, and the reset scheme, whose first stage may feed nothing
+# else, does not describe it. The pin's release is timed by its input delay;
+# its fall is asynchronous and may leave these flops on either side of an
+# edge. pin_low_q has the whole pclk cycle to settle, as a synchronizer
+# stage has. The configuration crossing never launches at the edge after a
+# write's access phase or after an edge at which pin_low_q took the pin low,
+# so a register that a write reached in part is never sent, and the
+# synchronized reset clears them all within three edges.
+[[crossing]]
+scheme = "other"
+from   = ["presetn"]
+to     = ["u_apb.apb_prdata", "u_apb.apb_pslverr", "u_apb.clear_colour_q",
+          "u_apb.u_cfg_cdc.pending_q", "u_apb.pin_low_q"]
+modes  = ["func"]
+reason = "a pin fall cuts off a write in its access phase; what the flops take at the edge next to the fall is never launched and the synchronized reset clears it (APB block, launch hold); the first synchronizer stage is merged with pin_low_q"
+
 [[crossing]]
 scheme = "reset"
-from   = ["rst_n", "presetn"]
+from   = ["rst_n"]
 modes  = ["func"]
-reason = "outside reset pins, asserted asynchronously and released through a two-flop synchronizer in each domain"
+reason = "outside reset pin, asserted asynchronously and released through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "synchroniser"
