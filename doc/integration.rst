@@ -260,7 +260,8 @@ Open items
 
 The items below are not delivered.
 
-- Release 1.2, with spare cells in the base (*Spodumene-MSP Spare Cells*) and the watermark ECO in metal only, is not delivered. Its base, run r23, signs off (SIGNOFF PASS ``msp``; ``clk`` skew 42.3 ps at SS, hold +7.1 ps at FF, setup +24.0 ps at SS, 13 of 13 macros in design review R9's window, 45,810 placed cells of which 628 are spares and their ties), and its views in ``views/msp`` are r23's: the LEF and pin order are unchanged from release 1.1, the Liberty views differ. Its ECO revision's metal-only route has not ended without markers, so ``views/msp_eco`` is release 1.1's and no 1.2 revision pair exists yet. Release 1.1's views, figures and notes above stay the hand-off; a block built from the current main branch carries the spares and differs from them.
+- The RTL was mended after release 1.1 for an APB write that ``presetn`` abandons in its access phase, and run r24 laid the block out again from it, with the outline, pin order and port budgets unchanged. Its base signs off (SIGNOFF PASS ``msp``; setup +2.8 ps at SS, hold +8.1 ps at FF, ``clk`` spread 43.8 ps at SS, mean register arrival 273.6 ps at SS and 157.6 ps at FF, port register skew 17.7 ps, 13 of 13 macros in design review R9's window, 45,872 placed cells of which 628 are spares and their ties, 80.19 mW, IR drop 0.90%), and ``views/msp`` holds r24's views: the LEF and pin order equal release 1.1's, the Liberty views differ. ECO_INTEGRATION Release 1.1's figures above describe release 1.1's RTL, which has the defect; no release of the mended RTL exists yet.
+- Release 1.2, with the watermark ECO in metal only on the base's spare cells (*Spodumene-MSP Spare Cells*), is not delivered: the ECO is mapped onto the spares, but its route gives every signal net new wires.
 
 - On the ECO revision one macro, ``u_pool2.u_lo.u_ram``, is clocked 2.4 ps after the register mean at FF, outside design review R9's window; its write-data inputs have that much less hold margin than on the base. The timing views include the real clock arrivals, and the ECO revision's hold at FF is +6.8 ps.
 

@@ -62,10 +62,13 @@ r23   9f55ff5     sign-off        0         0      +7.1 (FF)      0          0  
 r23e  9f55ff5     ECO route       --        --     --             --         --        --        r23_spares.rst
 r23f  9f55ff5     ECO route       --        --     --             --         --        --        r23_spares.rst
 r23g  9f55ff5     ECO route       --        --     --             --         --        --        r23_spares.rst
+r24   8734d23     sign-off        0         0      +8.1 (FF)      0          0         9,982     r24_abandoned_write.rst
+r24e  8734d23     ECO route       --        --     --             --         2          --        r24_abandoned_write.rst
+r24f  8734d23     ECO route       --        --     --             --         --        --        r24_abandoned_write.rst
 ====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
-The pictures ``msp_placed.png`` (cells by unit, spare cells white and framed, on the placed database) and ``msp_routed.png`` (a colour per metal layer, no fill, ``scripts/routed_picture.py``) are made by ``make pictures`` (``flow/pictures.mk``) and come from run r22; ``msp_routed_window.png`` is r22's wiring in the window x 118 to 136 um, y 98 to 116 um, drawn by the same script; ``msp_clock_tree.png`` (the clock trees by arrival at SS) comes from run r21.
+The pictures ``msp_placed.png`` (cells by unit, spare cells white and framed, on the placed database) and ``msp_routed.png`` (a colour per metal layer, no fill, ``scripts/routed_picture.py``) are made by ``make pictures`` (``flow/pictures.mk``) and come from run r24; ``msp_routed_window.png`` is r24's wiring in the window x 118 to 136 um, y 98 to 116 um, drawn by the same script (``python3 scripts/routed_picture.py build/flow/10_final.def runs/msp_routed_window.png 1200 118 98 136 116``); ``msp_clock_tree.png`` (the clock trees by arrival at SS) comes from run r24.
 The slack of r03 is at global-route parasitics; r04 is the sign-off command's extracted timing of the same routed database, whose functional setup is met and whose worst hold is on six scan inputs.
 Run r05 rebuilt the block on the frozen outline with the committed scripts; r05a, r05b and r05c are its three sign-off runs (worst setup slack +18.9 ps at SS), as its record explains: r05a was finished from a database that had lost the router's patches, r05b from the right one, and r05c after the GDS stream was corrected.
 ``r05_worst_paths.rst`` holds the worst setup path at SS and the worst hold paths at SS and FF of r05.
@@ -90,6 +93,7 @@ Run r19 is ``make signoff`` from a fresh clone of ``12e939a``; its ECO revision 
 Run r21 is ``make signoff`` from a fresh clone of ``eb3ffae``, the release 1.1 commit, with no change during the run: SIGNOFF PASS for ``msp`` (r21) and ``msp_eco`` (r21e), and ``signoff run --release`` passed on both (``r21_release.rst``).
 Run r22 built the base with spare cells in the working repository at eight threads: r22a to r22c are its clock-tree trials (spare flops as the builder's sinks; hung on leaves after the tree, with and without the builder's dummy loads), r22c was taken on to sign-off, and r22 is r22b's stage taken on to sign-off, which failed on hold at FF and on clock slew; r22e is its ECO on spares, whose route stage had not ended when the record was written (``r22_spares.rst``).
 Runs r22f to r22h are trials of the ECO's second route stage (every other net held as special wiring) on r22's finished block; r23a is a trial of routing blockages over the spares' open outputs, stopped in detailed routing with 751 router markers (the DRC column); r23 takes r22's clock-tree database on with the input-port hold margin and the slew split to sign-off (SIGNOFF PASS ``msp`` with ``--record``), and r23e is its ECO, whose route stage did not end without markers, nor did it in trial r23f with the clock wires widened at their ends only, nor in r23g with every held wire so (``r23_spares.rst``).
+Run r24 laid the block out again from the RTL mended for an APB write that ``presetn`` abandons (commit ``8734d23``) in the working repository at eight threads, to SIGNOFF PASS for ``msp`` with ``--record``; r24e is its ECO on the spares with every signal net routed again, whose rule check beside the clock wires stopped on two corner markers that no base metal could mend (the DRC column), and r24f the same ECO with the route kept off those two places (``r24_abandoned_write.rst``).
 Row r13e is the ECO revision that the same ``make signoff`` built on r13's finished block and signed off as ``msp_eco`` (``r13_eco.rst``); ``msp_eco_routed.png`` is its finished database.
 
 RTL freeze

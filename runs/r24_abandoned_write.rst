@@ -1,0 +1,106 @@
+=====================================================================
+Run r24: a new layout of the RTL mended for an abandoned APB write
+=====================================================================
+
+Run r24 laid the block out again from the RTL of commit ``8734d23``, in which the APB write decode takes the pin-gated ``apb_pready`` and the configuration crossing launches from flops only, and re-applied the watermark ECO on it.
+Every stage ran at eight threads (``FLOW_THREADS=8 ECO_THREADS=8``) in the working repository, from an empty build folder, with the outline, pin order, port budgets, constraints' figures and locked limits as before.
+
+The defect
+==========
+
+A transfer completes at a ``pclk`` edge where ``PSEL``, ``PENABLE`` and ``PREADY`` are all high.
+The write decode looked at ``ready_q``, which falls three ``pclk`` edges after ``presetn``, while ``apb_pready`` falls with the pin at once.
+A write that the master abandoned because ``presetn`` fell in its access phase therefore updated ``CLEAR_COLOR`` (in the ECO revision also ``WATERMARK`` and the pending flag), and the crossing launched it into the ``clk`` domain, which is not in reset and took it.
+The locked testbench's ``pclk_reset`` run now ends with that case, and on the previous RTL it printed::
+
+    BENCH FAIL pclk_reset at 3606.216 ns (cycle 3243): beat 0 of a final pass (tile 10), lane 0: rs_data 0xabad0dd5, expected 0x600dc0de
+
+The mend
+========
+
+- The decode takes ``apb_pready`` (``rtl/msp_apb.sv``), so an abandoned write changes nothing.
+- ``presetn`` falls asynchronously, so the flops that the decode reaches may each see the pin differently at the edge next to the fall, and ``CLEAR_COLOR`` may be written in part. The crossing therefore launches only from flops (``pending_q`` and the register, never at the edge that ends a write), and not at the edge after a write's access phase (``write_phase_q``, taken from ``ready_q`` and so independent of the pin) nor at an edge after one at which ``pin_low_q`` took the pin low (``rtl/msp_cfg_cdc.sv``). A register that a write reached in part is never sent, and the synchronized reset clears it two or three edges later, before any read can complete. The held value changes only at a launch, so the repeat of the last load that the reset's clear of a high toggle causes is never half old.
+- A write now launches at the second ``pclk`` edge after it ends when nothing is outstanding. The interface's bound (4 ``pclk`` cycles plus 8 ``clk`` cycles) still holds: the worst case at the rated clocks, with a transfer outstanding and a further write behind it, is about 23.3 ns against 28.9 ns (worked out from the RTL and seen in a short simulation of ``msp_apb``, which has no metastability).
+- The ECO patch sends ``CTRL`` the same way, as an update of ``pending_q``.
+- ``flow/msp_func.sdc`` states why the pin's new paths keep its input delay and no exception. The sign-off command's crossings check judges the pin under an entry of scheme ``other`` (``signoff/msp.toml``), because synthesis merges the reset synchronizer's first stage with ``pin_low_q`` (both take the inverted pin), so the first stage feeds the launch hold as well as the second stage, which the ``reset`` scheme does not allow; the command takes that entry on its reason alone and does not verify it.
+
+Tests
+=====
+
+- The locked testbench (``pclk_reset``) passes on the mended RTL of both revisions.
+- The ECO bench has a ``CTRL`` write of ``WATERMARK`` 15 that ``presetn`` abandons at 224 free slots, which must raise no request; on the previous RTL it printed ``BENCH FAIL watermark at 27105.000 ns (cycle 24375): ts_flush_req rose after a CTRL write that presetn abandoned``.
+- The mutants check left two survivors on the mended RTL: the write-phase hold with its decode inverted (base and ECO), and the held value rewritten at every edge (ECO draw). A top-level extra bench (``tests/cfg_launch/msp_cfg_take_tb.sv``) now times ``CLEAR_COLOR`` writes against the final pass's copy of the clear colour from both sides of the earliest take that the launch rule allows, and cuts a write off by a reset of ``pclk`` before its launch. It fails on each mutant applied by hand (``tile 2 beat 0 lane 0: rs_data 0xb2b20002, expected 0xa1a10001`` and ``tile 8 beat 0 lane 0: rs_data 0xf6f60006, expected 0xe5e50005``), and the mutants check then catches 30 of 30 in both revisions (control 20 of 20).
+
+The base
+========
+
+==========================  ===========================================================
+Stage                       Note
+==========================  ===========================================================
+synthesis                   42,149 cells
+clock trees                 ``clk`` registers 266.4 to 311.3 ps at SS (spread 44.9 ps)
+leaf split                  12 leaves split for slew, spread 47.1 ps at SS after it
+global route and repair     2,092 cells (hold and slew), no overflow, setup +21.9 ps
+                            and hold -4.3 ps at FF estimated
+detailed route              0 violations after the eighth pass
+repair stage                extracted setup -14.9 ps at SS (``u_stamp_forward.match4_q[6]``)
+                            and hold -1.4 ps at FF; one Vt swap and 6 hold buffers, then
+                            DRT-1231 on ``u_resolve.u_gearbox.assembly_q[114]/SI``, so the
+                            whole block was routed again inside its guides
+                            (0 violations after the eighth pass)
+finish, GDS, views          LEF and pin order equal to r23's, Liberty views changed
+==========================  ===========================================================
+
+``signoff run signoff/msp.toml -j 6 --record`` printed::
+
+    SIGNOFF PASS msp: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its first run had failed on the crossings check (``presetn to u_apb.apb_prdata[0]: stage 1 of 2 ... must feed one flip-flop of its own clock and nothing else``, 67 flops), which the entry above answers.
+Every own check of the base passed (``make so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-macro-clocks so-scan-sim so-m7 so-pictures``), the macro clock check with 13 of 13.
+
+=======================================  =============  =============
+Figure                                   r23            r24
+=======================================  =============  =============
+``clk`` spread at SS / FF                42.3 / --      43.8 / 42.9 ps
+``clk`` mean arrival, SS / FF            270.9 / 155.5  273.6 / 157.6 ps
+Port register skew at SS                 21.3 ps        17.7 ps
+Macros in R9's window (own check)        13 of 13       13 of 13
+                                                        (-28.1 to -7.2 ps at SS,
+                                                        -22.5 to -7.7 ps at FF)
+Clock pin slew at TT, most               24.5 ps        25.4 ps
+Hold cells                               1,763          2,098
+Placed cells                             45,810         45,872
+Cell area                                6,717.8 um2    6,705.2 um2
+Leakage / total / clock power            1.78 / 80.16   1.78 / 80.19
+                                         / 6.27 mW      / 6.26 mW
+Setup func SS / TT / FF                  +24.0 / +130   +2.8 / +129
+                                         / +165 ps      / +164 ps
+Hold func and shift SS / TT / FF         +27.0 / +14.0  +19.0 / +14.7
+                                         / +7.1 ps      / +8.1 ps
+Setup shift SS / TT / FF                 +568 / +689    +584 / +698
+                                         / +756 ps      / +757 ps
+Static IR drop                           0.93%          0.90%
+Wire length                              386,886 um     380,928 um
+SLVT share                               --             10.13%
+Verdict                                  PASS           PASS
+=======================================  =============  =============
+
+The worst setup path at SS is the allocator loop into the stamp pipeline's address compare (``u_stamp_assign.alloc_free_ptr[7]`` to ``u_stamp_forward.match4_q[6]``, +2.8 ps), the path that the README lists as the known weakness of the stage's load decision; r23 had +24.0 ps there.
+A new synthesis of the changed RTL placed the block differently, and the repair stage's one Vt swap lifted the path from -14.9 ps; release 1.1's +37.8 ps and the +15 ps that release 1.2 aims at are not reached on this layout.
+The spread is measured by ``scripts/report_clock_tree.tcl`` on the finished block.
+
+The ECO revision
+================
+
+The patch (``eco/eco_patch.tcl`` with the spares) found 6 changed and 12 new registers, copied their cones and mapped them onto 147 of 495 free spares, 12 of them spare flops renamed as the ECO's registers (``u_apb.watermark_q[3:0]``, ``u_apb.u_cfg_cdc.held_q[36:33]``, ``u_apb.u_cfg_cdc.cfg_q[36:33]``); three cells with no spare of their kind within 20 um were split (two OR4, one AND5).
+It added, moved and removed no cell, left 5 base gates without load in place, changed the pins of 281 nets, and proved the next state of all 10,083 endpoints; 76 spare gates were left out because their open output lies under a clock wire on M2.
+``signoff/msp_eco.toml`` now excepts exactly those twelve spare flops under their base names from that report, and under their registers' names.
+
+- r24e: the route stage (``eco/eco_route.tcl``, every signal net routed again with the clock wires fixed) first stopped on ``clknet_3_3__leaf_u_resolve.stage_clk``, a clock net of one pin that the leaf-split stage had left without load, which it now passes over. It then routed 45,138 nets with 0 router markers in 2,229 s. The rule check beside the clock wires (``eco/eco_clock_drc.tcl``) found 792 markers in its nine tiles, 11 naming a clock net and another net, of which 2 stood in their own boxes: Corner Spacing on M4 between ``clknet_2_2_0_u_resolve.current_clk`` and ``s3_base[2]``, and on M2 between ``clknet_leaf_241_clk`` and ``_32562_``. It stopped on the first, since the base wire of ``s3_base[2]`` has no M4 shape there to patch with.
+- r24f: the route stage with a routing blockage at each of the two markers, the marker's box widened by 20 nm (``eco/route_keepouts.txt``). Its first try stood at 2 to 6 router markers from its 30th pass on, and had not ended when this record was written; the ECO revision of r24 therefore has no sign-off, no views and no figures. The ECO bench with the abandoned ``CTRL`` write, the watermark faults and the mutants (30 of 30) passed on the patched RTL.
+
+Not run
+=======
+
+- The ECO revision's sign-off, own checks and views on r24.
+- A release pass (one ``make signoff`` from a fresh clone) of these commits, and the sign-off command's ``drc`` with further seeds on r24's base.

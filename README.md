@@ -6,13 +6,31 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 ![Placed block](runs/msp_placed.png)
 
-*Placed block of run r23 (the base with spare cells; its placement is r22's), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r23's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`, where most of the watermark's spares lie; `runs/msp_clock_tree.png` shows r23's clock trees by arrival, and `runs/msp_eco_routed.png` r13's ECO revision.*
+*Placed block of run r24 (the base with spare cells, laid out from the mended RTL), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r24's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`, where most of the watermark's spares lie; `runs/msp_clock_tree.png` shows r24's clock trees by arrival, and `runs/msp_eco_routed.png` r13's ECO revision.*
 
-**Status: release 1.1 is commit `eb3ffae` (run r21) and is the latest release: both revisions signed off (SIGNOFF PASS `msp` and `msp_eco`) in one `make signoff` from a fresh clone of it with an empty build folder, and `signoff run --release` passed on both; `signoff lock` passed at that commit in the working repository. That `make signoff` ends with one own check failed: the ECO revision's macro clock check, 12 of 13 (see Open).**
-Release 1.0 is commit `0e5a6ef` (run r14) and stays buildable from it; `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
+**Status: the RTL was mended after release 1.1 for an APB write that `presetn` abandons in its access phase (commit `8734d23`), and run r24 laid the block out again from it (`runs/r24_abandoned_write.rst`). Its base signs off: SIGNOFF PASS `msp` with `--record` in the working repository at commit `fce7514`, with the views of r24 in `views/msp`, and every own check of the base passed. The ECO revision on r24 is not signed off: its first route (r24e) ended with two corner markers beside fixed clock wires that its rule-check stage could not mend, and the second route (r24f), kept off those places, had not ended without markers when this was written, so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's (see Open). No release pass (one `make signoff` from a fresh clone) has been run on these commits.**
+Release 1.1 is commit `eb3ffae` (run r21) and is the latest release: both revisions signed off in one `make signoff` from a fresh clone of it, `signoff run --release` passed on both, and `signoff lock` passed at that commit; its RTL has the defect above. Release 1.0 is commit `0e5a6ef` (run r14); `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
 The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run.
 
-**Release 1.2 is not declared.** The commits after `eb3ffae` build the base with spare cells and the watermark ECO as a metal-only change on them (*Spodumene-MSP Spare Cells*, `doc/spares.rst`; `flow/spares.tcl`, `eco/eco_spares.tcl`, `eco/eco_route_hold.sh`). Their base, run r23 (`runs/r23_spares.rst`), signs off: SIGNOFF PASS for `msp` with `--record` in the working repository at commit `3c4612c` with the views of r23 in `views/msp`, `clk` skew 42.3 ps at SS, hold +7.1 ps at FF in func and shift, setup +24.0 ps at SS, clock pin slew 24.5 ps at TT, 13 of 13 macros in R9's window, 1,763 hold cells. Its ECO revision has no sign-off: the metal-only route (second approach, every other net held as special wiring) ends with markers on r23 (2 after three tries in r23e, 1 after two tries in trial r23f, both beside a clock leaf at a tie net, and 73 corner markers against held wires that only the rule check after the splice finds), so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's, and release 1.1 is built from its own commit. See Open.
+The table gives run r24's figures from the sign-off command's reports, the macro clock check and the clock tree report.
+
+| Figure | `msp` (r24) | `msp_eco` (r24) |
+|---|---|---|
+| Setup func SS / TT / FF | +2.8 / +129 / +164 ps | not signed off |
+| Hold func and shift SS / TT / FF | +19.0 / +14.7 / +8.1 ps | not signed off |
+| Setup shift SS | +584 ps | not signed off |
+| `clk` spread among registers SS / FF | 43.8 / 42.9 ps | not signed off |
+| `clk` mean register arrival SS / FF | 273.6 / 157.6 ps | not signed off |
+| Macros in R9's window | 13 of 13 (-28.1 to -7.2 ps SS, -22.5 to -7.7 ps FF) | not signed off |
+| Port register skew at SS | 17.7 ps | not signed off |
+| Clock pin slew at TT | 25.4 ps | not signed off |
+| Hold cells / placed cells / cell area | 2,098 / 45,872 / 6,705.2 um2 | not signed off |
+| Power at TT (leakage, clock) | 80.19 mW (1.78, 6.26) | not signed off |
+| Static IR drop / SLVT share | 0.90% / 10.13% | not signed off |
+| Wire length | 380,928 um | not signed off |
+| ECO counts (patch report) | | 147 spares used, 12 of them flops renamed; 0 cells added, moved or removed; 281 nets with changed pins |
+
+Release 1.2 (spare cells in the base and the watermark ECO as a metal-only change) is not declared. The base carries the spare cells (*Spodumene-MSP Spare Cells*, `doc/spares.rst`), and the ECO is mapped onto them with no cell added or moved, but its route gives every signal net new wires with the clock wires kept (`eco/eco_route.tcl`), since the route of the changed nets alone among held wires (`eco/eco_route_hold.sh`, `ECO_ROUTE=changed`) ended with markers on r23 (`runs/r23_spares.rst`). See Open.
 
 Release 1.1 rebuilt the clock trees from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`), split the late clock leaves at global route (`flow/leaf_split.tcl`), and re-applied the watermark ECO on the new base with every clock wire kept in metal: the ECO's route stage hands the router each clock wire as fixed metal (`eco/eco_route.tcl`), and a stage of its own then checks the rules beside the clock wires, which the router does not check between two fixed shapes, and repairs what it finds (`eco/eco_clock_drc.tcl`).
 
@@ -78,7 +96,8 @@ Closed:
 - Murphi models of the flush handshake and of the stamp pipeline (`make model`): no error, and every plan variant that the review found is caught.
 - Full RTL at full size, the reference model and the self-checking testbench with twelve runs and two more (`status_age`, `counter_wrap`) on an extra bench; the sign-off command's design, bench, coverage and mutants checks pass, in CI (mutants 30 of 30, control 20 of 20 with the extra bench).
 - Allocator match: the comparator on every bench run and a k-induction proof of the two allocators. Stamp-to-commit latency: six cycles on every stamp.
-- RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze") and held by the die-area goal.
+- RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze") and held by the die-area goal; the RTL was opened once since, for the mend of an APB write that `presetn` abandons (`8734d23`), with the outline, pin order and port budgets kept.
+- That mend: the write decode takes the pin-gated `apb_pready`, and the configuration crossing launches from flops only and never at the edge after a write's access phase or after an edge at which the pin was sampled low, in both revisions. The locked testbench's `pclk_reset` run, an abandoned `CTRL` write in the ECO bench and a top-level extra bench of write timing against the final pass's copy (`tests/cfg_launch`) each failed on the previous RTL or on the mutants that they were written for, and pass now; mutants 30 of 30 in both revisions.
 - Constraints for both modes, with the reset pins timed as inputs of their clock and `scan_en` bounded in shift; synthesis, floorplan with the designed pin order, power grid, scan flop swap, placement with the `scan_en` tree, scan stitching (nine chains), port buffers, clock trees, hold repair at SS and FF at global route (12 ps at register inputs, 18 ps at macro inputs), global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts.
 - Clock trees rebuilt from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`): no balancing chains, every clock gate hung by measured arrival, the resolve engine's second-level gates driven directly by its gate, the macros' clock buffers chosen by feed and size together at the centre of R9's window, and the late leaves of a parent net given a copy of its driver at global route (`flow/leaf_split.tcl`); the tree report by branch at both corners and the pictures are made by `make signoff` (`scripts/report_clock_tree.tcl`, `flow/pictures.mk`). `clk` skew 38.5 ps at SS against the target of 50 ps; R9 13 of 13 on the base; 1,564 hold cells against the target of 2,486.
 - Release 1.1 (commit `eb3ffae`): run r21, one `make signoff` from a fresh clone of it with an empty build folder at `FLOW_THREADS=8 ECO_THREADS=8`, gave SIGNOFF PASS for `msp` and `msp_eco` with `--record` (`runs/signoff.csv`), `signoff run --release` passed on both, `rebuilt` passed on both (the committed views equal the fresh build's), and `signoff lock` passed at that commit. Every own check of the base passed; those of the ECO revision too, but the macro clock check (12 of 13 on the ECO revision, `u_pool2.u_lo.u_ram` 2.4 ps late at FF; it is an own check, so `make signoff` ends with that one step failed).
@@ -91,19 +110,16 @@ Closed:
 - Faults of the ECO revision: two planted watermark faults (the request raised at 16 x WATERMARK free slots, and raised on the last commit), caught by the ECO bench, and one planted clock-wire fault, caught by the clock-wire comparison (faults check 3 of 3).
 
 Open:
-- Design review R9 on the ECO revision: 12 of 13 macros in the window; `u_pool2.u_lo.u_ram` arrives 2.4 ps after the register mean at FF (9.7 ps before it at SS), where the base has it 1.0 ps before. The ECO keeps the base's clock wires, but its `clk` mean latency is 280.3 ps at SS and 160.0 ps at FF against the base's 269.5 and 154.0 ps, and the macros' offsets move by up to 3.4 ps. The likely cause is that the ECO's signal route runs with the clock tree's non-default rule (double spacing, on 26 upper clock nets) lifted, so new signal wires can lie at the kit's least spacing beside those clock wires; with the clock wires fixed for the router, the rule's markers against the rails that once made it necessary no longer arise. Keeping the rule is untried in a full run. The target of 13 of 13 is set on the base, where it is met; the ECO revision's figure is a listed miss of the own check.
-- Release 1.2 (spare cells in the base, and the watermark ECO in metal only) is not delivered; what landed and what is open:
-  - Landed, spares: the spare-cell plan, derived from the placed cells of r21's watermark patch (`doc/spares.rst`, `scripts/spare_plan.py`, `flow/spare_plan.tcl`): 571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells, 77.5 um2, every function and clock of the watermark's logic at least 1.5 times in its regions; spare flops on `scan_en`, in the chains of their clock, and hung on a leaf of their ungated tree after the tree is built (trial r22a). The builder's dummy loads stay (without them four macros left R9's window, trial r22c).
-  - Landed, base: run r23 signs off (`runs/r23_spares.rst`): SIGNOFF PASS `msp`, `clk` skew 42.3 ps at SS (target 50), R9 13 of 13 (-27.2 to -7.4 ps at SS, -19.8 to -4.9 ps at FF), hold +7.1 ps at FF in func and shift (target at least +6), 1,763 hold cells (limit 2,486), setup +24.0 ps at SS (target at least +15; 1.1: +37.8), port register skew 21.3 ps, IR drop 0.93%, 45,810 placed cells, 6,717.8 um2. Two changes made it so: the global-route repair gives input ports 13 ps more hold margin, since the sign-off command's port budgets at FF count from a register 13.0 ps earlier than the flow's (`flow/route.tcl`), and a clock leaf with register pins over 45 ps at SS gets a copy of its driver at those pins (`flow/leaf_split.tcl`; r22's resolve-engine leaf around `u_ptr`, 82.9 ps at TT, now 24.5 ps at most). Its views are committed in `views/msp` and its figures in `runs/signoff.csv`.
-  - Landed, ECO: the patch maps the copied logic onto spares (156 on r23; one AND5 split), renames 12 spare flops as the ECO's registers, leaves the 5 base gates that lose their loads in place, adds, moves and removes no cell, proves the next state of all 10,082 endpoints, keeps the clock, `scan_en` and chain nets of the renamed flops (they were taken for changed on r22), gives unchanged nets that lost their wire the start database's back, and leaves out the spare gates whose open output lies under a clock wire (76 of 522 on r23). The route stage (second approach) holds every other net as special wiring of the same shapes in a scratch database, the 26 upper clock nets widened by the non-default rule's spacing and every clock segment's ends on M2 and M3 by the corner rule's, routes the changed nets alone, splices their wires into the patched database, checks the rules around them there, and releases held signal nets at standing markers for up to five tries, counting them. `signoff/msp_eco.toml` freezes `base_layers` beside placement and the clock tree, with the renamed spare flops excepted, and bounds `cells_added` and `cells_moved` at 0 and `nets_rerouted` at 739 (290 changed nets and 1% of 44,961 signal nets, r23's patch report).
-  - Open, ECO route: the first approach (r22, every other net a wire of type `FIXED`) stood at 11 to 20 markers in each try, the router moving the same 436 nets again. The second approach on r23 stood at 13 markers after its first try, 3 after releasing 7 held nets and 2 after releasing one more: a short on M2 between the clock leaf `clknet_leaf_19_u_resolve.stage_clk` and the tie net `spare_e2_lo_1`, whose base wire reached that spare's input beside the clock wire that the scratch copy widens by 2 nm for the corner rule, and a short against a held signal net that a fourth try would release. Trial r23f, with the clock wires widened at their ends only (where the corner rule binds) and up to five tries, stood at 15 markers and then at 1, beside that clock leaf at the same tie net, which no release clears; keeping a changed tie net's base wire with only its branches to the departed inputs cut away is the next step, not built. The rule check after the splice finds more: 65 markers on the routed nets on r22's patch (trial r22g) and 73 on r23f's splice, almost all corner spacing on M2 and M3 against held signal wires, which the router does not hold against special wiring. So this approach is attempt 2 of 3 and open; the third approach and the fallback to release 1.1's kind of ECO on the spare base are not started, and no ECO sign-off, views, `cells_added` count from the sign-off command or latency figure exists for release 1.2.
-  - Open, release: no release pass and no ECO views renewed. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` too (41 of 204 windows each, no judged marker; windows in `runs/r23_spares.rst`), which a release repeats on both release databases.
+- The ECO revision on r24's base has no sign-off. Its patch maps the watermark and the mended crossing onto 147 spares with no cell added, and the route of every signal net with the clock wires fixed ended with 0 router markers, but the rule check beside the clock wires then found two corner spacing markers (`clknet_2_2_0_u_resolve.current_clk` and `s3_base[2]` on M4, `clknet_leaf_241_clk` and `_32562_` on M2) that no base metal could mend (r24e). A second route with two routing blockages at those places (r24f, `eco/route_keepouts.txt`) stood at 2 to 6 router markers through its first 50 passes. The ECO bench, its faults and the mutants pass on the patched RTL, and `signoff/msp_eco.toml` excepts the twelve spare flops that r24's patch renamed.
+- Design review R9 on release 1.1's ECO revision: 12 of 13 macros in the window (`u_pool2.u_lo.u_ram` 2.4 ps late at FF), where the ECO's clock arrived about 10 ps later than the base's on the same wires, likely because its signal route lifts the clock tree's non-default rule. The ECO revision of r24 routes its signal nets the same way.
+- Release 1.2 is not delivered. Landed: the spare-cell plan and the spares in the base (571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells; `doc/spares.rst`), the patch mapped onto them (147 spares on r24, 12 spare flops renamed as the ECO's registers, no cell added, moved or removed, next state proved for all 10,083 endpoints), and `[frozen]` with `base_layers` and exactly the renamed spare flops excepted. Open: a metal-only route. The route of the changed nets alone among the base's wires held as special wiring (second approach) ended with markers on r23 (1 beside a clock leaf at a tie net after two tries, and 73 corner markers against held signal wires that only the rule check after the splice finds), so the ECO revision routes every signal net again with the clock wires fixed (release 1.1's route) and has no `nets_rerouted` goal; the third approach, the latency figure within 1 ps of the base's, the before-and-after table of release 1.2 and its release pass are not done. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` (41 of 204 windows each, no judged marker; `runs/r23_spares.rst`); r24's was not checked with further seeds.
+- Setup at SS on r24 is +2.8 ps (the allocator loop into the address compare; see Known weaknesses), met against the specification's limit but short of release 1.1's +37.8 ps and of the +15 ps that release 1.2 aims at.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
 ## Known weaknesses
 
 These were found by tests, probes or reasoning and are not fixed.
-- The allocator loop was the worst path of r06b (+13.7 ps); on r13's block it reads +80.0 ps at SS (`alloc_free_ptr[45]`) and the worst path is the stamp pipeline's address compare into the resolve engine (+3.9 ps, `runs/r13_clean_checkout.rst`), whose fan-out also runs through placement buffers of 15 to 36 loads. The loop's high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet.
+- The allocator loop was the worst path of r06b (+13.7 ps); on r13's block it reads +80.0 ps at SS (`alloc_free_ptr[45]`) and the worst path is the stamp pipeline's address compare into the resolve engine (+3.9 ps, `runs/r13_clean_checkout.rst`), whose fan-out also runs through placement buffers of 15 to 36 loads. The loop's high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet. On r24's block the path from the loop (`u_stamp_assign.alloc_free_ptr[7]`) into the address compare (`u_stamp_forward.match4_q[6]`) is the worst at SS, +2.8 ps after the routed repair's one Vt swap (-14.9 ps before it), against +24.0 ps on r23 and +37.8 ps on r21.
 - Hold at FF is +6.9 ps on the base (r21), on a scan input (`u_stamp_write.base_wr_data[9]`, from `u_stamp_input.color_q[273]`), 1.5 ps less than release 1.0's and 0.9 ps over the 6 ps that a top needs. Scan inputs that left global route at the 12 ps margin fell by up to 5 ps to sign-off, more than the 2.9 ps that 99% of them fell by on 1.0's tree, so the margin's derivation from 1.0's falls (`flow/route.tcl`) is short by about 2 ps there.
 - The rebuilt tree holds seven delay cells of the HB family (one behind each of four second-level gates of the resolve engine, one ahead of the engine gate's own 56 registers, and two as pool banks' register buffers) and the builder's 646 dummy loads. The delay cells were not tried without; without the dummy loads (trial r22c) the skew fell but four macros left R9's window, so they stay.
 - OpenSTA's `report_clock_skew` stops on an assertion (`reportClkSkew`) on the repaired tree, so the flow's stage reports give the spread of the registers' arrivals instead.
@@ -112,7 +128,11 @@ These were found by tests, probes or reasoning and are not fixed.
 - In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; the taps of r21 add 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
 - The metal-only ECO route holds some 45,700 nets as special wiring in a scratch database; each try reads the whole die (pin access about 3 minutes at eight threads, about 10 GB), and the rule check after a splice takes about 6 minutes. Its boxes at the clock segments' ends for the corner rule cover the whole end cap, more than the rule's corner regions, and the clock wires' via pads get none.
 - The spare gates' open outputs have no reserved access: on r22 and r23, 75 and 76 of the 522 spare gates lie with their output under a clock wire and are left out by the ECO's patch, and held wires over other outputs are released by the route. Routing blockages over the outputs in the base stalled its detailed route (trial r23a).
-- The leaf-split stage's slew rule leaves the builder's driver of a split leaf in place: on r22's tree, `clkbuf_5_8_0_clk` kept no load after the late-leaf split, and stays in the base as a buffer without loads.
+- The leaf-split stage's slew rule leaves the builder's driver of a split leaf in place: on r22's tree, `clkbuf_5_8_0_clk` kept no load after the late-leaf split, and on r24's the driver of `clknet_3_3__leaf_u_resolve.stage_clk`; each stays in the base as a buffer without loads, and the ECO's route stage and rule check pass over a clock net of one pin.
+- `presetn` now reaches the APB write decode and `pin_low_q`, the launch hold's sample of the pin, and synthesis merges the reset synchronizer's first stage with `pin_low_q`, since both take the inverted pin. That flop therefore feeds the launch hold as well as the second stage, so the sign-off command's `reset` scheme does not describe the pin, which stands under an entry of scheme `other` with its reason (`signoff/msp.toml`, `signoff/msp_eco.toml`); the command takes that entry on its reason alone and does not verify the pin's synchronizer. The launch hold relies on that flop settling within one `pclk` cycle, as a synchronizer's stage does.
+- The part-written register that the launch hold guards against arises only when `presetn` falls inside a flop's setup and hold window, which zero-delay simulation cannot produce; the benches test the hold's timing effect from the ports (`tests/cfg_launch`), not the part-written case itself.
+- The extra bench's case of a write cut off by a reset of `pclk` catches the mutant that rewrites the held value at every edge only while the request toggle is high at the reset, which the transfers before it leave so; a change of those transfers can take its teeth away, and the mutants check would then report the survivor again.
+- The ECO's signal route does not hold the corner spacing rule against the fixed clock wires. On r24's base its first route left two such markers that no base metal could mend, and the route now keeps out of them by two routing blockages taken from that run (`eco/route_keepouts.txt`); on another base the rule check may find others, and it stops the stage when it cannot mend one.
 - The spare-cell plan comes from where r21's patch placed its logic; on r22 the patch chose a five-input AND that r21's did not, whose only spares lay 100 um away, so the mapping splits an AND or OR that has no spare within 20 um.
 - The ECO's route stage hands the router every clock wire as fixed metal, and the router's checker leaves out a rule between two fixed shapes, such as a clock wire and a cell's pin. The rule-check stage (`eco/eco_clock_drc.tcl`) finds these afterwards with a fresh check in nine tiles, confirmed in a box around each marker, and only markers that name a clock net and another net are handled there; a marker between two clock nets, or one that the fresh check shows only at a tile's edge, is left to the sign-off command's routing check.
 - The ECO revision's clock arrives later than the base's on the same wires (`clk` mean 280.3 against 269.5 ps at SS), which moves one macro out of R9's window at FF; see Open.
@@ -143,7 +163,7 @@ From an empty build folder in a clean clone of commit `90de1d2` (the first with 
 | `make handoff-views` | copies both revisions' LEF, Liberty and pin order from a full build into `views/` |
 | `make signoff` | the whole flow to GDS, then `signoff run signoff/msp.toml` and the project's own checks, then the ECO revision built on the finished base, `signoff run signoff/msp_eco.toml` and the same checks on it (hours; not in CI); `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make eco-src`, `make eco-synth` | the ECO revision's patched copy under `build/eco/src` and its synthesis |
-| `make eco-patch eco-route eco-final eco-gds eco-views` | the physical ECO on the finished base database (`eco/flow.mk`): with `ECO_SPARES=1` (the default) the patch on the base's spares and the route of the changed nets alone; with `ECO_SPARES=0` release 1.1's patch with new cells and the route of every signal net with the clock wires fixed; then the rule check beside the clock wires, finish, GDS and hand-off views under `build/eco/layout` |
+| `make eco-patch eco-route eco-final eco-gds eco-views` | the physical ECO on the finished base database (`eco/flow.mk`): with `ECO_SPARES=1` (the default) the patch on the base's spares, with `ECO_SPARES=0` release 1.1's patch with new cells; with `ECO_ROUTE=all` (the default) the route of every signal net with the clock wires fixed, with `ECO_ROUTE=changed` the route of the changed nets alone among held wires; then the rule check beside the clock wires, finish, GDS and hand-off views under `build/eco/layout` |
 | `make eco-pictures` | the ECO's used spares and changed nets, and its routed wiring around `u_apb` |
 | `make eco_room` | slack and free room at the ECO's taps on the finished base (a report) |
 | `make model` | the Murphi models (needs the Debian package rumur; not in CI) |
