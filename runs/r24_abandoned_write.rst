@@ -97,10 +97,17 @@ It added, moved and removed no cell, left 5 base gates without load in place, ch
 ``signoff/msp_eco.toml`` now excepts exactly those twelve spare flops under their base names from that report, and under their registers' names.
 
 - r24e: the route stage (``eco/eco_route.tcl``, every signal net routed again with the clock wires fixed) first stopped on ``clknet_3_3__leaf_u_resolve.stage_clk``, a clock net of one pin that the leaf-split stage had left without load, which it now passes over. It then routed 45,138 nets with 0 router markers in 2,229 s. The rule check beside the clock wires (``eco/eco_clock_drc.tcl``) found 792 markers in its nine tiles, 11 naming a clock net and another net, of which 2 stood in their own boxes: Corner Spacing on M4 between ``clknet_2_2_0_u_resolve.current_clk`` and ``s3_base[2]``, and on M2 between ``clknet_leaf_241_clk`` and ``_32562_``. It stopped on the first, since the base wire of ``s3_base[2]`` has no M4 shape there to patch with.
-- r24f: the route stage with a routing blockage at each of the two markers, the marker's box widened by 20 nm (``eco/route_keepouts.txt``). Its first try stood at 2 to 6 router markers from its 30th pass on, and had not ended when this record was written; the ECO revision of r24 therefore has no sign-off, no views and no figures. The ECO bench with the abandoned ``CTRL`` write, the watermark faults and the mutants (30 of 30) passed on the patched RTL.
+- r24f: the route stage with a routing blockage at each of the two markers, the marker's box widened by 20 nm (``eco/route_keepouts.txt``). Its first try ended after 64 passes with 2 router markers, both shorts on M2 between the blockage at ``clknet_leaf_241_clk`` and the wires of ``net2025`` and ``_32562_``::
+
+    violation type: Short
+        srcs: obstruction:  net:net2025
+        bbox = (80.6700, 96.2640) - (80.7270, 96.2820) on Layer M2
+
+Its second try, with those two nets' wires taken out, stood at 5 to 9 markers and was stopped: the M2 blockage lies where those nets must reach their pins, so it is no way round the marker there. The ECO revision of r24 therefore has no sign-off, no views and no figures.
+The blockage file now holds the M4 box alone. Two ways are left untried: that M4 blockage alone, with the rule-check stage mending the M2 marker with the base wire of ``_32562_`` (whether its base wire has an M2 shape there was not read, since the stage stopped on the M4 marker first), or routing the two nets again with the clock tree's corner rule held only around those clock wires. The ECO bench with the abandoned ``CTRL`` write and the mutants (30 of 30) passed on the patched RTL; the faults check of ``msp_eco`` was not run.
 
 Not run
 =======
 
-- The ECO revision's sign-off, own checks and views on r24.
+- The ECO revision's sign-off, faults check, own checks and views on r24.
 - A release pass (one ``make signoff`` from a fresh clone) of these commits, and the sign-off command's ``drc`` with further seeds on r24's base.

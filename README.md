@@ -8,7 +8,7 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 *Placed block of run r24 (the base with spare cells, laid out from the mended RTL), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r24's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`, where most of the watermark's spares lie; `runs/msp_clock_tree.png` shows r24's clock trees by arrival, and `runs/msp_eco_routed.png` r13's ECO revision.*
 
-**Status: the RTL was mended after release 1.1 for an APB write that `presetn` abandons in its access phase (commit `8734d23`), and run r24 laid the block out again from it (`runs/r24_abandoned_write.rst`). Its base signs off: SIGNOFF PASS `msp` with `--record` in the working repository at commit `fce7514`, with the views of r24 in `views/msp`, and every own check of the base passed. The ECO revision on r24 is not signed off: its first route (r24e) ended with two corner markers beside fixed clock wires that its rule-check stage could not mend, and the second route (r24f), kept off those places, had not ended without markers when this was written, so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's (see Open). No release pass (one `make signoff` from a fresh clone) has been run on these commits.**
+**Status: the RTL was mended after release 1.1 for an APB write that `presetn` abandons in its access phase (commit `8734d23`), and run r24 laid the block out again from it (`runs/r24_abandoned_write.rst`). Its base signs off: SIGNOFF PASS `msp` with `--record` in the working repository at commit `fce7514`, with the views of r24 in `views/msp`, and every own check of the base passed. The ECO revision on r24 is not signed off: its first route (r24e) ended with two corner markers beside fixed clock wires that its rule-check stage could not mend, and the second route (r24f), with routing blockages at those places, left shorts between the M2 blockage and two nets that must pass there, so `views/msp_eco` and the `msp_eco` rows of `runs/signoff.csv` are still release 1.1's (see Open). No release pass (one `make signoff` from a fresh clone) has been run on these commits.**
 Release 1.1 is commit `eb3ffae` (run r21) and is the latest release: both revisions signed off in one `make signoff` from a fresh clone of it, `signoff run --release` passed on both, and `signoff lock` passed at that commit; its RTL has the defect above. Release 1.0 is commit `0e5a6ef` (run r14); `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
 The figures below come from run r21 (`runs/r21_release.rst`) unless a row names another run.
 
@@ -110,7 +110,7 @@ Closed:
 - Faults of the ECO revision: two planted watermark faults (the request raised at 16 x WATERMARK free slots, and raised on the last commit), caught by the ECO bench, and one planted clock-wire fault, caught by the clock-wire comparison (faults check 3 of 3).
 
 Open:
-- The ECO revision on r24's base has no sign-off. Its patch maps the watermark and the mended crossing onto 147 spares with no cell added, and the route of every signal net with the clock wires fixed ended with 0 router markers, but the rule check beside the clock wires then found two corner spacing markers (`clknet_2_2_0_u_resolve.current_clk` and `s3_base[2]` on M4, `clknet_leaf_241_clk` and `_32562_` on M2) that no base metal could mend (r24e). A second route with two routing blockages at those places (r24f, `eco/route_keepouts.txt`) stood at 2 to 6 router markers through its first 50 passes. The ECO bench, its faults and the mutants pass on the patched RTL, and `signoff/msp_eco.toml` excepts the twelve spare flops that r24's patch renamed.
+- The ECO revision on r24's base has no sign-off. Its patch maps the watermark and the mended crossing onto 147 spares with no cell added, and the route of every signal net with the clock wires fixed ended with 0 router markers, but the rule check beside the clock wires then found two corner spacing markers (`clknet_2_2_0_u_resolve.current_clk` and `s3_base[2]` on M4, `clknet_leaf_241_clk` and `_32562_` on M2) that no base metal could mend (r24e). A second route with two routing blockages at those places (r24f, `eco/route_keepouts.txt`) ended its first try with 2 shorts between the M2 blockage and the wires of `net2025` and `_32562_`, and its second try, with those wires taken out, stood at 5 to 9 markers and was stopped. `eco/route_keepouts.txt` now holds the M4 blockage alone, which leaves the M2 marker to the rule-check stage's base-metal patch; that route has not been run. A route of the two nets with the corner rule held around those clock wires only is untried too. The ECO bench and the mutants (30 of 30) pass on the patched RTL (the faults check of `msp_eco` was not run on these commits), and `signoff/msp_eco.toml` excepts the twelve spare flops that r24's patch renamed.
 - Design review R9 on release 1.1's ECO revision: 12 of 13 macros in the window (`u_pool2.u_lo.u_ram` 2.4 ps late at FF), where the ECO's clock arrived about 10 ps later than the base's on the same wires, likely because its signal route lifts the clock tree's non-default rule. The ECO revision of r24 routes its signal nets the same way.
 - Release 1.2 is not delivered. Landed: the spare-cell plan and the spares in the base (571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells; `doc/spares.rst`), the patch mapped onto them (147 spares on r24, 12 spare flops renamed as the ECO's registers, no cell added, moved or removed, next state proved for all 10,083 endpoints), and `[frozen]` with `base_layers` and exactly the renamed spare flops excepted. Open: a metal-only route. The route of the changed nets alone among the base's wires held as special wiring (second approach) ended with markers on r23 (1 beside a clock leaf at a tie net after two tries, and 73 corner markers against held signal wires that only the rule check after the splice finds), so the ECO revision routes every signal net again with the clock wires fixed (release 1.1's route) and has no `nets_rerouted` goal; the third approach, the latency figure within 1 ps of the base's, the before-and-after table of release 1.2 and its release pass are not done. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` (41 of 204 windows each, no judged marker; `runs/r23_spares.rst`); r24's was not checked with further seeds.
 - Setup at SS on r24 is +2.8 ps (the allocator loop into the address compare; see Known weaknesses), met against the specification's limit but short of release 1.1's +37.8 ps and of the +15 ps that release 1.2 aims at.
@@ -132,7 +132,7 @@ These were found by tests, probes or reasoning and are not fixed.
 - `presetn` now reaches the APB write decode and `pin_low_q`, the launch hold's sample of the pin, and synthesis merges the reset synchronizer's first stage with `pin_low_q`, since both take the inverted pin. That flop therefore feeds the launch hold as well as the second stage, so the sign-off command's `reset` scheme does not describe the pin, which stands under an entry of scheme `other` with its reason (`signoff/msp.toml`, `signoff/msp_eco.toml`); the command takes that entry on its reason alone and does not verify the pin's synchronizer. The launch hold relies on that flop settling within one `pclk` cycle, as a synchronizer's stage does.
 - The part-written register that the launch hold guards against arises only when `presetn` falls inside a flop's setup and hold window, which zero-delay simulation cannot produce; the benches test the hold's timing effect from the ports (`tests/cfg_launch`), not the part-written case itself.
 - The extra bench's case of a write cut off by a reset of `pclk` catches the mutant that rewrites the held value at every edge only while the request toggle is high at the reset, which the transfers before it leave so; a change of those transfers can take its teeth away, and the mutants check would then report the survivor again.
-- The ECO's signal route does not hold the corner spacing rule against the fixed clock wires. On r24's base its first route left two such markers that no base metal could mend, and the route now keeps out of them by two routing blockages taken from that run (`eco/route_keepouts.txt`); on another base the rule check may find others, and it stops the stage when it cannot mend one.
+- The ECO's signal route does not hold the corner spacing rule against the fixed clock wires. On r24's base its first route left two such markers that no base metal could mend, and a second route kept off them by two routing blockages taken from that run (`eco/route_keepouts.txt`) left shorts between the M2 blockage and two nets that must pass there (see Open); on another base the rule check may find other markers, and it stops the stage when it cannot mend one.
 - The spare-cell plan comes from where r21's patch placed its logic; on r22 the patch chose a five-input AND that r21's did not, whose only spares lay 100 um away, so the mapping splits an AND or OR that has no spare within 20 um.
 - The ECO's route stage hands the router every clock wire as fixed metal, and the router's checker leaves out a rule between two fixed shapes, such as a clock wire and a cell's pin. The rule-check stage (`eco/eco_clock_drc.tcl`) finds these afterwards with a fresh check in nine tiles, confirmed in a box around each marker, and only markers that name a clock net and another net are handled there; a marker between two clock nets, or one that the fresh check shows only at a tile's edge, is left to the sign-off command's routing check.
 - The ECO revision's clock arrives later than the base's on the same wires (`clk` mean 280.3 against 269.5 ps at SS), which moves one macro out of R9's window at FF; see Open.
@@ -152,7 +152,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder in a clean clone of commit `90de1d2` (the first with the spare cells), run by `.ci/run` with an empty home folder and `FLOW_THREADS=4` set in its environment, it took 13 minutes (8 passed, 0 failed); the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits since then change the clock-tree stage and later stages, the ECO's physical stages and the documents, none of which the steps of `make ci` run.
+From an empty build folder in a clean clone of commit `3bb2bcc`, run by `.ci/run` with an empty home folder, it took 17 minutes (8 passed, 0 failed) beside an eight-thread ECO route; the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits after it change documents, records and the ECO's route blockages only, none of which the steps of `make ci` run.
 
 | Command | What it does |
 |---|---|
