@@ -31,7 +31,21 @@
 # nor the clock net. In r20 that is the part near the marker of the base
 # wire's M2 segment that ran over the SE pin's corner (132.597 to 132.957 um
 # at y 34.596 to 34.614 um); the whole segment shorted a new wire of _00284_.
-# A marker that this cannot mend stops the stage.
+# Where the base wire has no shape on the marker's layer near the marker, the
+# router's own patches on that layer that reach the marker move to the other
+# side of their anchor, along the layer's direction. On r24's base the new
+# wire of _32562_ drops to its pin one M2 track lower than the base wire did
+# (the base's track is taken by net3790's pin access), and the router widened
+# that via pad for the minimum area by patches from x 80.649 to 80.690 um,
+# whose corner stood 17 nm across and 18 nm below the corner of the M2 pad of
+# clknet_leaf_241_clk's via at x 80.707 um, under the corner rule's 20 nm.
+# The same patches from 80.608 to 80.649 um give the pad the same area (a
+# probe on that route's database: its 6 um box then had no marker). The
+# new session's check in the marker's box must again name neither net. Taking
+# back the whole base wire of _32562_ was probed too and shorted net3790's new
+# wire at the base's track; taking back net3790's base wire as well gave
+# over 100 markers against other new wires. A marker that neither way mends
+# stops the stage.
 #
 # Routing the signal net again with the router, in single steps with the
 # clock wires fixed, was tried first (trials of r20): the new router session
@@ -228,6 +242,7 @@ proc add_patch {net layer rect} {
 if {$verify} {
   set channel [open $::env(ECO_CLOCK_DRC_REGIONS)]
   set index 0
+  set failed 0
   foreach line [split [string trim [read $channel]] \n] {
     lassign $line nets region
     set report $reports/2_1_patch_drc_$index.rpt
@@ -238,18 +253,121 @@ if {$verify} {
       foreach name $nets {
         if {[lsearch -exact $local_nets $name] >= 0} {
           puts "eco_clock_drc: $local_type on [join $local_nets { and }] stands after the patch, see $report"
-          exit 1
+          incr failed
+          break
         }
       }
     }
   }
   close $channel
+  if {$failed} {
+    puts "eco_clock_drc: $index boxes checked, $failed markers stand"
+    exit 1
+  }
   puts "eco_clock_drc: $index boxes checked, clean"
   exit 0
 }
 
+# Rewrites a net's wire op by op through a decoder and an encoder. The first
+# call finds the anchors (layer and point) of the RECT patches on
+# mirror_layer that reach mirror_box (in dbu); a second call rewrites the
+# wire with every patch at those anchors mirrored about its anchor along
+# axis, and returns how many moved. Any opcode that it does not know stops
+# the stage. The patch's rectangle is read from the wire's data at the
+# decoder's index, since the decoder's getRect takes references that Tcl
+# cannot pass.
+proc rewrite_wire {net mirror_layer mirror_box axis {anchors {}}} {
+  set wire [$net getWire]
+  set first [expr {![llength $anchors]}]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  set layer ""
+  set point ""
+  set moved 0
+  while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    set id [$decoder getJunctionId]
+    if {$code == $odb::dbWireDecoder_PATH} {
+      set layer [$decoder getLayer]
+      lappend ops [list PATH $layer [$decoder getWireType]]
+    } elseif {$code == $odb::dbWireDecoder_JUNCTION} {
+      set layer [$decoder getLayer]
+      lappend ops [list JUNCTION [$decoder getJunctionValue] $layer [$decoder getWireType]]
+    } elseif {$code == $odb::dbWireDecoder_POINT} {
+      set point [$decoder getPoint]
+      lappend ops [list POINT $id {*}$point]
+    } elseif {$code == $odb::dbWireDecoder_POINT_EXT} {
+      set point [lrange [$decoder getPoint_ext] 0 1]
+      lappend ops [list POINT_EXT $id {*}[$decoder getPoint_ext]]
+    } elseif {$code == $odb::dbWireDecoder_TECH_VIA} {
+      lappend ops [list TECH_VIA $id [$decoder getTechVia]]
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$code == $odb::dbWireDecoder_VIA} {
+      lappend ops [list VIA $id [$decoder getVia]]
+      set layer [[$decoder getVia] getTopLayer]
+    } elseif {$code == $odb::dbWireDecoder_RECT} {
+      set rect [lmap k {0 1 2 3} {$wire getData [expr {$id + $k}]}]
+      lassign $rect dx1 dy1 dx2 dy2
+      lassign $point px py
+      lassign $mirror_box mx1 my1 mx2 my2
+      set abs [list [expr {$px + $dx1}] [expr {$py + $dy1}] [expr {$px + $dx2}] [expr {$py + $dy2}]]
+      set key [list [$layer getName] $px $py]
+      if {$first && [$layer getName] eq $mirror_layer && [lindex $abs 0] <= $mx2 && [lindex $abs 2] >= $mx1 &&
+          [lindex $abs 1] <= $my2 && [lindex $abs 3] >= $my1} {
+        lappend found $key
+      }
+      if {!$first && $key in $anchors} {
+        if {$axis eq "x"} {
+          set rect [list [expr {-$dx2}] $dy1 [expr {-$dx1}] $dy2]
+        } else {
+          set rect [list $dx1 [expr {-$dy2}] $dx2 [expr {-$dy1}]]
+        }
+        incr moved
+      }
+      lappend ops [list RECT {*}$rect]
+    } elseif {$code == $odb::dbWireDecoder_ITERM} {
+      lappend ops [list ITERM [$decoder getITerm]]
+    } elseif {$code == $odb::dbWireDecoder_BTERM} {
+      lappend ops [list BTERM [$decoder getBTerm]]
+    } else {
+      error "rewrite_wire: [$net getName] has an opcode $code that is not rewritten"
+    }
+  }
+  if {$first} {
+    if {![info exists found]} {
+      return 0
+    }
+    return [rewrite_wire $net $mirror_layer $mirror_box $axis [lsort -unique $found]]
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  foreach op $ops {
+    set kind [lindex $op 0]
+    switch $kind {
+      PATH { $encoder newPath [lindex $op 1] [lindex $op 2] }
+      JUNCTION {
+        lassign $op kind old layer type
+        $encoder newPath [dict get $ids $old] $type
+      }
+      POINT { dict set ids [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3]] }
+      POINT_EXT { dict set ids [lindex $op 1] [$encoder addPoint [lindex $op 2] [lindex $op 3] [lindex $op 4]] }
+      TECH_VIA { dict set ids [lindex $op 1] [$encoder addTechVia [lindex $op 2]] }
+      VIA { dict set ids [lindex $op 1] [$encoder addVia [lindex $op 2]] }
+      RECT { $encoder addRect {*}[lrange $op 1 4] }
+      ITERM { $encoder addITerm [lindex $op 1] }
+      BTERM { $encoder addBTerm [lindex $op 1] }
+    }
+  }
+  $encoder end
+  return $moved
+}
+
 set standing [clock_markers 1]
 set patched {}
+set mirrored {}
 foreach marker $standing {
   lassign $marker type nets box layer
   foreach name $nets {
@@ -264,7 +382,20 @@ foreach marker $standing {
     }
     set shapes [base_shapes $net $layer $box]
     if {![llength $shapes]} {
-      error "eco_clock_drc: $type beside a clock wire on $name, whose base wire has no $layer shape near it"
+      # No base metal on the marker's layer near it: where the router's own
+      # patches on that layer (the pads that it widens for the minimum
+      # area) reach the marker, they go to the other side of their anchor,
+      # along the layer's direction.
+      set axis [expr {[[[[$block getDataBase] getTech] findLayer $layer] getDirection] eq "HORIZONTAL" ? "x" : "y"}]
+      set moved [rewrite_wire $net $layer [lmap c $box {expr {round($c * $dbu)}}] $axis]
+      if {!$moved} {
+        error "eco_clock_drc: $type beside a clock wire on $name, whose base wire has no $layer shape near it\
+          and whose own wire has no patch there"
+      }
+      puts "eco_clock_drc: $name has no base $layer shape near the marker; $moved of its own $layer patches\
+        there moved to the other side of their anchor"
+      lappend mirrored [list $name $layer $box]
+      continue
     }
     foreach rect $shapes {
       add_patch $net $layer $rect
@@ -312,5 +443,6 @@ if {[llength $regions]} {
 } else {
   set checked 0
 }
-puts "eco_clock_drc: [llength $standing] markers beside clock wires mended by [llength $patched] patches of base metal,\
-  $checked boxes checked clean in a new session; done in [expr {[clock seconds] - $started}] s"
+puts "eco_clock_drc: [llength $standing] markers beside clock wires mended by [llength $patched] patches of base metal\
+  and [llength $mirrored] wires with their own patches moved, $checked boxes checked clean in a new session;\
+  done in [expr {[clock seconds] - $started}] s"
