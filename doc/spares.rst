@@ -122,9 +122,14 @@ The figures of r22 against r21 are in the record of run r22.
 How the watermark ECO uses them
 ===============================
 
-The ECO's patch stage, with ``ECO_SPARES`` set (the default), copies the changed registers' next-state logic from the ECO netlist as before, and then hands each copied gate's connections to the nearest free spare of its function and deletes the copy; each new register's ``D`` and loads go to the nearest free spare flop of its clock, which then takes the register's name from the ECO netlist.
+The ECO's patch stage, with ``ECO_SPARES=1``, copies the changed registers' next-state logic from the ECO netlist as before, and then hands each copied gate's connections to the nearest free spare of its function and deletes the copy; each new register's ``D`` and loads go to the nearest free spare flop of its clock, which then takes the register's name from the ECO netlist.
 A base gate whose loads the change takes stays in place with its output open, as a spare for a later change.
 The patch report (``reports/1_patch.rpt`` of the ECO layout) lists each spare used with its master, place, distance from the copied cell's first placement guess and the cell or register that it serves, the base gates left unloaded, and the spares left by function and cluster.
+
+On r24's base this mapping does not meet timing.
+The watermark's free-count adder and compare into ``u_tile_ctrl.flush_req_q`` run through 17 spares in ten clusters (``spare_e1`` to ``spare_e8``, ``spare_g12`` to ``spare_g32``), and after the route and extraction the path from ``u_stamp_assign.free_count_q[10]`` missed setup at SS by 240.9 ps (run r24g), while the same logic as new cells placed beside its registers met it in release 1.1 (+48.8 ps).
+The spares' single drive and the wires between clusters give the delay: the path's two full adders alone take 361 ps, and one base gate (``_53152_``, an AOI21x1) that drives four spare inputs across the die broke the slew limit on 16 pins (up to 360.7 ps against 320).
+The ECO revision is therefore built with ``ECO_SPARES=0`` (the default), and the spares stay in the base for a smaller later change.
 
 The route on spares
 -------------------

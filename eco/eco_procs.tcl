@@ -1203,9 +1203,105 @@ proc legalize {cells} {
     $inst setPlacementStatus PLACED
   }
   detailed_placement
+
+  # A new flop's D, SE and SI pins have M2 shapes, and the clock wires stay
+  # as the base has them. The router takes both as fixed metal and does not
+  # check one against the other, so a new cell with M2 geometry must not lie
+  # under a clock net's M2 shape: run r24h placed u_apb.u_cfg_cdc.cfg_q[34]
+  # and cfg_q[36] under M2 wires of the skid buffer's clock leaves, which
+  # shorted their SE pins. Each such overlap gets a placement blockage over
+  # the clock shape, to the edges of its row, and the cells are legalized
+  # again.
+  set blockages {}
+  for {set round 1} {$round <= 5} {incr round} {
+    set overlaps [clock_m2_overlaps $cells]
+    if {![llength $overlaps]} break
+    foreach item $overlaps {
+      lassign $item inst box
+      lassign $box x1 y1 x2 y2
+      foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box yMin] < $y2 && [$row_box yMax] > $y1} {
+          lappend blockages [odb::dbBlockage_create $block $x1 [$row_box yMin] $x2 [$row_box yMax]]
+        }
+      }
+      puts "eco_patch: legalize: [$inst getName] lies under a clock wire's M2 at\
+        [format {%.3f %.3f} [expr {$x1 / 1000.0}] [expr {$y1 / 1000.0}]] um, round $round"
+    }
+    detailed_placement
+  }
+  if {[llength [clock_m2_overlaps $cells]]} {
+    error "eco_patch: new cells still lie under clock wires' M2 after five rounds"
+  }
+  foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+}
+
+# New cells whose masters have M2 shapes and that overlap a clock net's M2
+# shape (a wire segment or a via's pad), as pairs of the cell and the clock
+# shape's box in dbu
+proc clock_m2_overlaps {cells} {
+  global block
+  set found {}
+  set shapes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+    set paths [odb::dbWirePathItr]
+    set path  [odb::dbWirePath]
+    set piece [odb::dbWirePathShape]
+    $paths begin [$net getWire]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $piece]} {
+        set shape [odb::dbWirePathShape_shape_get $piece]
+        if {[$shape isVia]} {
+          # The via's whole box, where it has a pad on M2
+          set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
+          foreach box [$via getBoxes] {
+            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+              lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+              break
+            }
+          }
+        } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+          lappend shapes [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+  foreach inst $cells {
+    if {![master_has_m2 [$inst getMaster]]} continue
+    set cell [$inst getBBox]
+    foreach box $shapes {
+      lassign $box x1 y1 x2 y2
+      if {$x1 < [$cell xMax] && $x2 > [$cell xMin] && $y1 < [$cell yMax] && $y2 > [$cell yMin]} {
+        lappend found [list $inst $box]
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc master_has_m2 {master} {
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+          return 1
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] eq "M2"} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # ==============================================================================

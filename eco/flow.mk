@@ -12,13 +12,16 @@ ECO_START        := $(ECO_START)
 ECO_START_SPEF   := $(basename $(ECO_START)).spef
 ECO_START_CHAINS := $(dir $(ECO_START))reports/6_scan_chains.rpt
 ECO_THREADS      ?= $(FLOW_THREADS)
-# ECO_SPARES 1: the patch is mapped onto the base's spare cells
-# (eco/eco_spares.tcl); 0: the patch of release 1.1, which adds cells.
+# ECO_SPARES 0: the patch adds its cells, placed with every base cell
+# locked; 1: the patch is mapped onto the base's spare cells
+# (eco/eco_spares.tcl), which on run r24's base missed setup at SS by 241 ps,
+# since the copied free-count adder and compare run through 17 spares in ten
+# clusters.
 # ECO_ROUTE all: every signal net is routed again inside its guides and the
 # clock nets keep their base wires (eco/eco_route.tcl); changed: only the
 # nets whose pins changed are routed, among the base's wires held as special
 # wiring (eco/eco_route_hold.sh), which still ends with markers.
-ECO_SPARES       ?= 1
+ECO_SPARES       ?= 0
 ECO_ROUTE        ?= all
 ECO_ROUTE_SCRIPT := $(if $(filter changed,$(ECO_ROUTE)),eco_route_hold,eco_route)
 ECO_ROUTE_FILES  := $(if $(filter changed,$(ECO_ROUTE)),eco/eco_route_hold.tcl eco/eco_route_hold.sh eco/def_hold.py \

@@ -21,45 +21,42 @@ gds   = "build/eco/layout/6_final.gds"
 # Frozen base
 # ==============================================================================
 
-# The ECO starts from the base's finished database. Its logic is mapped onto
-# the base's spare cells (eco/eco_spares.tcl), so no cell is added, moved or
-# removed. Every signal net is routed again inside its guides while every
-# clock net keeps the base's wires (eco/eco_route.tcl). Ports, pins, pin
-# order, outline, clock tree and placement stay as they are, and so do the
-# base's layers: the same cells in the same places, fill included.
-# The exceptions are exactly the twelve spare flops that the patch renamed,
-# under their base names as the patch report of run r24 lists them
-# (build/eco/layout/reports/1_patch.rpt) and under their registers' names
-# from the ECO netlist: each keeps its master, place, clock leaf and chain.
-# A new base places its spares anew, so this list is taken again from the
-# patch report of every new base.
+# The ECO starts from the base's finished database. Ports, pins, pin order,
+# outline, clock tree and placement stay as they are. The exceptions are the
+# ECO's twelve new flops, which join existing clock leaves (a new sink counts
+# as a clock-tree change), and the gates of the changed registers' old
+# next-state logic that lost every load and were removed (a removed cell
+# counts as a placement change), as the patch report of run r24h lists them
+# (build/eco/layout/reports/1_patch.rpt). The new cells are placed among the
+# base's, so base_layers is not kept. A new base gives new gate names, so
+# the removed gates are taken again from the patch report of every new base.
 [frozen]
 start  = "build/flow/10_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 except = ["u_apb.watermark_q*",
           "u_apb.u_cfg_cdc.held_q[33*", "u_apb.u_cfg_cdc.held_q[34*",
           "u_apb.u_cfg_cdc.held_q[35*", "u_apb.u_cfg_cdc.held_q[36*",
           "u_apb.u_cfg_cdc.cfg_q[33*", "u_apb.u_cfg_cdc.cfg_q[34*",
           "u_apb.u_cfg_cdc.cfg_q[35*", "u_apb.u_cfg_cdc.cfg_q[36*",
-          "spare_e5_clk_0", "spare_e5_clk_2", "spare_e6_pclk_0", "spare_e6_pclk_1",
-          "spare_e6_pclk_2", "spare_e6_pclk_4", "spare_e10_pclk_0", "spare_e10_pclk_1",
-          "spare_e10_pclk_2", "spare_e10_pclk_4", "spare_g32_clk_0", "spare_g32_clk_1"]
-reason = "twelve spare flops of the base take the ECO's twelve new registers in place, on their own clock leaves and chains, under the registers' names"
+          "_53493_", "_53494_", "_53495_", "_53496_", "_53497_", "_53498_",
+          "_53499_", "_53500_", "_53501_", "_53502_", "_53503_", "_53504_",
+          "_53505_", "_53506_", "_53507_", "_71135_", "_71136_"]
+reason = "the ECO's twelve new flops join existing clock leaves, and the gates of the changed registers' old next-state logic that lost every load are removed"
 
 # ==============================================================================
 # Goals of the ECO
 # ==============================================================================
 
-# No cell added or moved (counted by the sign-off command against the start
-# database). The route gives every signal net new wires, so nets_rerouted
-# has no goal here.
+# At most 170 cells added, and at most 2% of the start database's 45,885
+# instances (fill and tap cells aside, as the patch stage counts them) moved.
+# The route gives every signal net new wires, so nets_rerouted has no goal.
 [[goal]]
 figure = "cells_added"
-max    = 0
+max    = 170
 
 [[goal]]
 figure = "cells_moved"
-max    = 0
+max    = 917
 
 # ==============================================================================
 # Committed hand-off views
