@@ -180,6 +180,60 @@ foreach corner {slow fast} {
 }
 report_parasitic_annotation
 
+# ==============================================================================
+# Hold swaps
+# ==============================================================================
+
+# A top reads hold 4 to 6 ps worse than the block alone (the integration
+# notes), so every endpoint keeps 6 ps at FF, as the base's repair stage
+# keeps it. The ECO's signal route is new for the whole block and can take a
+# base path under that (run r24i: u_resolve.read_base_q[30], +4.5 ps). Such a
+# path's gate nearest its endpoint that is SLVT takes its LVT twin, which
+# has the same outline and pins, so no wire changes, where the gate's own
+# setup slack at SS keeps 20 ps.
+set hold_swaps {}
+for {set round 1} {$round <= 3} {incr round} {
+  set ends [find_timing_paths -path_delay min -corner fast -slack_max 6.0 \
+    -group_path_count 100 -endpoint_path_count 1]
+  if {![llength $ends]} break
+  set swapped 0
+  foreach path_end $ends {
+    # The path's pins run from the endpoint back to the clock source; the
+    # data path ends at the launching register.
+    set endpoint [get_full_name [$path_end pin]]
+    set done 0
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isSequential]} break
+      set master [[$inst getMaster] getName]
+      if {![regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} twin_name]} continue
+      if {[get_property $pin slack_max] < 20.0} continue
+      set twin [[ord::get_db] findMaster $twin_name]
+      if {$twin eq "NULL"} continue
+      $inst swapMaster $twin
+      lappend hold_swaps [list [$inst getName] $master $twin_name $endpoint]
+      puts "eco_finish: hold swap [$inst getName] $master -> $twin_name for $endpoint"
+      set done 1
+      incr swapped
+      break
+    }
+    if {!$done} {
+      puts "eco_finish: no gate to swap on the path to $endpoint"
+    }
+  }
+  if {!$swapped} break
+}
+if {[llength $hold_swaps]} {
+  write_db  $build/10_final.odb
+  write_def $build/10_final.def
+  write_verilog -remove_cells {FILLER* TAPCELL*} $build/10_final.v
+}
+
+# ==============================================================================
+# Timing
+# ==============================================================================
+
 set timing_final {}
 foreach corner {slow fast} {
   lappend timing_final [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]
@@ -261,6 +315,7 @@ set pin_changes [llength [split [string trim [read $channel_nets]] "\n"]]
 close $channel_nets
 puts $channel [format "%-34s %10d" "nets with changed pins" $pin_changes]
 puts $channel [format "%-34s %10d" "detailed route markers" $markers]
+puts $channel [format "%-34s %10d" "hold swaps (SLVT to LVT)" [llength $hold_swaps]]
 puts $channel [format "%-34s %10d" "patch stage (s)" $patch_seconds]
 puts $channel [format "%-34s %10s" "route stage (s)" [expr {[file exists $build/2_route_seconds] ?
   [string trim [exec cat $build/2_route_seconds]] : "n/a"}]]
@@ -274,5 +329,12 @@ puts $channel ""
 puts $channel [format "%-26s %10s %10s" "ECO paths (ps)" "setup" "hold"]
 puts $channel [format "%-26s %10.1f %10.1f" "placed, estimated" {*}$eco_repaired]
 puts $channel [format "%-26s %10.1f %10.1f" "extracted" {*}$eco_final]
+if {[llength $hold_swaps]} {
+  puts $channel ""
+  puts $channel "Hold swaps (instance, master, twin, endpoint):"
+  foreach item $hold_swaps {
+    puts $channel "  [join $item { }]"
+  }
+}
 close $channel
 puts [exec cat $reports/eco.rpt]

@@ -155,18 +155,19 @@ eco-views: $(ECO_LAYOUT)/6_final.gds $(ECO_LAYOUT)/views/msp_slow.lib \
 # Pictures
 # ==============================================================================
 
-# The ECO's used spares and changed nets over the placement, and its routed
-# wiring in the window around u_apb and its crossing, where most of them lie.
+# The ECO's used spares or added cells and its changed nets over the
+# placement, and its routed wiring in the window around u_apb and its
+# crossing, where most of them lie.
 ECO_PICTURE_DIR := $(ECO_LAYOUT)/pictures
 
-$(ECO_PICTURE_DIR)/eco_spares.txt: $(ECO_LAYOUT)/10_final.odb scripts/eco_picture_dump.tcl
+$(ECO_PICTURE_DIR)/eco_cells.txt: $(ECO_LAYOUT)/10_final.odb scripts/eco_picture_dump.tcl
 	@mkdir -p $(@D)
 	PICTURE_ODB=$(ECO_LAYOUT)/10_final.odb PICTURE_REPORT=$(ECO_LAYOUT)/reports/1_patch.rpt \
 	  PICTURE_NETS=$(ECO_LAYOUT)/1_patch_nets.txt PICTURE_DUMP=$@ \
-	  $(OPENROAD) scripts/eco_picture_dump.tcl > $(ECO_PICTURE_DIR)/eco_spares_dump.log 2>&1 \
-	  || { rm -f $@; tail -5 $(ECO_PICTURE_DIR)/eco_spares_dump.log; exit 1; }
+	  $(OPENROAD) scripts/eco_picture_dump.tcl > $(ECO_PICTURE_DIR)/eco_cells_dump.log 2>&1 \
+	  || { rm -f $@; tail -5 $(ECO_PICTURE_DIR)/eco_cells_dump.log; exit 1; }
 
-$(ECO_PICTURE_DIR)/msp_eco_spares.png: $(ECO_PICTURE_DIR)/eco_spares.txt scripts/block_picture.py
+$(ECO_PICTURE_DIR)/msp_eco_cells.png: $(ECO_PICTURE_DIR)/eco_cells.txt scripts/block_picture.py
 	$(PYTHON_EXE) scripts/block_picture.py eco $< $@ $(PICTURE_WIDTH)
 
 $(ECO_PICTURE_DIR)/msp_eco_routed.png: $(ECO_LAYOUT)/10_final.odb scripts/routed_picture.py
@@ -174,7 +175,7 @@ $(ECO_PICTURE_DIR)/msp_eco_routed.png: $(ECO_LAYOUT)/10_final.odb scripts/routed
 	$(PYTHON_EXE) scripts/routed_picture.py $(ECO_LAYOUT)/10_final.def $@ 1200 118 98 136 116
 
 .PHONY: eco-pictures
-eco-pictures: $(ECO_PICTURE_DIR)/msp_eco_spares.png $(ECO_PICTURE_DIR)/msp_eco_routed.png
+eco-pictures: $(ECO_PICTURE_DIR)/msp_eco_cells.png $(ECO_PICTURE_DIR)/msp_eco_routed.png
 
 # ==============================================================================
 # Sign-off of the ECO revision

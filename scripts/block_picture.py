@@ -309,6 +309,7 @@ ECO_KINDS = [
     ("logic", "#d0d0d0", None,     "base cells"),
     ("spare", "#ffffff", "#000000", "spare cells left"),
     ("used",  "#e00000", "#000000", "spares the ECO uses"),
+    ("added", "#e00000", "#000000", "cells the ECO adds"),
 ]
 
 
@@ -356,6 +357,10 @@ def eco_picture(dump_path, png_path, width_px):
     for kind, fill, frame, _ in ECO_KINDS:
         if kind == "used":
             net_layer = canvas.layer(0x1F4FFF, width=2)
+        if kind == "added":
+            # Added cells take the same layer as used spares
+            kind_layer[kind] = kind_layer["used"]
+            continue
         kind_layer[kind] = canvas.layer(rgb(fill), None if frame is None else rgb(frame))
     tag_layer = canvas.layer(0xFFFFFF, 0x404040)
     text_layer = canvas.layer(0x000000)
@@ -364,7 +369,7 @@ def eco_picture(dump_path, png_path, width_px):
     for box in macros.values():
         canvas.box(macro_layer, *box)
     counts = {}
-    for kind in ("logic", "spare", "used"):
+    for kind in ("logic", "spare", "used", "added"):
         for cell_kind, box in cells:
             if cell_kind == kind:
                 canvas.box(kind_layer[kind], *box)
@@ -378,7 +383,8 @@ def eco_picture(dump_path, png_path, width_px):
 
     top = die[3] + canvas.px(MARGIN_PX + title_px / 2)
     canvas.text(text_layer, die[0], top,
-                f"ECO on spares: {database}, {counts.get('used', 0)} spares used, {len(nets)} changed nets")
+                f"ECO: {database}, {counts.get('used', 0)} spares used, {counts.get('added', 0)} cells added, "
+                f"{len(nets)} changed nets")
     x = die[2] + canvas.px(MARGIN_PX)
     y = die[3] - canvas.px(LINE_PX / 2)
     swatch = canvas.px(18)
@@ -397,7 +403,7 @@ def eco_picture(dump_path, png_path, width_px):
         y -= canvas.px(LINE_PX)
     canvas.save(png_path, die[0] - canvas.px(MARGIN_PX), die[1] - canvas.px(MARGIN_PX),
                 width_px, height_px)
-    print(f"block_picture: {counts.get('used', 0)} used spares, {len(nets)} changed nets, "
+    print(f"block_picture: {counts.get('used', 0)} used spares, {counts.get('added', 0)} added cells, {len(nets)} changed nets, "
           f"wrote {png_path} ({width_px} x {height_px} px)")
 
 

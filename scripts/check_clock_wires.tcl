@@ -19,6 +19,11 @@
 # The 242 are nets that the router happened to route as before. The same
 # base read as both databases passed all 901 nets, and a path that names no
 # file gave one FAIL line and exit 1.
+# A clock net of one pin passes only if it keeps its one pin and no wire: on
+# run r24i's ECO database, with the spare input spare_e1_INVx1_5/A moved onto
+# clknet_3_3__leaf_u_resolve.stage_clk in a scratch copy, it printed
+#   FAIL  clknet_3_3__leaf_u_resolve.stage_clk one pin and no wire in the base, but not in the ECO database
+# and exited with 1.
 
 set passed 0
 set failed 0
@@ -161,6 +166,16 @@ foreach base_net $clock_nets {
   set eco_net [$eco findNet $name]
   if {$eco_net eq "NULL"} {
     result 0 $name "missing from the ECO database"
+    continue
+  }
+  # A clock net of one pin (a split leaf's driver left without load,
+  # flow/leaf_split.tcl) has no wire, and must stay so.
+  if {[$base_net getWire] eq "NULL" && [dict size [pins $base_net]] == 1} {
+    if {[$eco_net getWire] eq "NULL" && [dict keys [pins $eco_net]] eq [dict keys [pins $base_net]]} {
+      result 1 $name "one pin and no wire, as in the base"
+    } else {
+      result 0 $name "one pin and no wire in the base, but not in the ECO database"
+    }
     continue
   }
   if {[$base_net getWire] eq "NULL"} {

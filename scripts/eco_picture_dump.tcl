@@ -3,11 +3,11 @@
 # ------------------------------------------------------------------------------
 
 # Reads the ECO database PICTURE_ODB, the patch report PICTURE_REPORT (its
-# "Spares used" list, eco/eco_patch.tcl) and the changed nets PICTURE_NETS
-# (1_patch_nets.txt), and writes PICTURE_DUMP: the die, the macros, every
-# logic cell as logic, spare (a spare cell not used) or used (a spare that
-# the ECO took), and each changed net as the centres of its pins, its
-# driver first.
+# "Spares used" or "Cells added" list, eco/eco_patch.tcl) and the changed
+# nets PICTURE_NETS (1_patch_nets.txt), and writes PICTURE_DUMP: the die, the
+# macros, every logic cell as logic, spare (a spare cell not used), used (a
+# spare that the ECO took) or added (a cell that the ECO added), and each
+# changed net as the centres of its pins, its driver first.
 proc give_up {text} {
   puts "eco_picture_dump: $text"
   exit 1
@@ -30,22 +30,29 @@ proc microns {box} {
 # Used spares: a gate keeps its spare name, a flop takes its register's
 set used [dict create]
 set channel [open $::env(PICTURE_REPORT)]
-set on 0
+set on ""
 foreach line [split [read $channel] "\n"] {
   if {[string match "Spares used*" $line]} {
-    set on 1
+    set on used
+    continue
+  }
+  if {[string match "Cells added:*" $line]} {
+    set on added
     continue
   }
   if {[regexp {^\S} $line]} {
-    set on 0
+    set on ""
   }
-  if {$on && [regexp {^\s+(\S+)\s+(\S+)\s+\S+\s+\S+\s+\S+\s+(\S+)$} $line -> spare master served]} {
-    dict set used [expr {[string match SDFH* $master] ? $served : $spare}] 1
+  if {$on eq "used" && [regexp {^\s+(\S+)\s+(\S+)\s+\S+\s+\S+\s+\S+\s+(\S+)$} $line -> spare master served]} {
+    dict set used [expr {[string match SDFH* $master] ? $served : $spare}] used
+  }
+  if {$on eq "added" && [regexp {^\s+(\S+)\s+(\S+)$} $line -> name master]} {
+    dict set used $name added
   }
 }
 close $channel
 if {![dict size $used]} {
-  give_up "no spares used in $::env(PICTURE_REPORT)"
+  give_up "no spares used and no cells added in $::env(PICTURE_REPORT)"
 }
 
 set out [open $::env(PICTURE_DUMP) w]
@@ -61,7 +68,7 @@ foreach inst [$block getInsts] {
   }
   if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   if {[dict exists $used $name]} {
-    set kind used
+    set kind [dict get $used $name]
     incr found
   } elseif {[string match spare_* $name]} {
     set kind spare
@@ -71,7 +78,7 @@ foreach inst [$block getInsts] {
   puts $out "cell $kind [microns [$inst getBBox]]"
 }
 if {$found != [dict size $used]} {
-  give_up "$found of [dict size $used] used spares found in $::env(PICTURE_ODB)"
+  give_up "$found of [dict size $used] used spares or added cells found in $::env(PICTURE_ODB)"
 }
 
 set channel [open $::env(PICTURE_NETS)]
@@ -98,4 +105,4 @@ foreach name [split [string trim [read $channel]] "\n"] {
 }
 close $channel
 close $out
-puts "eco_picture_dump: [dict size $used] used spares, $nets changed nets, wrote $::env(PICTURE_DUMP)"
+puts "eco_picture_dump: [dict size $used] used spares or added cells, $nets changed nets, wrote $::env(PICTURE_DUMP)"
