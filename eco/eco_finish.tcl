@@ -190,7 +190,8 @@ report_parasitic_annotation
 # base path under that (run r24i: u_resolve.read_base_q[30], +4.5 ps). Such a
 # path's gate nearest its endpoint that is SLVT takes its LVT twin, which
 # has the same outline and pins, so no wire changes, where the gate's own
-# setup slack at SS keeps 20 ps.
+# setup slack at SS keeps 20 ps. The swaps are timed here and made on the
+# written database in a session of their own (eco_hold_swap.tcl).
 set hold_swaps {}
 for {set round 1} {$round <= 3} {incr round} {
   set ends [find_timing_paths -path_delay min -corner fast -slack_max 6.0 \
@@ -224,10 +225,16 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {!$swapped} break
 }
+set channel [open $build/3_hold_swaps.tcl w]
+set pairs {}
+foreach item $hold_swaps {
+  lappend pairs [lindex $item 0] [lindex $item 2]
+}
+puts $channel [list set swaps $pairs]
+close $channel
 if {[llength $hold_swaps]} {
-  write_db  $build/10_final.odb
-  write_def $build/10_final.def
-  write_verilog -remove_cells {FILLER* TAPCELL*} $build/10_final.v
+  exec openroad -no_init -exit -log $build/logs/3_hold_swap.log \
+    $::env(MSP_ROOT)/eco/eco_hold_swap.tcl >@ stdout 2>@ stderr
 }
 
 # ==============================================================================

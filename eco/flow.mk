@@ -54,7 +54,7 @@ $(eval $(call eco_stamp,0_base_timing,eco/eco_base_timing.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,1_patch,eco/eco_patch.tcl eco/eco_procs.tcl eco/eco_spares.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,2_route,$(ECO_ROUTE_FILES) flow/kit.tcl))
 $(eval $(call eco_stamp,2_1_clock_drc,eco/eco_clock_drc.tcl flow/kit.tcl))
-$(eval $(call eco_stamp,10_final,eco/eco_finish.tcl flow/abstract.tcl $(ECO_DEPS)))
+$(eval $(call eco_stamp,10_final,eco/eco_finish.tcl eco/eco_hold_swap.tcl flow/abstract.tcl $(ECO_DEPS)))
 $(eval $(call eco_stamp,10_view,flow/finish.tcl $(ECO_DEPS)))
 
 .PRECIOUS: $(addprefix $(ECO_LAYOUT)/,0_base_netlist.odb 0_eco_netlist.odb 1_patch.odb \
