@@ -94,7 +94,7 @@ The ECO revision
 
 The patch (``eco/eco_patch.tcl`` with the spares) found 6 changed and 12 new registers, copied their cones and mapped them onto 147 of 495 free spares, 12 of them spare flops renamed as the ECO's registers (``u_apb.watermark_q[3:0]``, ``u_apb.u_cfg_cdc.held_q[36:33]``, ``u_apb.u_cfg_cdc.cfg_q[36:33]``); three cells with no spare of their kind within 20 um were split (two OR4, one AND5).
 It added, moved and removed no cell, left 5 base gates without load in place, changed the pins of 281 nets, and proved the next state of all 10,083 endpoints; 76 spare gates were left out because their open output lies under a clock wire on M2.
-``signoff/msp_eco.toml`` now excepts exactly those twelve spare flops under their base names from that report, and under their registers' names.
+For that patch ``signoff/msp_eco.toml`` excepted exactly those twelve spare flops under their base names from that report, and under their registers' names; with the added cells of r24i below it excepts the twelve new flops and the 17 removed gates from r24i's patch report.
 
 - r24e: the route stage (``eco/eco_route.tcl``, every signal net routed again with the clock wires fixed) first stopped on ``clknet_3_3__leaf_u_resolve.stage_clk``, a clock net of one pin that the leaf-split stage had left without load, which it now passes over. It then routed 45,138 nets with 0 router markers in 2,229 s. The rule check beside the clock wires (``eco/eco_clock_drc.tcl``) found 792 markers in its nine tiles, 11 naming a clock net and another net, of which 2 stood in their own boxes: Corner Spacing on M4 between ``clknet_2_2_0_u_resolve.current_clk`` and ``s3_base[2]``, and on M2 between ``clknet_leaf_241_clk`` and ``_32562_``. It stopped on the first, since the base wire of ``s3_base[2]`` has no M4 shape there to patch with.
 - r24f: the route stage with a routing blockage at each of the two markers, the marker's box widened by 20 nm (``eco/route_keepouts.txt``). Its first try ended after 64 passes with 2 router markers, both shorts on M2 between the blockage at ``clknet_leaf_241_clk`` and the wires of ``net2025`` and ``_32562_``::
@@ -103,8 +103,21 @@ It added, moved and removed no cell, left 5 base gates without load in place, ch
         srcs: obstruction:  net:net2025
         bbox = (80.6700, 96.2640) - (80.7270, 96.2820) on Layer M2
 
-Its second try, with those two nets' wires taken out, stood at 5 to 9 markers and was stopped: the M2 blockage lies where those nets must reach their pins, so it is no way round the marker there. The ECO revision of r24 therefore has no sign-off, no views and no figures.
-The blockage file now holds the M4 box alone. Two ways are left untried: that M4 blockage alone, with the rule-check stage mending the M2 marker with the base wire of ``_32562_`` (whether its base wire has an M2 shape there was not read, since the stage stopped on the M4 marker first), or routing the two nets again with the clock tree's corner rule held only around those clock wires. The ECO bench with the abandoned ``CTRL`` write and the mutants (30 of 30) passed on the patched RTL; the faults check of ``msp_eco`` was not run.
+Its second try, with those two nets' wires taken out, stood at 5 to 9 markers and was stopped: the M2 blockage lies where those nets must reach their pins, so it is no way round the marker there.
+
+- r24g: the route stage with the M4 blockage alone routed 45,138 nets with 0 router markers in 2,179 s, and the M4 marker was gone. The rule check found 794 markers in its tiles, 10 naming a clock net and another net, of which the M2 marker of ``_32562_`` and ``clknet_leaf_241_clk`` stood again. The new wire of ``_32562_`` drops to pin B of ``_64787_`` one M2 track lower than the base wire did, since the base's track is now taken by the pin access of ``net3790``, and the router widened that via pad to the minimum area with patches from x 80.649 to 80.690 um. Their corner lay 17 nm across and 18 nm below the corner of the clock via's M2 pad at x 80.707 um, under the corner rule's 20 nm. The base wire has no M2 shape there to patch with.
+- Probes on r24g's route database: taking back the whole base wire of ``_32562_`` left a metal spacing marker against the new wire of ``net3790``, and taking back ``net3790``'s base wire as well gave over a hundred markers, most of them shorts against other new wires; the same on r24e's database for ``s3_base[2]`` shorted ``scan_en_leaf4042``. The same patches mirrored about their anchor (80.608 to 80.649 um, the same area) left no marker in the 6 um box. The rule-check stage now does that where no base metal mends a marker (``eco/eco_clock_drc.tcl``), and on r24g it mended the marker, its box checked clean in a new session.
+- r24g then finished, and the ECO on spares missed setup. Its finish report::
+
+      Worst slack (ps)             SS setup    SS hold   FF setup    FF hold
+      base, extracted                   2.8       10.1      164.1        8.1
+      ECO, extracted                 -240.9       11.8      163.4        2.7
+
+  The path runs from ``u_stamp_assign.free_count_q[10]`` to ``u_tile_ctrl.flush_req_q`` through 17 spares in ten clusters, and the two full adders on it alone take 361 ps. The base gate ``_53152_`` (AOI21x1), which the patch gave four spare AND2 inputs across the die, drove 16 pins with up to 360.7 ps of slew (limit 320) and 30.8 fF (limit 23.0). Single-drive spares spread over the die cannot carry the free-count adder and compare in one cycle, so the ECO revision is now built with added cells (``ECO_SPARES=0``, the default), placed beside their logic with every base cell locked, as in release 1.1; the spares stay in the base.
+- r24h: the patch with added cells put in 144 cells (12 of them flops), removed 17 base gates that lost every load, moved none and changed the pins of 269 nets. The route gave 0 router markers in 2,023 s, but the rule check found three standing shorts on M2, such as ``clknet_leaf_7_u_resolve.u_skid.skid_clk`` and ``scan_en_leaf4171`` from x 112.585 to 113.387 um at y 83.115 um. The new flops ``u_apb.u_cfg_cdc.cfg_q[34]``, ``cfg_q[36]`` and ``held_q[35]`` had been placed under clock M2 wires, over their SE pin's M2 shape, which runs along most of an SDFHx1; the router holds both as fixed metal and does not check one against the other. The stage stopped.
+- r24i: the patch's legalization now keeps every new cell with M2 geometry off the clock nets' M2 shapes, with placement blockages over those shapes to their rows' edges, for at most five rounds (``eco/eco_procs.tcl``). It moved three flops and three full adders in the first round, and two flops again in the second and one in the third. The route gave 0 router markers in 2,039 s, and the rule check 836 markers in its tiles, 9 naming a clock net and another net, none standing. The finish stage read setup +11.3 ps at SS and hold +4.5 ps at FF (``u_resolve.pending_q[0]`` to ``u_resolve.read_base_q[30]``, a base path that the new signal route took under the 6 ps that a top needs). The finish stage now swaps the SLVT gate nearest the endpoint of each path under 6 ps at FF to its LVT twin, in place and with its wires, where that gate keeps 20 ps of setup slack at SS (``eco/eco_finish.tcl``): one swap, ``_47767_`` from ``AO22x1_ASAP7_75t_SL`` to ``AO22x1_ASAP7_75t_L``, and hold +6.1 ps at FF.
+
+ECO_SIGNOFF_RESULT
 
 Not run
 =======

@@ -16,16 +16,16 @@ msp,timed_endpoints,43815
 msp,wire_length_um,380928
 msp_eco,bench_stamp_rate_pct,100
 msp_eco,bench_unsplit_resolve_cycles,128
-msp_eco,cell_area_um2,6636.76
+msp_eco,cell_area_um2,6721.53
 msp_eco,core_area_um2,18540.1
 msp_eco,die_area_um2,19141.4
-msp_eco,excepted_endpoints,16150
+msp_eco,excepted_endpoints,16250
 msp_eco,exceptions,21
-msp_eco,hold_slack_ns,0.00676
+msp_eco,hold_slack_ns,0.006103
 msp_eco,max_delays_ns,1
 msp_eco,period_ns,1.111
-msp_eco,power_mw,80.0534
-msp_eco,setup_slack_ns,0.048782
-msp_eco,synth_cells,42310
-msp_eco,timed_endpoints,43723
-msp_eco,wire_length_um,384920
+msp_eco,power_mw,80.1917
+msp_eco,setup_slack_ns,0.011274
+msp_eco,synth_cells,42779
+msp_eco,timed_endpoints,43875
+msp_eco,wire_length_um,381169
