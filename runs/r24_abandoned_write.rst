@@ -117,10 +117,41 @@ Its second try, with those two nets' wires taken out, stood at 5 to 9 markers an
 - r24h: the patch with added cells put in 144 cells (12 of them flops), removed 17 base gates that lost every load, moved none and changed the pins of 269 nets. The route gave 0 router markers in 2,023 s, but the rule check found three standing shorts on M2, such as ``clknet_leaf_7_u_resolve.u_skid.skid_clk`` and ``scan_en_leaf4171`` from x 112.585 to 113.387 um at y 83.115 um. The new flops ``u_apb.u_cfg_cdc.cfg_q[34]``, ``cfg_q[36]`` and ``held_q[35]`` had been placed under clock M2 wires, over their SE pin's M2 shape, which runs along most of an SDFHx1; the router holds both as fixed metal and does not check one against the other. The stage stopped.
 - r24i: the patch's legalization now keeps every new cell with M2 geometry off the clock nets' M2 shapes, with placement blockages over those shapes to their rows' edges, for at most five rounds (``eco/eco_procs.tcl``). It moved three flops and three full adders in the first round, and two flops again in the second and one in the third. The route gave 0 router markers in 2,039 s, and the rule check 836 markers in its tiles, 9 naming a clock net and another net, none standing. The finish stage read setup +11.3 ps at SS and hold +4.5 ps at FF (``u_resolve.pending_q[0]`` to ``u_resolve.read_base_q[30]``, a base path that the new signal route took under the 6 ps that a top needs). The finish stage now swaps the SLVT gate nearest the endpoint of each path under 6 ps at FF to its LVT twin, in place and with its wires, where that gate keeps 20 ps of setup slack at SS (``eco/eco_finish.tcl``): one swap, ``_47767_`` from ``AO22x1_ASAP7_75t_SL`` to ``AO22x1_ASAP7_75t_L``, and hold +6.1 ps at FF.
 
-ECO_SIGNOFF_RESULT
+``signoff run signoff/msp_eco.toml -j 6 --record`` on r24i, at commit ``cb61830``, printed::
+
+    SIGNOFF PASS msp_eco: 31 passed; not applicable: antenna, levels, record
+
+A run on r24i before the hold swap had passed as well, with hold +4.5 ps at FF.
+The swap's first version wrote the database from the finish session after its extraction, which drops the router's patch shapes: the sign-off command's lvs check then failed on one wire (``gds/wires: 1 wires, vias or pins of the database are missing from the GDS: on M2 at 9.118 20.943 um``) and the clock-wire check on 868 nets, so the swap is now made in a session of its own (``eco/eco_hold_swap.tcl``) on the database written before extraction.
+Every own check of the ECO revision passed (``eco-so-four-state``, ``eco-so-alloc-match``, ``eco-so-latency``, ``eco-so-vt-mix``, ``eco-so-floorplan``, ``eco-so-macro-clocks`` with 13 of 13, ``eco-so-scan-sim`` on nine chains, ``eco-so-m7``, ``check_clock_wires`` with 871 of 871, ``eco-so-pictures``).
+Two of them needed a change first: the clock-wire check failed on ``clknet_3_3__leaf_u_resolve.stage_clk``, the leaf-split stage's clock net of one pin, which has no wire in either database and now passes only if it stays so, and the picture script read only spares and now draws added cells too.
+
+=======================================  =============  =============
+Figure                                   r21e           r24i
+=======================================  =============  =============
+Setup func SS / TT / FF                  +48.8 / +181   +11.3 / +128
+                                         / +203 ps      / +163 ps
+Hold func and shift SS / TT / FF         +22.9 / +15.5  +12.6 / +14.4
+                                         / +6.8 ps      / +6.1 ps
+``clk`` spread at SS / FF                40.2 / 39.8    50.2 / 48.8 ps
+``clk`` mean arrival, SS / FF            280.3 / 160.0  286.9 / 164.9 ps
+Macros in R9's window (own check)        12 of 13       13 of 13
+Port register skew at SS                 23.4 ps        24.2 ps
+Cells added / removed / moved            155 / 13 / 0   144 / 17 / 0
+Placed cells / cell area                 45,123 /       45,999 /
+                                         6,636.8 um2    6,721.5 um2
+Power (clock)                            80.05 (6.25)   80.19 (6.27)
+                                         mW             mW
+Static IR drop                           0.96%          0.90%
+Wire length                              384,920 um     381,169 um
+Verdict                                  PASS           PASS
+=======================================  =============  =============
+
+The ECO revision's ``clk`` spread rose from the base's 43.8 ps to 50.2 ps at SS, over the 50 ps of release 1.1, on the same clock wires: ``u_resolve.u_clock_gate``'s output took 8.1 ps longer than on the base, and the resolve engine's gated branches, the latest registers, arrive about 18 ps later while the earliest registers arrive 11.5 ps later (the clock tree report of the ECO database at SS against the base's). The signal route lifts the clock tree's non-default rule, so new signal wires lie closer to the upper clock nets than on the base.
+ECO_SPREAD_RECORD
 
 Not run
 =======
 
-- The ECO revision's sign-off, faults check, own checks and views on r24.
 - A release pass (one ``make signoff`` from a fresh clone) of these commits, and the sign-off command's ``drc`` with further seeds on r24's base.
+- ``signoff run --release`` on either revision.
