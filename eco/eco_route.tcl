@@ -316,6 +316,50 @@ foreach line [split [read $channel] \n] {
 close $channel
 puts "eco_route: [llength $keepouts] keep-outs beside clock wires"
 
+# The upper clock nets' rule is lifted for the route, so the router would
+# keep only the kit's spacing from their wires. On r24i the signal wires so
+# routed beside them slowed the clock: u_resolve.u_clock_gate's output net
+# took 8.1 ps longer at SS than on the base, and the clk spread among
+# registers rose from 43.8 to 50.2 ps. Each segment of such a net on M4 to
+# M7 gets an obstruction on both sides as wide as the rule's spacing less
+# the layer's, so new wires keep the rule's spacing from it. Vias and the
+# lower layers, where the nets reach their buffers' pins, get none.
+set bands 0
+dict for {net rule} $rules {
+  set paths [odb::dbWirePathItr]
+  set path  [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [odb::dbWirePathShape_shape_get $piece]
+      if {[$shape isVia]} continue
+      set layer [$shape getTechLayer]
+      if {[$layer getName] ni {M4 M5 M6 M7}} continue
+      set layer_rule [$rule getLayerRule $layer]
+      if {$layer_rule eq "NULL"} continue
+      set extra [expr {[$layer_rule getSpacing] - [$layer getSpacing]}]
+      if {$extra <= 0} continue
+      set x1 [$shape xMin]
+      set y1 [$shape yMin]
+      set x2 [$shape xMax]
+      set y2 [$shape yMax]
+      if {$x2 - $x1 >= $y2 - $y1} {
+        set sides [list [list [expr {$x1 - $extra}] [expr {$y1 - $extra}] [expr {$x2 + $extra}] $y1] \
+                        [list [expr {$x1 - $extra}] $y2 [expr {$x2 + $extra}] [expr {$y2 + $extra}]]]
+      } else {
+        set sides [list [list [expr {$x1 - $extra}] [expr {$y1 - $extra}] $x1 [expr {$y2 + $extra}]] \
+                        [list $x2 [expr {$y1 - $extra}] [expr {$x2 + $extra}] [expr {$y2 + $extra}]]]
+      }
+      foreach box $sides {
+        lappend keepouts [odb::dbObstruction_create $block $layer {*}$box]
+        incr bands
+      }
+    }
+  }
+}
+puts "eco_route: $bands obstructions beside the segments of [dict size $rules] clock nets of the non-default rule"
+
 set taken_out {}
 set max_tries 5
 for {set try 1} {1} {incr try} {

@@ -148,7 +148,12 @@ Verdict                                  PASS           PASS
 =======================================  =============  =============
 
 The ECO revision's ``clk`` spread rose from the base's 43.8 ps to 50.2 ps at SS, over the 50 ps of release 1.1, on the same clock wires: ``u_resolve.u_clock_gate``'s output took 8.1 ps longer than on the base, and the resolve engine's gated branches, the latest registers, arrive about 18 ps later while the earliest registers arrive 11.5 ps later (the clock tree report of the ECO database at SS against the base's). The signal route lifts the clock tree's non-default rule, so new signal wires lie closer to the upper clock nets than on the base.
-ECO_SPREAD_RECORD
+
+The spread
+==========
+
+- r24j: the ECO's route stage now puts an obstruction on both sides of every segment of the 26 upper clock nets on M4 to M7, as wide as the non-default rule's spacing less the layer's, so that new signal wires keep the rule's spacing while the rule itself stays lifted (688 obstructions, ``eco/eco_route.tcl``). The route gave 0 router markers in 1,954 s. Extracted in a separate session, its database read a ``clk`` spread of 46.2 ps at SS (mean 275.1 ps) against r24i's 50.2 ps (286.9 ps), and ``u_resolve.u_clock_gate``'s output arrived at 100.0 ps against 105.7 ps on r24i and 97.6 ps on the base. The rule check found one standing marker, Corner Spacing on M3 between the via pad of ``net1889`` at its pin and a via of ``clknet_5_23_0_clk`` (18 nm across, 2 nm apart); the base wire's M3 shape taken as a patch did not mend it (the check after it still named both nets), the net has no patch of its own there, and the stage stopped.
+ECO_SPREAD_R24K
 
 Not run
 =======
