@@ -227,27 +227,27 @@ The block carries no multicycle path and no false path inside a clock.
 Figures of both revisions
 =========================
 
-Both revisions of the mended RTL were signed off (SIGNOFF PASS) in run r24 (the base) and run r24i (the ECO revision on r24's finished base), each in the working repository; release 1.1 (run r21) and release 1.0 (run r14) have the figures of their own records.
+Both revisions of the mended RTL were signed off (SIGNOFF PASS) in run r24 (the base) and run r24k (the ECO revision on r24's finished base), each in the working repository; release 1.1 (run r21) and release 1.0 (run r14) have the figures of their own records.
 The ECO revision is built on the base's finished database; its twelve new flops joined existing clock leaves with no new clock buffer, every clock net keeps the base's wires (the leaves that new flops joined are extended), and its signal nets are routed again inside the base's guides, so its figures differ slightly from the base's.
-The table below gives the figures of r24 and r24i, whose views ``views/`` holds.
+The table below gives the figures of r24 and r24k, whose views ``views/`` holds.
 
 ===============================  ============================  ==============================
-Figure                           ``msp`` (r24)                 ``msp_eco`` (r24i)
+Figure                           ``msp`` (r24)                 ``msp_eco`` (r24k)
 ===============================  ============================  ==============================
-Setup slack at SS, func          +2.8 ps                       +11.3 ps
-Hold slack at FF, func, shift    +8.1 ps                       +6.1 ps
-``clk`` mean register arrival    273.6 ps SS, 157.6 ps FF      286.9 ps SS, 164.9 ps FF
-``pclk`` mean register arrival   105.3 ps SS, 58.6 ps FF       107.6 ps SS, 59.7 ps FF
-``clk`` skew at SS               43.8 ps                       50.2 ps
-Port register skew at SS         17.7 ps (limit 55.6)          24.2 ps
-Macro clock pins against the     -28.1 to -7.2 ps              -29.0 to -8.3 ps
+Setup slack at SS, func          +2.8 ps                       +7.5 ps 
+Hold slack at FF, func, shift    +8.1 ps                       +7.9 ps
+``clk`` mean register arrival    273.6 ps SS, 157.6 ps FF      275.1 ps SS, 158.3 ps FF
+``pclk`` mean register arrival   105.3 ps SS, 58.6 ps FF       106.4 ps SS, 59.1 ps FF
+``clk`` skew at SS               43.8 ps                       45.7 ps
+Port register skew at SS         17.7 ps (limit 55.6)          20.9 ps
+Macro clock pins against the     -28.1 to -7.2 ps              -29.3 to -8.3 ps
 mean, SS and FF
-Power on the workload, TT        80.19 mW                      80.19 mW
+Power on the workload, TT        80.19 mW                      80.18 mW
 Static IR drop                   0.90%                         0.90%
 Scan chain lengths               8 x 967, 177 (``pclk``)       7 x 967, 971, 185 (``pclk``)
 ===============================  ============================  ==============================
 
-Hold inside a top reads 4 to 6 ps worse than in the block alone; the base keeps +8.1 ps at FF and the ECO revision +6.1 ps.
+Hold inside a top reads 4 to 6 ps worse than in the block alone; the base keeps +8.1 ps at FF and the ECO revision +7.9 ps.
 
 Building the layout views
 -------------------------
@@ -260,7 +260,6 @@ Open items
 
 The items below are not delivered.
 
-- The RTL was mended after release 1.1 for an APB write that ``presetn`` abandons in its access phase, and run r24 laid the block out again from it, with the outline, pin order and port budgets unchanged. Both revisions sign off (SIGNOFF PASS ``msp`` for r24 and ``msp_eco`` for r24i, figures above), and ``views/msp`` and ``views/msp_eco`` hold their views: the LEF and pin order equal release 1.1's, the Liberty views differ. No release of the mended RTL exists yet (no ``make signoff`` from a fresh clone of it has been run), and the figures in the sections on clocks and power above describe release 1.1's RTL, which has the defect.
-- The ECO revision's ``clk`` spread among registers is 50.2 ps at SS, over the 50 ps of release 1.1; its clock arrives 11.5 to 18 ps later than the base's on the same wires, since the new signal wires lie closer to the upper clock nets. The timing views include the real clock arrivals.
+- The RTL was mended after release 1.1 for an APB write that ``presetn`` abandons in its access phase, and run r24 laid the block out again from it, with the outline, pin order and port budgets unchanged. Both revisions sign off (SIGNOFF PASS ``msp`` for r24 and ``msp_eco`` for r24k, figures above), and ``views/msp`` and ``views/msp_eco`` hold their views: the LEF and pin order equal release 1.1's, the Liberty views differ. No release of the mended RTL exists yet (no ``make signoff`` from a fresh clone of it has been run), and the figures in the sections on clocks and power above describe release 1.1's RTL, which has the defect.
 - Release 1.2, with the watermark ECO in metal only on the base's spare cells (*Spodumene-MSP Spare Cells*), is not delivered: mapped onto the spares, the ECO missed setup at SS by 240.9 ps on r24 (run r24g), so the ECO revision adds its cells.
 - On release 1.1's ECO revision one macro, ``u_pool2.u_lo.u_ram``, is clocked 2.4 ps after the register mean at FF, outside design review R9's window; its write-data inputs have that much less hold margin than on the base. On the ECO revision of r24 all 13 macros lie in the window.

@@ -153,7 +153,26 @@ The spread
 ==========
 
 - r24j: the ECO's route stage now puts an obstruction on both sides of every segment of the 26 upper clock nets on M4 to M7, as wide as the non-default rule's spacing less the layer's, so that new signal wires keep the rule's spacing while the rule itself stays lifted (688 obstructions, ``eco/eco_route.tcl``). The route gave 0 router markers in 1,954 s. Extracted in a separate session, its database read a ``clk`` spread of 46.2 ps at SS (mean 275.1 ps) against r24i's 50.2 ps (286.9 ps), and ``u_resolve.u_clock_gate``'s output arrived at 100.0 ps against 105.7 ps on r24i and 97.6 ps on the base. The rule check found one standing marker, Corner Spacing on M3 between the via pad of ``net1889`` at its pin and a via of ``clknet_5_23_0_clk`` (18 nm across, 2 nm apart); the base wire's M3 shape taken as a patch did not mend it (the check after it still named both nets), the net has no patch of its own there, and the stage stopped.
-ECO_SPREAD_R24K
+- r24k: the same route with that place kept out on M3 (a box over the gap and the pad's corner only, so that the pin keeps its access on M2; ``eco/route_keepouts.txt``) gave 0 router markers in 2,148 s, and the rule check 763 markers in its tiles, 8 naming a clock net and another net, none standing. The finish stage read setup +7.5 ps at SS and hold +7.9 ps at FF, so no hold swap was made. ``signoff run signoff/msp_eco.toml -j 8 --record`` at commit ``be7eaaf`` printed::
+
+      SIGNOFF PASS msp_eco: 31 passed; not applicable: antenna, levels, record
+
+  Every own check of the ECO revision passed on r24k (vt mix 10.14%, floorplan 14 of 14, macro clocks 13 of 13, scan shift on nine chains, M7 bands, clock wires 871 of 871; the four-state, allocator-match and latency checks read only the patched sources and passed on r24i). The floorplan check read a floorplan database that a stray make call had built again at four threads from a new synthesis; its macro places and pins follow the committed floorplan script and are the same. ``views/msp_eco`` and the ``msp_eco`` rows of ``runs/signoff.csv`` are r24k's.
+
+=======================================  =============  =============  =============
+Figure                                   r21e           r24i           r24k
+=======================================  =============  =============  =============
+Setup func SS                            +48.8 ps       +11.3 ps       +7.5 ps
+Hold func and shift SS / FF              +22.9 / +6.8   +12.6 / +6.1   +15.5 / +7.9
+``clk`` spread at SS / FF                40.2 / 39.8    50.2 / 48.8    45.7 / 44.2
+``clk`` mean arrival, SS / FF            280.3 / 160.0  286.9 / 164.9  275.1 / 158.3
+Macros in R9's window                    12 of 13       13 of 13       13 of 13
+Port register skew at SS                 23.4 ps        24.2 ps        20.9 ps
+Hold swaps                               --             1              0
+Power (clock), mW                        80.05 (6.25)   80.19 (6.27)   80.18 (6.26)
+Wire length                              384,920 um     381,169 um     381,187 um
+Verdict                                  PASS           PASS           PASS
+=======================================  =============  =============  =============
 
 Not run
 =======

@@ -21,11 +21,11 @@ msp_eco,core_area_um2,18540.1
 msp_eco,die_area_um2,19141.4
 msp_eco,excepted_endpoints,16250
 msp_eco,exceptions,21
-msp_eco,hold_slack_ns,0.006103
+msp_eco,hold_slack_ns,0.007934
 msp_eco,max_delays_ns,1
 msp_eco,period_ns,1.111
-msp_eco,power_mw,80.1917
-msp_eco,setup_slack_ns,0.011274
+msp_eco,power_mw,80.1811
+msp_eco,setup_slack_ns,0.007532
 msp_eco,synth_cells,42779
 msp_eco,timed_endpoints,43875
-msp_eco,wire_length_um,381169
+msp_eco,wire_length_um,381187
