@@ -81,8 +81,8 @@ Clock      Functional           Scan shift       Use
 =========  ===================  ===============  ===========================================
 
 The clock insertion delay of each clock is given in the Liberty views.
-On the signed-off base block of release 1.1 (run r21) the mean arrival at the registers is 269.5 ps at SS and 154.0 ps at FF for ``clk``, and 101.9 ps and 57.0 ps for ``pclk``, with a ``clk`` skew of 38.5 ps at SS and 35.9 ps at FF; the port registers of ``clk`` lie within 21.7 ps of the mean at SS (the budgets allow 55.6 ps).
-Every macro's clock pins arrive between 1.0 and 27.7 ps before that mean at SS and at FF on the base; on the ECO revision 12 of 13 macros lie in that window, and ``u_pool2.u_lo.u_ram`` arrives 2.4 ps after the mean at FF (9.7 ps before it at SS).
+The mean clock arrival at the registers of each clock, the spread of ``clk`` among the registers, the skew of the port registers and the macros' clock arrivals of the delivered layout are given once, in the table of section `Figures of both revisions`_.
+The port budgets count from that mean, and the port registers of ``clk`` must lie within 55.6 ps of it at SS; every macro's clock pins arrive at or before the mean and at most 30 ps before it, at SS and FF, in both revisions (design review R9).
 
 Resets
 ------
@@ -117,8 +117,8 @@ Scan
 The test protocol holds ``rst_n`` and ``presetn`` high while the chains shift, and the shift-mode constraints assume it.
 It changes ``scan_en`` only while both clocks stand between the last shift edge and the capture edge, so shift mode times ``scan_en`` as asynchronous to both clocks, with a bound of 1 ns from the pin to every SE pin and every clock gate's TE pin and no hold check.
 ``scan_en`` must therefore settle at the pin at least 1 ns before the next clock edge.
-Its buffer tree is built at placement by bisection of the sinks' locations: one port buffer, 4 trunk, 16 branch and 256 leaf buffers for about 7,700 SE and TE pins.
-On the signed-off block of run r13 the tree reaches its latest SE or TE pin 363.8 ps after the pin at SS and 208.9 ps after it at FF, within the 1 ns bound.
+Its buffer tree is built at placement by bisection of the sinks' locations: one port buffer, 4 trunk, 16 branch and 256 leaf buffers for the SE pins of the scan flops and the clock gates (7,923 on the base, 7,935 on the ECO revision).
+The delay from the pin to the latest of them, well within the 1 ns bound, is given in the table of section `Figures of both revisions`_, as ``scripts/report_scan_en.tcl`` reports it with one corner loaded.
 Chains 0 to 7 are clocked by ``clk`` and chain 8 by ``pclk``.
 Each stage of a chain inverts, because the kit's scan flop has only an inverting output, and the pattern generator must allow for it.
 Each ``scan_out`` follows the last flop of its chain in both modes and carries meaning only in shift mode.
@@ -165,7 +165,7 @@ No strap lies in a band.
 The block's static IR drop is at most 3% per rail, 21 mV at the 0.7 V of the typical corner, measured from these M7 pins.
 The GPU top's own drop down to the pins comes on top of it and belongs to the top's budget.
 For the drop analysis each 128x64 macro counts 1.5 mW and each 64x64 macro 1.0 mW, 15.5 mW for the 13 macros.
-On the workload of the testbench the base block draws 80.05 mW at TT, 6.24 mW of it in the clock, and its static drop is 0.96% (run r21).
+The power on the workload of the testbench at TT, its clock share and the static drop of each revision are in the table of section `Figures of both revisions`_.
 
 Hand-off views
 ==============
@@ -234,32 +234,32 @@ The table below gives the figures of r24 and r24k, whose views ``views/`` holds.
 ===============================  ============================  ==============================
 Figure                           ``msp`` (r24)                 ``msp_eco`` (r24k)
 ===============================  ============================  ==============================
-Setup slack at SS, func          +2.8 ps                       +7.5 ps 
+Setup slack at SS, func          +2.8 ps                       +7.5 ps
 Hold slack at FF, func, shift    +8.1 ps                       +7.9 ps
 ``clk`` mean register arrival    273.6 ps SS, 157.6 ps FF      275.1 ps SS, 158.3 ps FF
 ``pclk`` mean register arrival   105.3 ps SS, 58.6 ps FF       106.4 ps SS, 59.1 ps FF
-``clk`` skew at SS               43.8 ps                       45.7 ps
+``clk`` spread among registers   43.8 ps SS, 42.9 ps FF        45.7 ps SS, 44.2 ps FF
 Port register skew at SS         17.7 ps (limit 55.6)          20.9 ps
 Macro clock pins against the     -28.1 to -7.2 ps              -29.3 to -8.3 ps
 mean, SS and FF
-Power on the workload, TT        80.19 mW                      80.18 mW
+Power on the workload, TT        80.19 mW (6.26 in the clock)  80.18 mW (6.26 in the clock)
 Static IR drop                   0.90%                         0.90%
+``scan_en`` to latest SE pin     345.4 ps SS, 210.0 ps FF      345.9 ps SS, 209.7 ps FF
 Scan chain lengths               8 x 967, 177 (``pclk``)       7 x 967, 971, 185 (``pclk``)
 ===============================  ============================  ==============================
 
-Hold inside a top reads 4 to 6 ps worse than in the block alone; the base keeps +8.1 ps at FF and the ECO revision +7.9 ps.
+Hold inside a top reads 4 to 6 ps worse than in the block alone, and both revisions keep more than 6 ps at FF.
 
 Building the layout views
 -------------------------
 
 The GDS, the netlist and the SPEF are not committed.
-``make views`` writes them for the base revision (``build/flow/6_final.gds``, ``build/flow/10_final.v``, ``build/flow/10_final.spef``) and ``make eco-views`` for the ECO revision under ``build/eco/layout``; in run r21 they took 86.8 MB, 5.7 MB and 93.4 MB for the base and 84.9 MB, 5.7 MB and 90.2 MB for the ECO revision.
+``make views`` writes them for the base revision (``build/flow/6_final.gds``, ``build/flow/10_final.v``, ``build/flow/10_final.spef``) and ``make eco-views`` for the ECO revision under ``build/eco/layout``; for r24 they take 86.7 MB, 5.7 MB and 93.5 MB, and for r24k 85.1 MB, 5.8 MB and 90.6 MB.
 
 Open items
 ==========
 
 The items below are not delivered.
 
-- The RTL was mended after release 1.1 for an APB write that ``presetn`` abandons in its access phase, and run r24 laid the block out again from it, with the outline, pin order and port budgets unchanged. Both revisions sign off (SIGNOFF PASS ``msp`` for r24 and ``msp_eco`` for r24k, figures above), and ``views/msp`` and ``views/msp_eco`` hold their views: the LEF and pin order equal release 1.1's, the Liberty views differ. No release of the mended RTL exists yet (no ``make signoff`` from a fresh clone of it has been run), and the figures in the sections on clocks and power above describe release 1.1's RTL, which has the defect.
+- The RTL was mended after release 1.1 for an APB write that ``presetn`` abandons in its access phase, and run r24 laid the block out again from it, with the outline, pin order and port budgets unchanged. Both revisions sign off (SIGNOFF PASS ``msp`` for r24 and ``msp_eco`` for r24k, figures above), and ``views/msp`` and ``views/msp_eco`` hold their views: the LEF and pin order equal release 1.1's, the Liberty views differ. No release of the mended RTL exists yet (no ``make signoff`` from a fresh clone of it has been run).
 - Release 1.2, with the watermark ECO in metal only on the base's spare cells (*Spodumene-MSP Spare Cells*), is not delivered: mapped onto the spares, the ECO missed setup at SS by 240.9 ps on r24 (run r24g), so the ECO revision adds its cells.
-- On release 1.1's ECO revision one macro, ``u_pool2.u_lo.u_ram``, is clocked 2.4 ps after the register mean at FF, outside design review R9's window; its write-data inputs have that much less hold margin than on the base. On the ECO revision of r24 all 13 macros lie in the window.

@@ -174,6 +174,12 @@ Wire length                              384,920 um     381,169 um     381,187 u
 Verdict                                  PASS           PASS           PASS
 =======================================  =============  =============  =============
 
+``scan_en`` tree
+================
+
+``scripts/report_scan_en.tcl`` read the finished databases of r24 and r24k with their extracted parasitics, one corner a session, under the shift-mode constraints: on r24, 7,923 SE pins, the latest ``u_resolve.u_gearbox.u_assembly_gate.u_icg/SE`` 345.4 ps after the pin at SS and ``u_stamp_assign.alloc_free_ptr[46]$_DFFE_PP_/SE`` 210.0 ps after it at FF; on r24k, 7,935 SE pins, 345.9 ps at SS and 209.7 ps at FF at the same two pins.
+The script was seen to stop with an error on a missing parasitics file.
+
 Not run
 =======
 

@@ -8,26 +8,8 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 *Placed block of run r24 (the base with spare cells, laid out from the mended RTL), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r24's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`; `runs/msp_clock_tree.png` shows r24's clock trees by arrival. `runs/msp_eco_cells.png` shows the ECO revision of run r24k, its added cells and changed nets over the placement, and `runs/msp_eco_routed.png` its wiring in the same window.*
 
-**Status: the RTL was mended after release 1.1 for an APB write that `presetn` abandons in its access phase (commit `8734d23`), and run r24 laid the block out again from it (`runs/r24_abandoned_write.rst`). Both revisions of r24 sign off in the working repository at eight threads: SIGNOFF PASS `msp` with `--record` at commit `fce7514`, and SIGNOFF PASS `msp_eco` (run r24k, the ECO with added cells on r24's finished base) with `--record` at commit `be7eaaf`. `views/msp` and `views/msp_eco` hold r24's and r24k's views, and every own check of both revisions passed. An earlier ECO run (r24i) also signed off, with a `clk` spread of 50.2 ps, over release 1.1's 50 ps; r24k's route keeps new signal wires at the clock rule's spacing and has 45.7 ps. No release pass (one `make signoff` from a fresh clone) has been run on these commits.**
+**Status: the RTL was mended after release 1.1 for an APB write that `presetn` abandons in its access phase (commit `8734d23`), and run r24 laid the block out again from it (`runs/r24_abandoned_write.rst`). Both revisions of r24 sign off in the working repository at eight threads: SIGNOFF PASS `msp` with `--record` at commit `fce7514`, and SIGNOFF PASS `msp_eco` (run r24k, the ECO with added cells on r24's finished base) with `--record` at commit `be7eaaf`. `views/msp` and `views/msp_eco` hold r24's and r24k's views, and every own check of both revisions passed. No release pass (one `make signoff` from a fresh clone) has been run on these commits.**
 Release 1.1 is commit `eb3ffae` (run r21) and is the latest release: both revisions signed off in one `make signoff` from a fresh clone of it, `signoff run --release` passed on both, and `signoff lock` passed at that commit; its RTL has the defect above. Release 1.0 is commit `0e5a6ef` (run r14); `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
-
-The table gives the figures of runs r24 and r24k from the sign-off command's reports, the macro clock check and the clock tree report (`scripts/report_clock_tree.tcl`).
-
-| Figure | `msp` (r24) | `msp_eco` (r24k) |
-|---|---|---|
-| Setup func SS / TT / FF | +2.8 / +129 / +164 ps | +7.5 / +128 / +163 ps |
-| Hold func and shift SS / TT / FF | +19.0 / +14.7 / +8.1 ps | +15.5 / +14.5 / +7.9 ps |
-| Setup shift SS | +584 ps | +582 ps |
-| `clk` spread among registers SS / FF | 43.8 / 42.9 ps | 45.7 / 44.2 ps |
-| `clk` mean register arrival SS / FF | 273.6 / 157.6 ps | 275.1 / 158.3 ps |
-| Macros in R9's window | 13 of 13 (-28.1 to -7.2 ps SS, -22.5 to -7.7 ps FF) | 13 of 13 (-29.3 to -8.4 ps SS, -23.1 to -8.3 ps FF) |
-| Port register skew at SS | 17.7 ps | 20.9 ps |
-| Clock pin slew at TT | 25.4 ps | 25.3 ps |
-| Hold cells / placed cells / cell area | 2,098 / 45,872 / 6,705.2 um2 | 2,098 / 45,999 / 6,721.5 um2 |
-| Power at TT (leakage, clock) | 80.19 mW (1.78, 6.26) | 80.18 mW (1.78, 6.26) |
-| Static IR drop / SLVT share | 0.90% / 10.13% | 0.90% / 10.14% |
-| Wire length | 380,928 um | 381,187 um |
-| ECO counts (patch report) | | 144 cells added (12 flops), 17 removed, 0 moved, 0 resized; 269 nets with changed pins |
 
 Release 1.2 (spare cells in the base and the watermark ECO as a metal-only change) is not declared. The base carries the spare cells (*Spodumene-MSP Spare Cells*, `doc/spares.rst`), and the patch can map the ECO onto them with no cell added or moved (`ECO_SPARES=1`), but on r24 that mapping missed setup at SS by 240.9 ps (run r24g): the free-count adder and compare ran through 17 single-drive spares in ten clusters. The ECO revision is therefore built with added cells (`ECO_SPARES=0`, the default), as in release 1.1, and its route gives every signal net new wires with the clock wires kept (`eco/eco_route.tcl`). See Open.
 
@@ -42,18 +24,19 @@ The table lists every target of the requirements against the figure measured, wi
 | Main clock, setup at SS 0.63 V 100 C, OCV | 1.111 ns, 35 ps uncertainty, 5% derate | base +2.8 ps at SS in func (+129 ps TT, +164 ps FF), shift +584 ps at SS; ECO +7.5 ps at SS (+128 ps TT, +163 ps FF), shift +582 ps at SS | r24, r24k | met |
 | Hold at SS and FF | 8 ps uncertainty; at least +6 ps at FF in both revisions (release 1.1) | base +19.0 ps at SS, +14.7 ps at TT, +8.1 ps at FF; ECO +15.5 ps at SS, +14.5 ps at TT, +7.9 ps at FF; in func and shift alike | r24, r24k | met |
 | APB clock | 200 MHz, asynchronous | timed in func; crossings bounded at 1.0 ns and passed by the crossings check | r24, r24k | met |
-| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival; port skew at SS 17.7 ps on the base, 20.9 ps on the ECO revision (limit 55.6); latency 273.6 ps at SS | r24, r24k | met |
-| Clock skew among registers | at most 50 ps at SS (release 1.1) | base 43.8 ps at SS, 42.9 ps at FF; ECO 45.7 ps at SS, 44.2 ps at FF (50.2 ps at SS on the earlier ECO run r24i) | r24, r24k | met |
+| Port budgets | st 445, rs 500, ts 610 ps; APB 2.5 ns | from the mean register arrival (`clk`: 273.6 ps at SS and 157.6 ps at FF on the base, 275.1 and 158.3 ps on the ECO revision); port register skew at SS 17.7 ps on the base, 20.9 ps on the ECO revision (limit 55.6) | r24, r24k | met |
+| Clock skew among registers | at most 50 ps at SS (release 1.1) | base 43.8 ps at SS, 42.9 ps at FF; ECO 45.7 ps at SS, 44.2 ps at FF | r24, r24k | met |
+| Hold cells | at most 2,486, half of release 1.0's 4,972 (release 1.1) | 2,098 on the base, none added by the ECO | r24, r24k | met |
 | Reset arcs | every arc bounded | `rst_n` and `presetn` timed as inputs of their clock (200 ps, 1.5 ns); the four reset-to-output arcs are paths of their clock | r24, r24k | met |
 | Modes | func, and shift at 100 MHz | both modes timed at SS, TT and FF; `scan_en` bounded at 1 ns in shift | r24, r24k | met |
-| Slew and capacitance | Liberty's and the SDC's limits | no pin over in either revision | r24, r24k | met |
+| Slew and capacitance | Liberty's and the SDC's limits | no pin over in either revision; clock pin slew at TT 25.4 ps on the base, 25.3 ps on the ECO revision | r24, r24k | met |
 | Full scan, clock gating on resolve and pool banks | full scan | every flop SDFH; nine chains; `scan_en` built as a tree; shift simulation passes on all nine in both revisions | r24, r24k | met |
 | Outline | 1.4:1, 48% starting utilization, fixed at RTL freeze | core 161.190 x 115.020 um (1.401:1), die 163.350 x 117.180 um (19,141 um2), 48.05% | r24 | met, frozen |
 | Edges and pin order | st west, rs east, ts and APB north | pins placed from the designed pin order (`flow/msp_pins.tcl`), held to it by the floorplan check; none in an M7 band | r24, r24k | met |
 | Signal layers | M1 to M7, one third of M7 kept free | 851 of 2,552 M7 tracks (33.3%) in five bands, none used by either revision (`scripts/check_m7.tcl`) | r24, r24k | met |
 | Vt mix | SLVT at most 32% of cells | 10.13% of placed cells on the base, 10.14% on the ECO revision | r24, r24k | met |
-| Static IR drop | at most 3% per rail | 0.90% in both revisions; power 80.19 mW on the workload, 6.26 mW of it in the clock (80.18 mW in the ECO revision) | r24, r24k | met |
-| Cells | about 50,000 placed (estimate) | base 45,872 placed cells (42,149 synthesized), 2,098 of them hold cells and 628 spares and their ties | r24 | estimate only |
+| Static IR drop | at most 3% per rail | 0.90% in both revisions; power at TT 80.19 mW on the workload, 1.78 mW of it leakage and 6.26 mW in the clock (80.18 mW in the ECO revision, the same shares) | r24, r24k | met |
+| Cells | about 50,000 placed (estimate) | base 45,872 placed cells (42,149 synthesized), 2,098 of them hold cells and 628 spares and their ties, 6,705.2 um2 of cells, 380,928 um of wire; ECO revision 45,999 placed cells, 6,721.5 um2, 381,187 um | r24, r24k | estimate only |
 | Macros | 13 | 13 | r01 | met |
 | Stamp rate | 100 stamps per 100 cycles | 100 | bench `workload` | met |
 | Unsplit tile resolve | 128 to 256 cycles | 128 (`RESOLVE_LANES` = 8) | bench `unsplit` | met |
@@ -61,7 +44,7 @@ The table lists every target of the requirements against the figure measured, wi
 | Restructured allocator matches the original | every cycle of every bench run | 12 of 12 runs, 0 mismatches; proof PROVED | `tests/alloc_match`, `formal` | met |
 | Macro clocks at or before the register latency (design review R9) | at most 0 and at least -30 ps from the mean, at SS and FF, on the base (release 1.1) | base 13 of 13 (-28.1 to -7.2 ps at SS, -22.5 to -7.7 ps at FF); ECO 13 of 13 (-29.3 to -8.4 ps at SS, -23.1 to -8.3 ps at FF) | r24, r24k | met |
 | Hand-off views | GDS, netlist, LEF, Liberty, SPEF, SDC, pin order | LEF, Liberty at SS, TT and FF and pin order of both revisions committed in `views/` and compared by `[[rebuilt]]` (passed in r24 and r24k); GDS, netlist and SPEF written by `make views` and `make eco-views` | r24, r24k | met |
-| ECO revision | at most 170 cells, 2% moved, clock tree and placement frozen | 144 cells added (12 flops), 17 removed, 0 of 45,885 instances moved (limit 917); frozen ports, pins, pin order, outline, clock tree and placement unchanged; every clock net keeps its base wires, the four leaves that new flops joined extended (`scripts/check_clock_wires.tcl`: 871 of 871); SIGNOFF PASS `msp_eco` | r24k | met |
+| ECO revision | at most 170 cells, 2% moved, clock tree and placement frozen | 144 cells added (12 flops), 17 removed, 0 of 45,885 instances moved (limit 917), 0 resized, 269 nets with changed pins; frozen ports, pins, pin order, outline, clock tree and placement unchanged; every clock net keeps its base wires, the four leaves that new flops joined extended (`scripts/check_clock_wires.tcl`: 871 of 871); SIGNOFF PASS `msp_eco` | r24k | met |
 
 ### Release 1.0 against release 1.1
 
@@ -82,7 +65,7 @@ The table compares release 1.0 (r14) with release 1.1 (r21), from the sign-off c
 | Setup shift, SS / TT / FF | +578 / +696 / +756 ps | +571 / +692 / +760 ps |
 | Hold shift, SS / TT / FF | as func | as func |
 | Port register skew at SS | 47.0 ps | 21.7 ps |
-| Static IR drop | at most 3% per rail | 0.90% in both revisions; power 80.19 mW on the workload, 6.26 mW of it in the clock (80.18 mW in the ECO revision) | r24, r24k | met |
+| Static IR drop | 1.13% | 0.96% |
 | Wire length | 387,758 um | 384,462 um |
 | ECO: cells added / removed / moved | 155 / 13 / 0 of 49,295 | 155 / 13 / 0 of 44,994 |
 | ECO: setup SS / hold FF | +6.1 / +6.9 ps | +48.8 / +6.8 ps |
@@ -98,34 +81,34 @@ Closed:
 - RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze") and held by the die-area goal; the RTL was opened once since, for the mend of an APB write that `presetn` abandons (`8734d23`), with the outline, pin order and port budgets kept.
 - That mend: the write decode takes the pin-gated `apb_pready`, and the configuration crossing launches from flops only and never at the edge after a write's access phase or after an edge at which the pin was sampled low, in both revisions. The locked testbench's `pclk_reset` run, an abandoned `CTRL` write in the ECO bench and a top-level extra bench of write timing against the final pass's copy (`tests/cfg_launch`) each failed on the previous RTL or on the mutants that they were written for, and pass now; mutants 30 of 30 in both revisions.
 - Constraints for both modes, with the reset pins timed as inputs of their clock and `scan_en` bounded in shift; synthesis, floorplan with the designed pin order, power grid, scan flop swap, placement with the `scan_en` tree, scan stitching (nine chains), port buffers, clock trees, hold repair at SS and FF at global route (12 ps at register inputs, 18 ps at macro inputs), global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts.
-- Clock trees rebuilt from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`): no balancing chains, every clock gate hung by measured arrival, the resolve engine's second-level gates driven directly by its gate, the macros' clock buffers chosen by feed and size together at the centre of R9's window, and the late leaves of a parent net given a copy of its driver at global route (`flow/leaf_split.tcl`); the tree report by branch at both corners and the pictures are made by `make signoff` (`scripts/report_clock_tree.tcl`, `flow/pictures.mk`). `clk` skew 38.5 ps at SS against the target of 50 ps; R9 13 of 13 on the base; 1,564 hold cells against the target of 2,486.
+- Clock trees rebuilt from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`): no balancing chains, every clock gate hung by measured arrival, the resolve engine's second-level gates driven directly by its gate, the macros' clock buffers chosen by feed and size together at the centre of R9's window, and the late leaves of a parent net given a copy of its driver at global route (`flow/leaf_split.tcl`); the tree report by branch at both corners and the pictures are made by `make signoff` (`scripts/report_clock_tree.tcl`, `flow/pictures.mk`). On r24 and r24k the spread, R9 and hold-cell targets are met (Targets and results).
 - Both revisions on the mended RTL (run r24): SIGNOFF PASS `msp` with `--record` at `fce7514` and SIGNOFF PASS `msp_eco` with `--record` at `be7eaaf` (run r24k; r24i at `cb61830` before it), each from the working repository at eight threads, with every own check of both revisions passed (`make so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-macro-clocks so-scan-sim so-m7 so-pictures` and the `eco-so-*` steps with `check_clock_wires`), and the views of both in `views/`.
 - Release 1.1 (commit `eb3ffae`): run r21, one `make signoff` from a fresh clone of it with an empty build folder at `FLOW_THREADS=8 ECO_THREADS=8`, gave SIGNOFF PASS for `msp` and `msp_eco` with `--record` (`runs/signoff.csv`), `signoff run --release` passed on both, `rebuilt` passed on both (the committed views equal the fresh build's), and `signoff lock` passed at that commit. Every own check of the base passed; those of the ECO revision too, but the macro clock check (12 of 13 on the ECO revision, `u_pool2.u_lo.u_ram` 2.4 ps late at FF; it is an own check, so `make signoff` ends with that one step failed).
 - Release 1.0 (commit `0e5a6ef`): run r14, one `make signoff` from a fresh clone of it, gave SIGNOFF PASS for both levels with `--record`, and `signoff run --release` passed on both of its databases.
 - Repair stage on the routed block: a repair that only swaps cells to their twin of another Vt is applied in a session of its own (`flow/eco_swap.tcl`), which checks that every signal net keeps its wire.
 - ECO revision sources: `eco/rtl.patch`, `eco/tb.patch` and `eco/design.json`, built into `build/eco/src` and synthesized by `make eco-synth`; its bench passes 12 of 12 runs on the ECO RTL with the watermark cases C1 and C4; CI runs its lock, design, bench and early checks.
 - The ECO revision's physical stages in `make` (`eco/flow.mk`): register-matched cone copy with a next-state proof, dead-gate sweep, placement with every base cell locked and every new cell with M2 geometry kept off the clock wires' M2, new flops on existing clock leaves and spliced into the chains of their clock, repair of the new logic only, incremental global route of the changed nets; then the route stage, in which every clock net keeps its base wire as fixed metal, the seven leaves that new flops joined are extended by taps, and the signal nets are routed again inside their guides (why: routing the changed nets alone stood at 551 markers on this base, `runs/r18_leaf_split.rst`); then the rule check beside the clock wires and its repair (base metal, or the router's own patch moved to the other side of its anchor); finish, with an SLVT gate on a path under 6 ps of hold at FF swapped to its LVT twin in place, with the base's fillers back under their own names, GDS, Liberty at three corners, LEF and pin order.
-- The ECO's clock wires: `scripts/check_clock_wires.tcl` compares every clock net's wires between the base and the ECO database (870 passed in r21, 871 in r24k, a clock net of one pin among them); it was seen to fail on r14's ECO block, whose clock nets were routed again (659 failed), and on r19's (43 failed), and its planted fault is in `signoff/msp_eco.toml`.
-- Hand-off views of both revisions (LEF, Liberty at SS, TT and FF, pin order) committed in `views/` and named under `[[rebuilt]]` in both sign-off configurations; `make handoff-views` renews them after a full run. The integration notes give the sizes of the GDS, netlist and SPEF of r21.
+- The ECO's clock wires: `scripts/check_clock_wires.tcl` compares every clock net's wires between the base and the ECO database (871 of 871 passed in r24k, a clock net of one pin among them); it was seen to fail on r14's ECO block, whose clock nets were routed again (659 failed), and on r19's (43 failed), and its planted fault is in `signoff/msp_eco.toml`.
+- Hand-off views of both revisions (LEF, Liberty at SS, TT and FF, pin order) committed in `views/` and named under `[[rebuilt]]` in both sign-off configurations; `make handoff-views` renews them after a full run. The integration notes give the sizes of the GDS, netlist and SPEF of r24 and r24k.
 - Faults of the ECO revision: two planted watermark faults (the request raised at 16 x WATERMARK free slots, and raised on the last commit), caught by the ECO bench, and one planted clock-wire fault, caught by the clock-wire comparison (faults check 3 of 3).
 
 Open:
 - Design review R9 on release 1.1's ECO revision: 12 of 13 macros in the window (`u_pool2.u_lo.u_ram` 2.4 ps late at FF). The ECO revision of r24 (r24k) has 13 of 13.
 - Release 1.2 is not delivered. Landed: the spare-cell plan and the spares in the base (571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells; `doc/spares.rst`), the patch mapped onto them (`ECO_SPARES=1`: 147 spares on r24, 12 spare flops renamed as the ECO's registers, no cell added, moved or removed, next state proved for all 10,083 endpoints). Open: on r24 that mapping misses setup at SS by 240.9 ps and breaks the slew limit on 16 pins (run r24g), since the free-count adder and compare run through 17 single-drive spares in ten clusters, so the ECO revision is built with added cells; a metal-only route was not reached either (the route of the changed nets alone among held wires ended with markers on r23). A spare plan for this change would need its adder cells clustered beside the allocator, with more drive. The before-and-after table of release 1.2 and its release pass are not done. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` (41 of 204 windows each, no judged marker; `runs/r23_spares.rst`); r24's was not checked with further seeds.
-- Setup at SS on r24 is +2.8 ps (the allocator loop into the address compare; see Known weaknesses), met against the specification's limit but short of release 1.1's +37.8 ps and of the +15 ps that release 1.2 aims at.
+- Setup at SS on r24 is met with under 3 ps to spare (Targets and results; the allocator loop into the address compare, see Known weaknesses), short of release 1.1's +37.8 ps and of the +15 ps that release 1.2 aims at.
 - No release pass (one `make signoff` from a fresh clone) of these commits was run; the figures above come from stage-by-stage runs in the working repository.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
 ## Known weaknesses
 
 These were found by tests, probes or reasoning and are not fixed.
-- The allocator loop was the worst path of r06b (+13.7 ps); on r13's block it reads +80.0 ps at SS (`alloc_free_ptr[45]`) and the worst path is the stamp pipeline's address compare into the resolve engine (+3.9 ps, `runs/r13_clean_checkout.rst`), whose fan-out also runs through placement buffers of 15 to 36 loads. The loop's high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers (about 280 ps at placement, 355 ps routed in r06b), not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the duplicated stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`, which synthesis merges) would not shorten it. The loop's worst slack at placement was +177.8 ps in r06 and +144.4 ps in r07; buffering that net as a tree is not done yet. On r24's block the path from the loop (`u_stamp_assign.alloc_free_ptr[7]`) into the address compare (`u_stamp_forward.match4_q[6]`) is the worst at SS, +2.8 ps after the routed repair's one Vt swap (-14.9 ps before it), against +24.0 ps on r23 and +37.8 ps on r21.
-- Hold at FF is +6.9 ps on the base (r21), on a scan input (`u_stamp_write.base_wr_data[9]`, from `u_stamp_input.color_q[273]`), 1.5 ps less than release 1.0's and 0.9 ps over the 6 ps that a top needs. Scan inputs that left global route at the 12 ps margin fell by up to 5 ps to sign-off, more than the 2.9 ps that 99% of them fell by on 1.0's tree, so the margin's derivation from 1.0's falls (`flow/route.tcl`) is short by about 2 ps there.
+- The worst setup path at SS on r24 runs from the allocator loop (`u_stamp_assign.alloc_free_ptr[7]`) into the stamp pipeline's address compare (`u_stamp_forward.match4_q[6]`), and it met only after the routed repair's one Vt swap (-14.9 ps before it). The loop's high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers, not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the merged stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`) would not shorten it. Buffering that net as a tree is not done. The same path had +24.0 ps on r23 and +37.8 ps on release 1.1 from nearly the same RTL, so its margin rests on placement.
+- Hold at FF on the base (r24) is worst from `u_resolve.colour_q[28]` to `u_resolve.u_skid.skid_data_q[28]`, 2.1 ps over the 6 ps that a top needs. The global-route repair's margins (`flow/route.tcl`) were derived from the falls measured on release 1.0's tree, and on release 1.1 scan inputs fell by up to 5 ps from global route to sign-off against the 2.9 ps of that derivation, so the margin is thin.
 - The rebuilt tree holds seven delay cells of the HB family (one behind each of four second-level gates of the resolve engine, one ahead of the engine gate's own 56 registers, and two as pool banks' register buffers) and the builder's 646 dummy loads. The delay cells were not tried without; without the dummy loads (trial r22c) the skew fell but four macros left R9's window, so they stay.
 - OpenSTA's `report_clock_skew` stops on an assertion (`reportClkSkew`) on the repaired tree, so the flow's stage reports give the spread of the registers' arrivals instead.
 - Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's stages can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`; r20's rule-check stage on `u_stamp_forward.held_base_q[141]/SE`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`), and the ECO's route stage routes every signal net again (`eco/eco_route.tcl`), so the ECO revision's signal wires are not those of the base outside the changed nets, and it costs a full detailed route (34 minutes at eight threads in r21).
-- The ECO revision's hold at FF is +7.9 ps on r24k. On r24i the new signal route had taken a base path (`u_resolve.pending_q[0]` to `u_resolve.read_base_q[30]`) to +4.5 ps, and the finish stage swapped one SLVT gate on it to its LVT twin (+6.1 ps). The swap takes only the SLVT gate nearest the endpoint with 20 ps of setup slack at SS; a path with no such gate is reported by the finish stage and left, and the sign-off command would still pass it down to 0 ps.
-- In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; the taps of r21 add 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
+- The ECO's new signal route can lower a base path's hold: on the ECO run r24i it had taken a base path (`u_resolve.pending_q[0]` to `u_resolve.read_base_q[30]`) to +4.5 ps, and the finish stage swapped one SLVT gate on it to its LVT twin (+6.1 ps). The swap takes only the SLVT gate nearest the endpoint with 20 ps of setup slack at SS; a path with no such gate is reported by the finish stage and left, and the sign-off command would still pass it down to 0 ps.
+- In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; on release 1.1's ECO revision (r21) the taps added 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
 - The metal-only ECO route holds some 45,700 nets as special wiring in a scratch database; each try reads the whole die (pin access about 3 minutes at eight threads, about 10 GB), and the rule check after a splice takes about 6 minutes. Its boxes at the clock segments' ends for the corner rule cover the whole end cap, more than the rule's corner regions, and the clock wires' via pads get none.
 - The spare gates' open outputs have no reserved access: on r22 and r23, 75 and 76 of the 522 spare gates lie with their output under a clock wire and are left out by the ECO's patch, and held wires over other outputs are released by the route. Routing blockages over the outputs in the base stalled its detailed route (trial r23a).
 - The leaf-split stage's slew rule leaves the builder's driver of a split leaf in place: on r22's tree, `clkbuf_5_8_0_clk` kept no load after the late-leaf split, and on r24's the driver of `clknet_3_3__leaf_u_resolve.stage_clk`; each stays in the base as a buffer without loads, and the ECO's route stage and rule check pass over a clock net of one pin.
@@ -135,7 +118,7 @@ These were found by tests, probes or reasoning and are not fixed.
 - The ECO's signal route does not hold the corner spacing rule against the fixed clock wires. On r24's base the routes left such markers that no base metal could mend: routing blockages from those runs keep the route off one on M4 (r24e) and one on M3 (r24j) (`eco/route_keepouts.txt`), and the rule-check stage moved the router's own minimum-area patch of `_32562_` away from one on M2 (r24g). The boxes in the blockage file belong to r24's base and this patch; on another base or patch the rule check may find other markers, and it stops the stage when it cannot mend one.
 - The spare-cell plan comes from where r21's patch placed its logic; on r22 the patch chose a five-input AND that r21's did not, whose only spares lay 100 um away, so the mapping splits an AND or OR that has no spare within 20 um.
 - The ECO's route stage hands the router every clock wire as fixed metal, and the router's checker leaves out a rule between two fixed shapes, such as a clock wire and a cell's pin. The rule-check stage (`eco/eco_clock_drc.tcl`) finds these afterwards with a fresh check in nine tiles, confirmed in a box around each marker, and only markers that name a clock net and another net are handled there; a marker between two clock nets, or one that the fresh check shows only at a tile's edge, is left to the sign-off command's routing check.
-- The ECO revision's clock arrives later than the base's on the same wires (`clk` mean 275.1 against 273.6 ps at SS on r24k, 280.3 against 269.5 ps on r21), since its signal route is new. The route stage lifts the clock tree's non-default rule (the rule's spacing, checked against the base's clock wires beside the rails, gave markers that only moving those wires would mend) and puts obstructions beside the 26 upper clock nets' segments on M4 to M7 instead; their vias and their wires on M2 and M3 get none. Without the obstructions (r24i) the spread rose to 50.2 ps at SS.
+- The ECO revision's clock arrives later than the base's on the same wires (by 1.5 ps at SS on r24k), since its signal route is new. The route stage lifts the clock tree's non-default rule (the rule's spacing, checked against the base's clock wires beside the rails, gave markers that only moving those wires would mend) and puts obstructions beside the 26 upper clock nets' segments on M4 to M7 instead; their vias and their wires on M2 and M3 get none. Without the obstructions (r24i) the spread rose to 50.2 ps at SS.
 - The new flops' D, SE and SI pins and the full adders' pins have M2 shapes, and the router does not check them against the fixed clock wires. The patch's legalization keeps such new cells off every clock net's M2 shape (r24h shorted two SE pins before it did); it looks at M2 only, where the kit's cells have their pin shapes beside M1.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
