@@ -180,8 +180,31 @@ Verdict                                  PASS           PASS           PASS
 ``scripts/report_scan_en.tcl`` read the finished databases of r24 and r24k with their extracted parasitics, one corner a session, under the shift-mode constraints: on r24, 7,923 SE pins, the latest ``u_resolve.u_gearbox.u_assembly_gate.u_icg/SE`` 345.4 ps after the pin at SS and ``u_stamp_assign.alloc_free_ptr[46]$_DFFE_PP_/SE`` 210.0 ps after it at FF; on r24k, 7,935 SE pins, 345.9 ps at SS and 209.7 ps at FF at the same two pins.
 The script was seen to stop with an error on a missing parasitics file.
 
+Further ``drc`` seeds
+=====================
+
+The sign-off command's ``drc`` check was run twice more on r24's finished base and on r24k, with ``--seed 2`` and ``--seed 3`` (``signoff run signoff/msp.toml --only drc --seed N -j 2 --out build/signoff/msp_drc_seedN``, and the same with ``signoff/msp_eco.toml``).
+Each of the four runs passed (3 of 3 items) on 41 of the die's 204 windows, with no judged marker; 25,949 and 26,687 markers on the base and 25,617 and 26,265 on the ECO revision lay in the 15 or 16 rules that stock blocks break too, which the check does not judge.
+A seed draws the same windows on both revisions. The windows drawn, as x and y ranges in um from ``scripts/drc_windows.py``::
+
+  seed 2:
+  105-116x48-59 134-145x48-59 124-135x58-69 134-145x58-69 86-97x48-59 57-68x38-49 38-49x29-40 67-77x38-49
+  86-97x68-79 57-68x29-40 47-58x29-40 95-106x68-79 95-106x58-69 76-87x68-79 38-49x48-59 47-58x9-20
+  76-87x29-40 95-106x97-108 124-135x107-116 86-97x78-88 115-126x97-108 105-116x29-40 67-77x30-40 19-29x58-69
+  28-39x68-79 95-106x29-40 19-29x29-40 47-58x78-88 9-20x68-79 86-97x107-116 28-39x19-30 9-20x29-40
+  115-126x39-49 115-126x30-39 19-29x19-30 53-58x87-98 57-68x78-88 134-145x29-39 106-112x1-10 28-34x87-98
+  124-135x68-79
+
+  seed 3:
+  105-116x48-59 115-126x48-59 115-126x58-69 95-106x48-59 38-49x38-49 105-116x58-69 86-97x48-59 86-97x58-69
+  67-77x58-69 38-49x29-40 67-77x38-49 28-39x29-40 76-87x58-69 86-97x38-49 86-97x29-40 47-58x9-20
+  76-87x29-40 95-106x97-108 124-135x107-116 86-97x78-88 105-116x29-40 67-77x30-40 105-116x87-98 115-126x107-116
+  124-135x87-98 105-116x78-88 76-87x107-116 144-154x58-69 1-10x38-49 115-126x87-98 1-10x19-30 124-135x39-49
+  105-116x107-116 9-20x29-40 57-68x78-88 106-112x9-20 57-62x9-20 28-34x87-98 131-135x9-20 134-136x19-30
+  28-34x97-108
+
 Not run
 =======
 
-- A release pass (one ``make signoff`` from a fresh clone) of these commits, and the sign-off command's ``drc`` with further seeds on r24's base.
+- A release pass (one ``make signoff`` from a fresh clone) of these commits.
 - ``signoff run --release`` on either revision.

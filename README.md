@@ -94,7 +94,7 @@ Closed:
 
 Open:
 - Design review R9 on release 1.1's ECO revision: 12 of 13 macros in the window (`u_pool2.u_lo.u_ram` 2.4 ps late at FF). The ECO revision of r24 (r24k) has 13 of 13.
-- Release 1.2 is not delivered. Landed: the spare-cell plan and the spares in the base (571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells; `doc/spares.rst`), the patch mapped onto them (`ECO_SPARES=1`: 147 spares on r24, 12 spare flops renamed as the ECO's registers, no cell added, moved or removed, next state proved for all 10,083 endpoints). Open: on r24 that mapping misses setup at SS by 240.9 ps and breaks the slew limit on 16 pins (run r24g), since the free-count adder and compare run through 17 single-drive spares in ten clusters, so the ECO revision is built with added cells; a metal-only route was not reached either (the route of the changed nets alone among held wires ended with markers on r23). A spare plan for this change would need its adder cells clustered beside the allocator, with more drive. The before-and-after table of release 1.2 and its release pass are not done. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` (41 of 204 windows each, no judged marker; `runs/r23_spares.rst`); r24's was not checked with further seeds.
+- Release 1.2 is not delivered. Landed: the spare-cell plan and the spares in the base (571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells; `doc/spares.rst`), the patch mapped onto them (`ECO_SPARES=1`: 147 spares on r24, 12 spare flops renamed as the ECO's registers, no cell added, moved or removed, next state proved for all 10,083 endpoints). Open: on r24 that mapping misses setup at SS by 240.9 ps and breaks the slew limit on 16 pins (run r24g), since the free-count adder and compare run through 17 single-drive spares in ten clusters, so the ECO revision is built with added cells; a metal-only route was not reached either (the route of the changed nets alone among held wires ended with markers on r23). A spare plan for this change would need its adder cells clustered beside the allocator, with more drive. The before-and-after table of release 1.2 and its release pass are not done. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` (41 of 204 windows each, no judged marker; `runs/r23_spares.rst`), and on r24's and r24k's with the same two seeds (no judged marker; `runs/r24_abandoned_write.rst`).
 - Setup at SS on r24 is met with under 3 ps to spare (Targets and results; the allocator loop into the address compare, see Known weaknesses), short of release 1.1's +37.8 ps and of the +15 ps that release 1.2 aims at.
 - No release pass (one `make signoff` from a fresh clone) of these commits was run; the figures above come from stage-by-stage runs in the working repository.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
