@@ -227,8 +227,9 @@ The block carries no multicycle path and no false path inside a clock.
 Figures of both revisions
 =========================
 
-Both revisions of the mended RTL were signed off (SIGNOFF PASS) in run r24 (the base) and run r24k (the ECO revision on r24's finished base), each in the working repository; release 1.1 (run r21) and release 1.0 (run r14) have the figures of their own records.
+The delivered layout is release 1.1.1 (commit ``5e86931``), whose release pass, run r25, built both revisions in one ``make signoff`` from a fresh clone and signed both off (SIGNOFF PASS, and ``signoff run --release``). Run r25 reproduced runs r24 (the base) and r24k (the ECO revision on r24's finished base) byte for byte in the netlists and views, so the figures below are theirs; release 1.1 (run r21) and release 1.0 (run r14) have the figures of their own records.
 The ECO revision is built on the base's finished database; its twelve new flops joined existing clock leaves with no new clock buffer, every clock net keeps the base's wires (the leaves that new flops joined are extended), and its signal nets are routed again inside the base's guides, so its figures differ slightly from the base's.
+Release 1.1.1 carries the RTL mended after release 1.1 for an APB write that ``presetn`` abandons in its access phase, and spare cells in the base; its outline, pin order, LEF and port budgets are release 1.1's, and its Liberty views differ, so a top built on release 1.1's views must take the new Liberty views.
 The table below gives the figures of r24 and r24k, whose views ``views/`` holds.
 
 ===============================  ============================  ==============================
@@ -261,5 +262,4 @@ Open items
 
 The items below are not delivered.
 
-- The RTL was mended after release 1.1 for an APB write that ``presetn`` abandons in its access phase, and run r24 laid the block out again from it, with the outline, pin order and port budgets unchanged. Both revisions sign off (SIGNOFF PASS ``msp`` for r24 and ``msp_eco`` for r24k, figures above), and ``views/msp`` and ``views/msp_eco`` hold their views: the LEF and pin order equal release 1.1's, the Liberty views differ. No release of the mended RTL exists yet (no ``make signoff`` from a fresh clone of it has been run).
 - Release 1.2, with the watermark ECO in metal only on the base's spare cells (*Spodumene-MSP Spare Cells*), is not delivered: mapped onto the spares, the ECO missed setup at SS by 240.9 ps on r24 (run r24g), so the ECO revision adds its cells.

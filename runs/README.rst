@@ -70,6 +70,8 @@ r24h  8734d23     ECO route       --        --     --             --         3  
 r24i  8734d23     ECO sign-off    0         0      +6.1 (FF)      0          0         9,999     r24_abandoned_write.rst
 r24j  8734d23     ECO route       --        --     --             --         1         --        r24_abandoned_write.rst
 r24k  8734d23     ECO sign-off    0         0      +7.9 (FF)      0          0         9,999     r24_abandoned_write.rst
+r25   8734d23     sign-off        0         0      +8.1 (FF)      0          0         9,982     r25_release.rst
+r25e  8734d23     ECO sign-off    0         0      +7.9 (FF)      0          0         9,999     r25_release.rst
 ====  ==========  ==============  ========  =====  =============  =========  ========  ========  ========================
 
 Areas count the standard cells and the 13 macros (3,277 um2).
@@ -99,6 +101,7 @@ Run r21 is ``make signoff`` from a fresh clone of ``eb3ffae``, the release 1.1 c
 Run r22 built the base with spare cells in the working repository at eight threads: r22a to r22c are its clock-tree trials (spare flops as the builder's sinks; hung on leaves after the tree, with and without the builder's dummy loads), r22c was taken on to sign-off, and r22 is r22b's stage taken on to sign-off, which failed on hold at FF and on clock slew; r22e is its ECO on spares, whose route stage had not ended when the record was written (``r22_spares.rst``).
 Runs r22f to r22h are trials of the ECO's second route stage (every other net held as special wiring) on r22's finished block; r23a is a trial of routing blockages over the spares' open outputs, stopped in detailed routing with 751 router markers (the DRC column); r23 takes r22's clock-tree database on with the input-port hold margin and the slew split to sign-off (SIGNOFF PASS ``msp`` with ``--record``), and r23e is its ECO, whose route stage did not end without markers, nor did it in trial r23f with the clock wires widened at their ends only, nor in r23g with every held wire so (``r23_spares.rst``).
 Run r24 laid the block out again from the RTL mended for an APB write that ``presetn`` abandons (commit ``8734d23``) in the working repository at eight threads, to SIGNOFF PASS for ``msp`` with ``--record``; r24e is its ECO on the spares with every signal net routed again, whose rule check beside the clock wires stopped on two corner markers that no base metal could mend (the DRC column), r24f the same ECO with the route kept off those two places, and r24g the ECO on the spares routed with the M4 place kept out, its M2 marker mended by the rule check, finished with setup -240.9 ps at SS and not signed off. r24h is the ECO with added cells, whose rule check stopped on three shorts between new flops' scan-enable pins and clock wires (the DRC column), and r24i the same with the new cells kept off the clock wires and one hold swap, to SIGNOFF PASS for ``msp_eco`` with ``--record``; r24j routed with obstructions beside the upper clock nets and stopped in its rule check on one marker (the DRC column), and r24k, with that place kept out, signed off as ``msp_eco`` with ``--record`` and is the ECO revision whose views are committed (``r24_abandoned_write.rst``).
+Runs r25 and r25e are the release pass of release 1.1.1 (commit ``5e86931``): one ``make signoff`` from a fresh clone with an empty build folder, which reproduced r24 and r24k byte for byte in the netlists and views and signed both revisions off, with ``signoff run --release`` on both (``r25_release.rst``).
 Row r13e is the ECO revision that the same ``make signoff`` built on r13's finished block and signed off as ``msp_eco`` (``r13_eco.rst``). ``msp_eco_cells.png`` (added cells and changed nets, ``make eco-pictures``) and ``msp_eco_routed.png`` (the wiring in the window x 118 to 136 um, y 98 to 116 um) come from r24k's finished database.
 
 RTL freeze

@@ -8,8 +8,8 @@ The block is one flat level, `msp` (top module `msp_top`), in ASAP7 at 900 MHz, 
 
 *Placed block of run r24 (the base with spare cells, laid out from the mended RTL), cells coloured by unit (north up), spare cells white and framed: base-colour and pointer macros along the north edge, the eight pool macros along the south edge, stamp input west, resolve stream east. `runs/msp_routed.png` shows r24's routed wiring with a colour per metal layer and no fill, and `runs/msp_routed_window.png` the window x 118 to 136 um, y 98 to 116 um around `u_apb`; `runs/msp_clock_tree.png` shows r24's clock trees by arrival. `runs/msp_eco_cells.png` shows the ECO revision of run r24k, its added cells and changed nets over the placement, and `runs/msp_eco_routed.png` its wiring in the same window.*
 
-**Status: the RTL was mended after release 1.1 for an APB write that `presetn` abandons in its access phase (commit `8734d23`), and run r24 laid the block out again from it (`runs/r24_abandoned_write.rst`). Both revisions of r24 sign off in the working repository at eight threads: SIGNOFF PASS `msp` with `--record` at commit `fce7514`, and SIGNOFF PASS `msp_eco` (run r24k, the ECO with added cells on r24's finished base) with `--record` at commit `be7eaaf`. `views/msp` and `views/msp_eco` hold r24's and r24k's views, and every own check of both revisions passed. No release pass (one `make signoff` from a fresh clone) has been run on these commits.**
-Release 1.1 is commit `eb3ffae` (run r21) and is the latest release: both revisions signed off in one `make signoff` from a fresh clone of it, `signoff run --release` passed on both, and `signoff lock` passed at that commit; its RTL has the defect above. Release 1.0 is commit `0e5a6ef` (run r14); `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
+**Status: release 1.1.1 is commit `5e86931`. Its release pass, run r25 (`runs/r25_release.rst`), was one `make signoff` from a fresh clone with an empty build folder at eight threads: SIGNOFF PASS `msp` and SIGNOFF PASS `msp_eco`, every own check of both revisions passed, `signoff run --release` passed on both, and `signoff lock` passes. Release 1.1.1 carries the RTL mended after release 1.1 for an APB write that `presetn` abandons in its access phase (commit `8734d23`), the spare cells in the base, and the ECO revision with added cells. Run r25 reproduced runs r24 (the base) and r24k (the ECO revision), which were built stage by stage in the working repository (`runs/r24_abandoned_write.rst`), byte for byte in the netlists and views, so the figures below are theirs and `views/` holds them.**
+Release 1.1 is commit `eb3ffae` (run r21); its RTL has the defect above. Release 1.0 is commit `0e5a6ef` (run r14); `runs/r14_release.rst` gives its figures, and the first column of the before-and-after table below repeats them.
 
 Release 1.2 (spare cells in the base and the watermark ECO as a metal-only change) is not declared. The base carries the spare cells (*Spodumene-MSP Spare Cells*, `doc/spares.rst`), and the patch can map the ECO onto them with no cell added or moved (`ECO_SPARES=1`), but on r24 that mapping missed setup at SS by 240.9 ps (run r24g): the free-count adder and compare ran through 17 single-drive spares in ten clusters. The ECO revision is therefore built with added cells (`ECO_SPARES=0`, the default), as in release 1.1, and its route gives every signal net new wires with the clock wires kept (`eco/eco_route.tcl`). See Open.
 
@@ -17,7 +17,7 @@ Release 1.1 rebuilt the clock trees from the diagnosis of release 1.0's tree (`r
 
 ## Targets and results
 
-The table lists every target of the requirements against the figure measured, with the run that measured it: r24 for the base and r24k for the ECO revision, unless a row names another run.
+The table lists every target of the requirements against the figure measured, with the run that measured it: r24 for the base and r24k for the ECO revision (release 1.1.1, reproduced by its release pass r25), unless a row names another run.
 
 | Target | Specification | Measured | Run | State |
 |---|---|---|---|---|
@@ -82,7 +82,7 @@ Closed:
 - That mend: the write decode takes the pin-gated `apb_pready`, and the configuration crossing launches from flops only and never at the edge after a write's access phase or after an edge at which the pin was sampled low, in both revisions. The locked testbench's `pclk_reset` run, an abandoned `CTRL` write in the ECO bench and a top-level extra bench of write timing against the final pass's copy (`tests/cfg_launch`) each failed on the previous RTL or on the mutants that they were written for, and pass now; mutants 30 of 30 in both revisions.
 - Constraints for both modes, with the reset pins timed as inputs of their clock and `scan_en` bounded in shift; synthesis, floorplan with the designed pin order, power grid, scan flop swap, placement with the `scan_en` tree, scan stitching (nine chains), port buffers, clock trees, hold repair at SS and FF at global route (12 ps at register inputs, 18 ps at macro inputs), global and detailed routing with no overflow and no marker, finish, GDS and views, all from committed scripts.
 - Clock trees rebuilt from the diagnosis of release 1.0's tree (`runs/r14_clock_tree.rst`): no balancing chains, every clock gate hung by measured arrival, the resolve engine's second-level gates driven directly by its gate, the macros' clock buffers chosen by feed and size together at the centre of R9's window, and the late leaves of a parent net given a copy of its driver at global route (`flow/leaf_split.tcl`); the tree report by branch at both corners and the pictures are made by `make signoff` (`scripts/report_clock_tree.tcl`, `flow/pictures.mk`). On r24 and r24k the spread, R9 and hold-cell targets are met (Targets and results).
-- Both revisions on the mended RTL (run r24): SIGNOFF PASS `msp` with `--record` at `fce7514` and SIGNOFF PASS `msp_eco` with `--record` at `be7eaaf` (run r24k; r24i at `cb61830` before it), each from the working repository at eight threads, with every own check of both revisions passed (`make so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-macro-clocks so-scan-sim so-m7 so-pictures` and the `eco-so-*` steps with `check_clock_wires`), and the views of both in `views/`.
+- Release 1.1.1 (commit `5e86931`): run r25, one `make signoff FLOW_THREADS=8 ECO_THREADS=8 SIGNOFF_ARGS=--record` from a fresh clone of it with an empty build folder, gave SIGNOFF PASS for `msp` and `msp_eco`, passed every own check of both revisions (22 passed, 0 failed: `so-four-state so-alloc-match so-latency so-vt-mix so-floorplan so-macro-clocks so-scan-sim so-m7 so-pictures` and the `eco-so-*` steps with `check_clock_wires`), `rebuilt` passed on both (the committed views equal the fresh build's), `signoff run --release` passed on both, and `signoff lock` passes. Its layout is that of runs r24 and r24k (SIGNOFF PASS `msp` with `--record` at `fce7514`, `msp_eco` with `--record` at `be7eaaf`), which it reproduced.
 - Release 1.1 (commit `eb3ffae`): run r21, one `make signoff` from a fresh clone of it with an empty build folder at `FLOW_THREADS=8 ECO_THREADS=8`, gave SIGNOFF PASS for `msp` and `msp_eco` with `--record` (`runs/signoff.csv`), `signoff run --release` passed on both, `rebuilt` passed on both (the committed views equal the fresh build's), and `signoff lock` passed at that commit. Every own check of the base passed; those of the ECO revision too, but the macro clock check (12 of 13 on the ECO revision, `u_pool2.u_lo.u_ram` 2.4 ps late at FF; it is an own check, so `make signoff` ends with that one step failed).
 - Release 1.0 (commit `0e5a6ef`): run r14, one `make signoff` from a fresh clone of it, gave SIGNOFF PASS for both levels with `--record`, and `signoff run --release` passed on both of its databases.
 - Repair stage on the routed block: a repair that only swaps cells to their twin of another Vt is applied in a session of its own (`flow/eco_swap.tcl`), which checks that every signal net keeps its wire.
@@ -93,10 +93,9 @@ Closed:
 - Faults of the ECO revision: two planted watermark faults (the request raised at 16 x WATERMARK free slots, and raised on the last commit), caught by the ECO bench, and one planted clock-wire fault, caught by the clock-wire comparison (faults check 3 of 3).
 
 Open:
-- Design review R9 on release 1.1's ECO revision: 12 of 13 macros in the window (`u_pool2.u_lo.u_ram` 2.4 ps late at FF). The ECO revision of r24 (r24k) has 13 of 13.
+- Design review R9 on release 1.1's ECO revision: 12 of 13 macros in the window (`u_pool2.u_lo.u_ram` 2.4 ps late at FF); release 1.1.1 has 13 of 13 in both revisions, so a top on release 1.1's ECO views should move to release 1.1.1's.
 - Release 1.2 is not delivered. Landed: the spare-cell plan and the spares in the base (571 spares and 57 tie cells in 27 clusters, 1.4% of the placed cells; `doc/spares.rst`), the patch mapped onto them (`ECO_SPARES=1`: 147 spares on r24, 12 spare flops renamed as the ECO's registers, no cell added, moved or removed, next state proved for all 10,083 endpoints). Open: on r24 that mapping misses setup at SS by 240.9 ps and breaks the slew limit on 16 pins (run r24g), since the free-count adder and compare run through 17 single-drive spares in ten clusters, so the ECO revision is built with added cells; a metal-only route was not reached either (the route of the changed nets alone among held wires ended with markers on r23). A spare plan for this change would need its adder cells clustered beside the allocator, with more drive. The before-and-after table of release 1.2 and its release pass are not done. On r23's finished base the sign-off command's `drc` passed with `--seed 2` and `--seed 3` (41 of 204 windows each, no judged marker; `runs/r23_spares.rst`), and on r24's and r24k's with the same two seeds (no judged marker; `runs/r24_abandoned_write.rst`).
 - Setup at SS on r24 is met with under 3 ps to spare (Targets and results; the allocator loop into the address compare, see Known weaknesses), short of release 1.1's +37.8 ps and of the +15 ps that release 1.2 aims at.
-- No release pass (one `make signoff` from a fresh clone) of these commits was run; the figures above come from stage-by-stage runs in the working repository.
 - Nothing else of the requirements or of the release 1.1 job is open; `signoff/pending` is empty.
 
 ## Known weaknesses
@@ -136,7 +135,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder in a clean clone of commit `e9e6b32`, run by `.ci/run` with an empty home folder, it took 15 minutes (8 passed, 0 failed) beside an eight-thread ECO route; the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits after it change documents, records, the ECO's route stage and its route blockages only, none of which the steps of `make ci` run.
+From an empty build folder in a clean clone of commit `e9e6b32`, run by `.ci/run` with an empty home folder, it took 15 minutes (8 passed, 0 failed) beside an eight-thread ECO route; the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits after it change documents, records, the ECO's route stage, its route blockages and a report script only, none of which the steps of `make ci` run.
 
 | Command | What it does |
 |---|---|
