@@ -103,9 +103,9 @@ Open:
 These were found by tests, probes or reasoning and are not fixed.
 - The worst setup path at SS on r24 runs from the allocator loop (`u_stamp_assign.alloc_free_ptr[7]`) into the stamp pipeline's address compare (`u_stamp_forward.match4_q[6]`), and it met only after the routed repair's one Vt swap (-14.9 ps before it). The loop's high-fanout net is the stage's load decision (`load` in `msp_stamp_assign`), a combinational net of over 100 loads that placement buffers as a chain of three buffers, not a merged duplicate register: the loop's own registers (`alloc_free_ptr`) keep their names and have 10 to 12 loads, so keeping the merged stamp-pipeline registers apart (`first_q`, the match flags, `rd_addr_q`) would not shorten it. Buffering that net as a tree is not done. The same path had +24.0 ps on r23 and +37.8 ps on release 1.1 from nearly the same RTL, so its margin rests on placement.
 - Hold at FF on the base (r24) is worst from `u_resolve.colour_q[28]` to `u_resolve.u_skid.skid_data_q[28]`, 2.1 ps over the 6 ps that a top needs. The global-route repair's margins (`flow/route.tcl`) were derived from the falls measured on release 1.0's tree, and on release 1.1 scan inputs fell by up to 5 ps from global route to sign-off against the 2.9 ps of that derivation, so the margin is thin.
-- The rebuilt tree holds seven delay cells of the HB family (one behind each of four second-level gates of the resolve engine, one ahead of the engine gate's own 56 registers, and two as pool banks' register buffers) and the builder's 646 dummy loads. The delay cells were not tried without; without the dummy loads (trial r22c) the skew fell but four macros left R9's window, so they stay.
+- The clock trees of r24 hold nine delay cells of the HB family (one behind each of four second-level gates of the resolve engine, one ahead of the engine gate's own 56 registers, and the four pool banks' register buffers) and the builder's 675 dummy loads (660 on `clk`, 15 on `pclk`). The delay cells were not tried without; without the dummy loads (trial r22c) the skew fell but four macros left R9's window, so they stay.
 - OpenSTA's `report_clock_skew` stops on an assertion (`reportClkSkew`) on the repaired tree, so the flow's stage reports give the spread of the registers' arrivals instead.
-- Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's stages can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`; r20's rule-check stage on `u_stamp_forward.held_base_q[141]/SE`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`), and the ECO's route stage routes every signal net again (`eco/eco_route.tcl`), so the ECO revision's signal wires are not those of the base outside the changed nets, and it costs a full detailed route (34 minutes at eight threads in r21).
+- Neither the repair stage on the routed block (`flow/eco_route.tcl`) nor the ECO's stages can rely on routing only their changes: a new router session does not always find again the access point by which an existing wire reaches its pin, and then stops with DRT-1231 on a pin that no change touched (r07's repair stage on `u_xbar.s4_ptr[55]/SE`, twice; the ECO trials r07e and r09e on `u_resolve.colour_q[96]/SI` and `u_apb.u_cfg_cdc.held_q[8]/SI`; r20's rule-check stage on `u_stamp_forward.held_base_q[141]/SE`). The repair stage routes the whole block again inside its guides after such a stop (`flow/route_retry.sh`), and the ECO's route stage routes every signal net again (`eco/eco_route.tcl`), so the ECO revision's signal wires are not those of the base outside the changed nets, and it costs a full detailed route (34 minutes at eight threads in r25).
 - The ECO's new signal route can lower a base path's hold: on the ECO run r24i it had taken a base path (`u_resolve.pending_q[0]` to `u_resolve.read_base_q[30]`) to +4.5 ps, and the finish stage swapped one SLVT gate on it to its LVT twin (+6.1 ps). The swap takes only the SLVT gate nearest the endpoint with 20 ps of setup slack at SS; a path with no such gate is reported by the finish stage and left, and the sign-off command would still pass it down to 0 ps.
 - In the ECO patch each new flop joins the clock leaf of its nearest base flops by a tap to the nearest sink of that leaf, so its clock wire is longer than a base sink's; on release 1.1's ECO revision (r21) the taps added 7 to 39 shapes to their leaves (`runs/r20_release_candidate.rst`).
 - The metal-only ECO route holds some 45,700 nets as special wiring in a scratch database; each try reads the whole die (pin access about 3 minutes at eight threads, about 10 GB), and the rule check after a splice takes about 6 minutes. Its boxes at the clock segments' ends for the corner rule cover the whole end cap, more than the rule's corner regions, and the clock wires' via pads get none.
