@@ -90,6 +90,10 @@ R9    The macros are clocked late. Each macro input needs 50 ps   medium    Macr
                                                                                                                             ps late at FF, where the ECO's clock arrives 6
                                                                                                                             to 11 ps later than the base's on the same
                                                                                                                             wires.
+                                                                                                                            Release 1.1.1 (runs r24, r24k, reproduced by
+                                                                                                                            its release pass r25): 13 of 13 in both
+                                                                                                                            revisions (-28.1 to -7.2 ps on the base,
+                                                                                                                            -29.3 to -8.3 ps on the ECO revision).
 
 R10   The allocator loop budget of 950 ps leaves out the 5%       medium    The budget is about 880 ps, and the             placed timing of the allocator loop at the
       derate and the loaded clock-to-QN of an SDFH flop, about              high-fanout flag and need registers are         slow corner with scan flops, runs r02
