@@ -135,7 +135,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder in a clean clone of commit `e9e6b32`, run by `.ci/run` with an empty home folder, it took 15 minutes (8 passed, 0 failed) beside an eight-thread ECO route; the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits after it change documents, records, the ECO's route stage, its route blockages and a report script only, none of which the steps of `make ci` run.
+From an empty build folder in a clean clone of commit `fb91964`, run by `.ci/run` with an empty home folder, it took 13 minutes (8 passed, 0 failed) with the machine otherwise idle; the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits after it change documents only.
 
 | Command | What it does |
 |---|---|
