@@ -294,6 +294,7 @@ Transfers
 ---------
 
 Every transfer takes zero wait states, so ``apb_pready`` is high in the access phase, except during and just after a reset of ``pclk``.
+While ``apb_psel`` is low the block ignores ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and ``apb_pwdata``, so a master may leave them at any value between transfers.
 ``apb_pready`` falls as soon as ``presetn`` falls, and rises again within three ``pclk`` edges after ``presetn`` rises.
 An access that starts while ``apb_pready`` is low waits until it is high.
 

@@ -135,7 +135,8 @@ The stamp in S1 keeps its address on the read ports, and the read that counts is
 Drain and replay
 ----------------
 
-An acknowledged flush request stops S3 from making further passes.
+An acknowledged flush request stops S3 from making further passes, and S1 and S2 stop with it.
+From the acknowledge edge until the ring, every held stamp stays in its stage, even with an empty stage ahead of it.
 The passes already in S4 and S5 commit and the early-flush pass runs.
 The stamps held in S1 to S3 must then read their state again, because the pass has changed base colours, flags and pointers.
 For this S1 to S3 turn as a ring on three edges, S3 to S1, S1 to S2 and S2 to S3, so that each held stamp passes through S1 once, oldest first, and reads its state at the edge that moves it on to S2.
@@ -411,7 +412,8 @@ Every acknowledged request takes the same path, whatever raised it, and the tabl
 Edge                     Action
 =======================  ===================================================================================
 *a*                      ``ts_flush_ack`` is sampled high with the request high, the request falls, tile
-                         control enters FLUSH, and S3 makes no pass after this edge
+                         control enters FLUSH, S3 makes no pass after this edge, and no stamp moves from
+                         S1 to S2 or from S2 to S3
 *a*\ +1, *a*\ +2         the passes left in S4 and S5 commit, where there are any
 *s*                      the resolve engine samples the start of the early-flush pass, one edge after the
                          first FLUSH cycle with S4 and S5 empty, so *s* lies between *a*\ +2 and *a*\ +4
@@ -785,6 +787,15 @@ Run                Content
 ``counter_wrap``   ``STRAY_ACK_COUNT`` through its 16-bit wrap by a stray acknowledge every other cycle,
                    read back to back from 200 below to 200 above the wrap with the same bounds and read
                    exactly at the end (extra bench)
+``cfg_take``       a bench of its own: ``CLEAR_COLOR`` writes timed against the final pass's copy from both
+                   sides of the earliest take that the crossing's launch allows, writes past the interface
+                   bound, one that ``presetn`` cuts off, and one after which the bus is left with
+                   ``apb_pwrite`` high and ``apb_psel`` low, each checked on the next tile's beats
+``flush_hold``     a bench of its own: a stamp that exhausts a full pool with S1 and S2 empty, then the
+                   tile's ``st_last`` stamp taken 0, 1 and 2 edges before the acknowledge edge *a*, so that
+                   it waits in the input buffer, in S1 with S2 empty, or in S2. ``rs_valid`` of the
+                   early-flush pass must rise between *a*\ +7 and *a*\ +9, that of the final pass exactly
+                   at *p*\ +15, *p*\ +14 and *p*\ +13, and every beat must match the reference model
 ``apb`` (ECO)      as ``apb`` in the ECO revision, where ``WATERMARK`` reads back bits 3:0 of each write and
                    is set back to 0 before the first stamp
 ``watermark``      ECO revision only, in place of ``random`` with seed 2. A cycle model of the stages and
@@ -809,6 +820,7 @@ Run                Content
 The workload must give ``stamp_rate_pct`` of 100, and ``unsplit_resolve_cycles`` must be 128.
 Every pass in which ``rs_ready`` stays high and no two split pixels of one address share a bank must also take 128 cycles.
 The ECO revision's bench is the base bench with the patch of the ECO applied: it runs ``watermark`` in place of ``random`` with seed 2, which moves to its extra bench with ``status_age`` and ``counter_wrap``.
+The ``cfg_take`` and ``flush_hold`` benches drive the ports alone and serve both revisions unchanged.
 
 Allocator equivalence
 ---------------------

@@ -184,13 +184,22 @@ timescale = "1ns/1ps"
 plusargs  = ["+test=status_age", "+test=counter_wrap"]
 
 # A CLEAR_COLOR write timed against a final pass's copy of the clear colour,
-# from both sides of the earliest take that the crossing's launch allows,
-# and a write that presetn cuts off before any launch may send it.
+# from both sides of the earliest take that the crossing's launch allows, a
+# write that presetn cuts off before any launch may send it, and a write
+# after which the bus is left with apb_pwrite high.
 [[extra_bench]]
 top       = "msp_cfg_take_tb"
 files     = ["tests/cfg_launch/msp_cfg_take_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=cfg_take"]
+
+# The last stamp of a tile taken 0, 1 and 2 edges before the early-flush
+# acknowledge, each with the final pass's first beat timed to the edge.
+[[extra_bench]]
+top       = "msp_flush_hold_tb"
+files     = ["tb/msp_ref_model.sv", "tests/flush_hold/msp_flush_hold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=flush_hold"]
 
 # ==============================================================================
 # Power
@@ -212,6 +221,20 @@ says    = "BENCH FAIL alloc_match"
 patch   = "tests/faults/skid_flags_no_reset.patch"
 command = "scripts/four_state_sim.sh"
 says    = "UNKNOWN"
+
+# The configuration take with apb_pwrite left high on the idle bus, and the
+# final pass timed behind a stamp that reaches S1 at the acknowledge edge.
+# The bench check runs only the design's bench, so each extra bench is run
+# alone here.
+[[fault]]
+patch   = "tests/faults/write_phase_on_pwrite.patch"
+command = "bash tests/bench.sh msp_cfg_take_tb +test=cfg_take tests/cfg_launch/msp_cfg_take_tb.sv"
+says    = "BENCH FAIL cfg_take"
+
+[[fault]]
+patch   = "tests/faults/run_in_flush.patch"
+command = "bash tests/bench.sh msp_flush_hold_tb +test=flush_hold tb/msp_ref_model.sv tests/flush_hold/msp_flush_hold_tb.sv"
+says    = "BENCH FAIL flush_hold"
 
 # The floorplan check holds the placed pins to the pin order. The command runs
 # the check itself, since make would rebuild the floorplan from the patched

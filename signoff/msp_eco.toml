@@ -229,13 +229,23 @@ plusargs  = ["+test=status_age", "+test=counter_wrap", "+test=random +seed=2"]
 
 # A CLEAR_COLOR write timed against a final pass's copy of the clear colour,
 # from both sides of the earliest take that the crossing's launch allows,
-# and a write that presetn cuts off before any launch may send it. It drives
-# the ports alone, so the base revision's file serves unchanged.
+# a write that presetn cuts off before any launch may send it, and a write
+# after which the bus is left with apb_pwrite high. It drives the ports
+# alone, so the base revision's file serves unchanged.
 [[extra_bench]]
 top       = "msp_cfg_take_tb"
 files     = ["tests/cfg_launch/msp_cfg_take_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=cfg_take"]
+
+# The last stamp of a tile taken 0, 1 and 2 edges before the early-flush
+# acknowledge, with WATERMARK at its reset value of 0. The base revision's
+# model and bench serve unchanged.
+[[extra_bench]]
+top       = "msp_flush_hold_tb"
+files     = ["tb/msp_ref_model.sv", "tests/flush_hold/msp_flush_hold_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=flush_hold"]
 
 # ==============================================================================
 # Power

@@ -28,7 +28,7 @@ module msp_cfg_take_tb;
   localparam int FIRST_BEAT_EDGES = COMMIT_EDGES + 1 + 5;
 
   localparam int BEATS     = 128;
-  localparam int TILES     = 10;
+  localparam int TILES     = 12;
   localparam int NO_WRITE  = 0;
   localparam int WELL_OVER = 1;
   localparam int NEAR_MISS = 2;
@@ -133,6 +133,7 @@ module msp_cfg_take_tb;
   // APB
   bit           write_ended;
   longint       write_end_ps;
+  bit           leave_bus;
 
   // ==========================================================================
   // Clocks
@@ -349,7 +350,9 @@ module msp_cfg_take_tb;
   // ==========================================================================
 
   // Starts at a falling pclk edge and ends the write at the second rising
-  // edge after it, which it reports through write_ended and write_end_ps
+  // edge after it, which it reports through write_ended and write_end_ps.
+  // With leave_bus set, apb_pwrite, apb_paddr and apb_pwdata stay as they
+  // were after the write, as a low-power master leaves them.
   task automatic apb_write(input logic [11:0] address, input logic [31:0] wdata);
     logic ready;
     logic error;
@@ -374,7 +377,9 @@ module msp_cfg_take_tb;
     @(negedge pclk);
     apb_psel    = 1'b0;
     apb_penable = 1'b0;
-    apb_pwrite  = 1'b0;
+    if (!leave_bus) begin
+      apb_pwrite = 1'b0;
+    end
   endtask
 
   // ==========================================================================
@@ -494,6 +499,7 @@ module msp_cfg_take_tb;
     scan_in      = 9'h0;
     write_ended  = 1'b0;
     write_end_ps = 0;
+    leave_bus    = 1'b0;
     for (int tile = 0; tile < TILES; tile++) begin
       tile_last_edge[tile] = 0;
     end
@@ -549,7 +555,9 @@ module msp_cfg_take_tb;
     // 6     none                                  E
     // 7     F, presetn     while presetn is low   E
     // 8     none                                  reset value
-    // 9     none
+    // 9     none                                  reset value
+    // 10    G, bus left    past the bound         G
+    // 11    none
     run_tile(0, WELL_OVER, 32'hA1A1_0001, 0);
     tile_clear[1] = 32'hA1A1_0001;
     wait_passes(1);
@@ -590,12 +598,24 @@ module msp_cfg_take_tb;
     wait_passes(9);
 
     run_tile(9, NO_WRITE, 32'h0, 0);
+    tile_clear[10] = 32'h0;
     wait_passes(10);
+
+    // The bus is left with apb_pwrite high after the write, and apb_psel low
+    // keeps it from holding the launch
+    leave_bus = 1'b1;
+    run_tile(10, WELL_OVER, 32'h1717_0007, 1);
+    tile_clear[11] = 32'h1717_0007;
+    wait_passes(11);
+
+    run_tile(11, NO_WRITE, 32'h0, 0);
+    wait_passes(12);
 
     clk_cycles(10);
     if (!finished) begin
       finished = 1'b1;
-      $display("tiles %0d, near misses 3, writes past the bound 2, writes cut off by presetn 1", passes_done);
+      $display("tiles %0d, near misses 3, writes past the bound 3 (1 with the bus left), writes cut off by presetn 1",
+               passes_done);
       $display("BENCH PASS");
       $finish;
     end
