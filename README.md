@@ -122,7 +122,7 @@ These were found by tests, probes or reasoning and are not fixed.
 - The new flops' D, SE and SI pins and the full adders' pins have M2 shapes, and the router does not check them against the fixed clock wires. The patch's legalization keeps such new cells off every clock net's M2 shape (r24h shorted two SE pins before it did); it looks at M2 only, where the kit's cells have their pin shapes beside M1.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
-- With the extra benches, every mutant of the default draw is caught (30 of 30, and 20 of 20 in control logic). The status crossing's inverted capture is caught only by the `status_age` run of the extra bench, which a release leaves out, so the design's own bench alone catches 19 of the 20 control mutants. The reset value of the resolve engine's early flag is proved equivalent by the sign-off command and redrawn, because every pass start loads the flag before a beat or a write-back reads it. That proof is bounded at about a minute. In one run of CI's checks on this work, with other simulations on the machine, it did not finish, so the mutant counted as a survivor (control 19 of 20, above the bar of 14); run again, it was proved. In the ECO revision's coverage and mutants checks, run alone on this work, it stayed a survivor as well (control 19 of 20; all 30 of 30; coverage passed).
+- With the extra benches, every mutant of the default draw is caught (30 of 30, and 20 of 20 in control logic). The status crossing's inverted capture is caught only by the `status_age` run of the extra bench, which a release leaves out, so the design's own bench alone catches 19 of the 20 control mutants. The reset value of the resolve engine's early flag is proved equivalent by the sign-off command and redrawn, because every pass start loads the flag before a beat or a write-back reads it. Its proof runs close to the command's time limit for it (10.6 s of PDR against 15 s), and whether it ends depends on the copy: in clones with a build folder of their own it was proved in both revisions, while in the working copy whose build folder is a link to another file system PDR took another course and was stopped, three times (the base twice, the ECO revision once), so the mutant counted as a survivor there (control 19 of 20, above the bar of 14).
 - The design's own bench, which is locked and is all that a release counts, catches neither of the two faults caught by `cfg_take` and `flush_hold`: its APB master drives `apb_pwrite` low after every transfer, and it never times the tile's last stamp against the acknowledge. The sign-off command's bench check runs the design's bench only; the extra benches run within the coverage and mutants checks, whose runs must all pass, and alone in the faults check. `flush_hold` times three directed cases to the edge; no bench compares the pipeline's cycle timing around a flush in general, so a fault that only moves a held stamp by an edge in other cases can pass.
 - Only `STRAY_ACK_COUNT` is simulated through its 16-bit wrap (`counter_wrap`). `TILE_COUNT` and `FLUSH_COUNT` have the same form, but each event needs a pass of at least 128 cycles, over 8 million cycles for a wrap, and the bench may not preset them inside the design, so their wrap is not simulated. The age check of `status_age` reads only `STRAY_ACK_COUNT`.
 - `scan_en` is timed in shift mode as asynchronous to both clocks, with a 1 ns bound and no hold check, which rests on the test protocol changing it only while both clocks stand.
