@@ -76,7 +76,7 @@ The table compares release 1.0 (r14) with release 1.1 (r21), from the sign-off c
 Closed:
 - Specification (`doc/spec.rst`), port and register contract (`doc/interface.rst`), review table (`doc/design_review.rst`), integration notes (`doc/integration.rst`), for the base and the ECO revision.
 - Murphi models of the flush handshake and of the stamp pipeline (`make model`): no error, and every plan variant that the review found is caught.
-- Full RTL at full size, the reference model and the self-checking testbench with twelve runs, two more (`status_age`, `counter_wrap`) on an extra bench, and two benches of their own (`cfg_take` in `tests/cfg_launch`, `flush_hold` in `tests/flush_hold`); the sign-off command's design, bench, coverage and mutants checks pass, in CI (mutants 30 of 30, control 20 of 20 with the extra benches).
+- Full RTL at full size, the reference model and the self-checking testbench with twelve runs, two more (`status_age`, `counter_wrap`) on an extra bench, and two benches of their own (`cfg_take` in `tests/cfg_launch`, `flush_hold` in `tests/flush_hold`); the sign-off command's design, bench, coverage and mutants checks pass, in CI (mutants 30 of 30, control 20 of 20 or 19 of 20 with the extra benches, see Known weaknesses).
 - Two one-line faults of the RTL are each caught by one extra bench: the write phase raised by `apb_pwrite` alone (`rtl/msp_apb.sv`), which lets an idle bus with `apb_pwrite` high hold the configuration launch, so that `cfg_take`, which leaves the bus that way after its last write, sees the next tile keep the old clear colour; and `run` left high in the flush states (`rtl/msp_tile_ctrl.sv`), which lets a stamp in S1 move into an empty S2 during the drain, so that `flush_hold`, whose tile's last stamp reaches S1 at the acknowledge edge, sees the final pass start at *p*+13 instead of *p*+14. Both stand as planted faults in `signoff/msp.toml`, run by `tests/bench.sh`, which builds and runs one bench alone; each fault was applied by hand to a clean copy, where its bench failed and the other bench passed, and the coverage check failed on the flush fault, since a failing run of an extra bench fails it. The sign-off command's faults check on the base, run alone on this work, passed 5 of 5 with them.
 - Allocator match: the comparator on every bench run and a k-induction proof of the two allocators. Stamp-to-commit latency: six cycles on every stamp.
 - RTL freeze at `9f55ff5`, with the outline fixed as numbers in the floorplan script (`runs/README.rst`, "RTL freeze") and held by the die-area goal; the RTL was opened once since, for the mend of an APB write that `presetn` abandons (`8734d23`), with the outline, pin order and port budgets kept.
@@ -122,7 +122,7 @@ These were found by tests, probes or reasoning and are not fixed.
 - The new flops' D, SE and SI pins and the full adders' pins have M2 shapes, and the router does not check them against the fixed clock wires. The patch's legalization keeps such new cells off every clock net's M2 shape (r24h shorted two SE pins before it did); it looks at M2 only, where the kit's cells have their pin shapes beside M1.
 - The resolve engine stalls instead of buffering reads in flight, so it relies on the macros holding their read data while no read is issued. The project's macro models do so; the kit's views are typical only and do not state it.
 - For nine `pclk` cycles after `rst_n` rises, `STATUS` may return a snapshot taken before the reset acted, which at power-up can hold any value (seen in gate-level simulation from a random start; the interface states it).
-- With the extra benches, every mutant of the default draw is caught (30 of 30, and 20 of 20 in control logic). The status crossing's inverted capture is caught only by the `status_age` run of the extra bench, which a release leaves out, so the design's own bench alone catches 19 of the 20 control mutants. The reset value of the resolve engine's early flag is proved equivalent by the sign-off command and redrawn, because every pass start loads the flag before a beat or a write-back reads it. Its proof runs close to the command's time limit for it (10.6 s of PDR against 15 s), and whether it ends depends on the copy: in clones with a build folder of their own it was proved in both revisions, while in the working copy whose build folder is a link to another file system PDR took another course and was stopped, three times (the base twice, the ECO revision once), so the mutant counted as a survivor there (control 19 of 20, above the bar of 14).
+- With the extra benches, every mutant of the default draw is caught (30 of 30, and 20 of 20 in control logic) or proved to change no output. The status crossing's inverted capture is caught only by the `status_age` run of the extra bench, which a release leaves out, so the design's own bench alone catches 19 of the 20 control mutants. The reset value of the resolve engine's early flag is proved equivalent by the sign-off command and redrawn, because every pass start loads the flag before a beat or a write-back reads it. Its proof runs close to the command's time limit for it (10.6 s of PDR against 15 s where it ended), and its course changes from one copy of the project to another. Of five mutants checks on the sources of `98b2c95` it ended in one, a clone of the base, and was stopped in four, the base three times (among them the CI trial from a clean clone) and the ECO revision once, so the mutant counted as a survivor there (control 19 of 20, above the bar of 14). On commit `8516793` it ended in both revisions.
 - The design's own bench, which is locked and is all that a release counts, catches neither of the two faults caught by `cfg_take` and `flush_hold`: its APB master drives `apb_pwrite` low after every transfer, and it never times the tile's last stamp against the acknowledge. The sign-off command's bench check runs the design's bench only; the extra benches run within the coverage and mutants checks, whose runs must all pass, and alone in the faults check. `flush_hold` times three directed cases to the edge; no bench compares the pipeline's cycle timing around a flush in general, so a fault that only moves a held stamp by an edge in other cases can pass.
 - Only `STRAY_ACK_COUNT` is simulated through its 16-bit wrap (`counter_wrap`). `TILE_COUNT` and `FLUSH_COUNT` have the same form, but each event needs a pass of at least 128 cycles, over 8 million cycles for a wrap, and the bench may not preset them inside the design, so their wrap is not simulated. The age check of `status_age` reads only `STRAY_ACK_COUNT`.
 - `scan_en` is timed in shift mode as asynchronous to both clocks, with a 1 ns bound and no hold check, which rests on the test protocol changing it only while both clocks stand.
@@ -137,7 +137,7 @@ The test command, which CI runs, is:
     make ci
 
 It runs `signoff run signoff/msp.toml --only lock,design,bench,coverage,mutants`, the allocator match, the stamp-to-commit latency check, the flow through placement, `signoff run --early` on the placed database and the floorplan check, then the ECO revision's lock, design and bench checks and `signoff run --early` on its synthesized netlist, and ends with a line `N passed, N failed`.
-From an empty build folder in a clean clone of commit `fb91964`, run by `.ci/run` with an empty home folder, it took 13 minutes (8 passed, 0 failed) with the machine otherwise idle; the floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits after it change documents only.
+From an empty build folder in a clean clone of commit `98b2c95`, run by `.ci/run` with an empty home folder, it took 29 minutes (8 passed, 0 failed) with the machine otherwise idle, 9 of them in global placement; the same command took 13 minutes on commit `fb91964`, whose flow steps are the same. The floorplan check skips its scan chain item there, since the chains are stitched after placement. The commits after it change documents only.
 
 | Command | What it does |
 |---|---|
