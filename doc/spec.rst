@@ -136,7 +136,8 @@ Drain and replay
 ----------------
 
 An acknowledged flush request stops S3 from making further passes, and S1 and S2 stop with it.
-From the acknowledge edge until the ring, every held stamp stays in its stage, even with an empty stage ahead of it.
+At the acknowledge edge itself the stages still move as in the state before it: in STALL a stamp moves into an empty stage ahead of it, and in ACCUMULATE the stages advance behind S3's pass at that edge.
+After the acknowledge edge and until the ring, every held stamp stays in its stage, even with an empty stage ahead of it.
 The passes already in S4 and S5 commit and the early-flush pass runs.
 The stamps held in S1 to S3 must then read their state again, because the pass has changed base colours, flags and pointers.
 For this S1 to S3 turn as a ring on three edges, S3 to S1, S1 to S2 and S2 to S3, so that each held stamp passes through S1 once, oldest first, and reads its state at the edge that moves it on to S2.
@@ -411,9 +412,10 @@ Every acknowledged request takes the same path, whatever raised it, and the tabl
 =======================  ===================================================================================
 Edge                     Action
 =======================  ===================================================================================
-*a*                      ``ts_flush_ack`` is sampled high with the request high, the request falls, tile
-                         control enters FLUSH, S3 makes no pass after this edge, and no stamp moves from
-                         S1 to S2 or from S2 to S3
+*a*                      ``ts_flush_ack`` is sampled high with the request high, the request falls, and
+                         tile control enters FLUSH. At this edge the stages move as in the state before
+                         it; after it S3 makes no pass and no stamp moves from S1 to S2 or from S2 to S3
+                         until the ring
 *a*\ +1, *a*\ +2         the passes left in S4 and S5 commit, where there are any
 *s*                      the resolve engine samples the start of the early-flush pass, one edge after the
                          first FLUSH cycle with S4 and S5 empty, so *s* lies between *a*\ +2 and *a*\ +4
